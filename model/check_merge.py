@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_merge.py : region merger against a flood-fill labeller
+# ============================================================================
+
+import argparse
+import random
+import sys
+import time
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NONE, CODE_CLASSES,
+                       RegionMerger, score_decode)
+import numpy as np
+
+# Tile map of the region split in the design review (finding DR-1). Labels 0
+# to 8 are taken by the bar tiles of rows 0 and 1 and freed, so the matrix
+# region that opens in row 1 gets label 9 and the three regions inside and
+# left of it reuse labels 0, 1 and 2. Row 5 joins all of them.
+DR1_MAP = (
+    "B.B.B.....BMBMBM",
+    "..MMMMMMMMBMBMBM",
+    "..M......M......",
+    "..M.M..M.M......",
+    "M.M.M..M.M......",
+    "MMMMM..MMM......",
+    ".M......M.......",
+    "................",
+)
+
+MAP_CLASSES = {".": CLASS_NONE, "B": CLASS_BAR, "M": CLASS_MATRIX, "C": CLASS_CLUTTER}
+
+
+def parse_map(rows):
+    return np.array([[MAP_CLASSES[ch] for ch in row] for row in rows], dtype=np.int32)
+
+
+# ============================================================================
+# Flood-fill labeller
+# ============================================================================
+
+def flood_fill(classes):
+    """4-connected regions of equal code class, as (class, tiles) pairs."""
+    rows, columns = classes.shape
+    grid = classes.tolist()
+    seen = [[False] * columns for _ in range(rows)]
+    regions = []
+    for r in range(rows):
+        for c in range(columns):
+            if seen[r][c] or grid[r][c] not in CODE_CLASSES:
+                continue
+            region_class = grid[r][c]
+            stack = [(r, c)]
+            seen[r][c] = True
+            tiles = set()
+            while stack:
+                y, x = stack.pop()
+                tiles.add((y, x))
+                for ny, nx in ((y - 1, x), (y + 1, x), (y, x - 1), (y, x + 1)):
+                    if (0 <= ny < rows and 0 <= nx < columns and not seen[ny][nx]
+                            and grid[ny][nx] == region_class):
+                        seen[ny][nx] = True
+                        stack.append((ny, nx))
+            regions.append((region_class, frozenset(tiles)))
+    return regions
+
+
+# ============================================================================
+# One map
+# ============================================================================
+
+def record_problems(closed, scores):
+    """Fields of a closed record that disagree with its own tile set."""
+    region = closed.region
+    tiles = region.tiles
+    first = min(tiles)
+    columns = [c for _, c in tiles]
+    total = sum(scores[r][c] for r, c in tiles)
+    checks = (
+        ("count", region.count, min(1023, len(tiles))),
+        ("first tile", (region.first_row, region.first_column), first),
+        ("left column", region.left, min(columns)),
+        ("right column", region.right, max(columns)),
+        ("last row", closed.last_row, max(r for r, _ in tiles)),
+    )
+    problems = [f"{name} {got} (tiles say {want})" for name, got, want in checks if got != want]
+    decoded = score_decode(region.score)
+    if decoded > total or (total < 2048 and decoded != total):
+        problems.append(f"score {decoded} (tile sum {total})")
+    return problems
+
+
+def check_map(classes, scores, label_bits, union_by_label=False, trace=None):
+    merger = RegionMerger(label_bits, union_by_label, keep_tiles=True, trace=trace)
+    closed, _ = merger.run_frame(classes, scores)
+
+    kept = classes.copy()
+    for r, c in merger.dropped_tiles:
+        kept[r, c] = CLASS_NONE
+    want = Counter(flood_fill(kept))
+    got = Counter((entry.region.region_class, frozenset(entry.region.tiles)) for entry in closed)
+
+    problems = [text for _, text in merger.faults]
+    score_rows = scores.tolist()
+    for entry in closed:
+        problems += [f"region at {min(entry.region.tiles)}: {text}"
+                     for text in record_problems(entry, score_rows)]
+    if got != want:
+        problems.append(f"{sum(got.values())} regions from the merger, "
+                        f"{sum(want.values())} from the flood fill, "
+                        f"{sum((got - want).values())} of them differ")
+    stats = {
+        "reused": sum(max(0, n - 1) for n in merger.allocations),
+        "dropped": len(merger.dropped_tiles),
+        "regions": sum(want.values()),
+        "read_faults": sum(kind == "read" for kind, _ in merger.faults),
+        "flatten_faults": sum(kind == "flatten" for kind, _ in merger.faults),
+    }
+    return problems, stats, closed
+
+
+def random_map(rng, label_bits=None):
+    rows = rng.randint(2, 40)
+    columns = rng.randint(2, 40)
+    density = rng.uniform(0.3, 0.9)
+    bar_share = rng.choice((0.0, 0.5, 1.0, rng.random()))
+    grid = np.zeros((rows, columns), dtype=np.int32)
+    scores = np.zeros((rows, columns), dtype=np.int32)
+    for r in range(rows):
+        for c in range(columns):
+            draw = rng.random()
+            if draw < density:
+                grid[r, c] = CLASS_BAR if rng.random() < bar_share else CLASS_MATRIX
+                scores[r, c] = rng.randint(1, 3)
+            elif draw < density + 0.05:
+                grid[r, c] = CLASS_CLUTTER
+    # Drawn even when the width is fixed, so that every width sees the same maps
+    choice = rng.choice((3, 4, 4, 5, 5, 8))
+    return grid, scores, label_bits or choice
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def run_trace(union_by_label):
+    classes = parse_map(DR1_MAP)
+    scores = np.ones_like(classes)
+    trace = []
+    problems, _, closed = check_map(classes, scores, 8, union_by_label, trace)
+    rows, columns = classes.shape
+    print(f"DR-1 map ({columns} x {rows} tiles), row 5:")
+    for line in trace:
+        if line.startswith("row 5 ") or line.startswith("FAULT row 5 "):
+            print(f"  {line}")
+    sizes = sorted(len(entry.region.tiles) for entry in closed if len(entry.region.tiles) > 2)
+    flood = sorted(len(tiles) for _, tiles in flood_fill(classes) if len(tiles) > 2)
+    print(f"  regions of more than 2 tiles: {sizes} (flood fill: {flood})")
+    for problem in problems:
+        print(f"  FAIL {problem}")
+    return len(problems)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Check the region merger against flood fill.")
+    parser.add_argument("--maps", type=int, default=6000, help="random maps to check")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--label-bits", type=int, choices=range(1, 9),
+                        help="label width of every map (mixed 3 to 5 and 8 bits if not given)")
+    parser.add_argument("--union-by-label", action="store_true",
+                        help="pick the union survivor by label value alone")
+    args = parser.parse_args(argv)
+
+    start = time.time()
+    ordering = "label value" if args.union_by_label else "older root"
+    print(f"unions by {ordering}")
+    trace_failures = run_trace(args.union_by_label)
+
+    rng = random.Random(args.seed)
+    totals = Counter()
+    first_failure = None
+    for index in range(args.maps):
+        classes, scores, label_bits = random_map(rng, args.label_bits)
+        problems, stats, _ = check_map(classes, scores, label_bits, args.union_by_label)
+        totals["maps"] += 1
+        totals["reuse_maps"] += stats["reused"] > 0
+        totals["reuses"] += stats["reused"]
+        totals["exhaust_maps"] += stats["dropped"] > 0
+        totals["dropped"] += stats["dropped"]
+        totals["regions"] += stats["regions"]
+        totals["read_faults"] += stats["read_faults"]
+        totals["flatten_faults"] += stats["flatten_faults"]
+        if problems:
+            totals["failed"] += 1
+            if first_failure is None:
+                first_failure = (index, classes.shape, label_bits, problems)
+
+    widths = f"{1 << args.label_bits}" if args.label_bits else "8 to 256"
+    print(f"random maps (seed {args.seed}, 2 to 40 tiles a side, {widths} labels):")
+    print(f"  maps checked                       {totals['maps']}")
+    print(f"  maps with a reused label           {totals['reuse_maps']} "
+          f"({totals['reuses']} reuses)")
+    print(f"  maps with label exhaustion         {totals['exhaust_maps']} "
+          f"({totals['dropped']} tiles dropped)")
+    print(f"  regions compared                   {totals['regions']}")
+    print(f"  parent reads that were not a root  {totals['read_faults']}")
+    print(f"  LABEL entries left not a root      {totals['flatten_faults']}")
+    print(f"  maps that differ                   {totals['failed']}")
+    if first_failure is not None:
+        index, shape, label_bits, problems = first_failure
+        print(f"  first failing map: {index}, {shape[1]} x {shape[0]} tiles, "
+              f"{1 << label_bits} labels")
+        for problem in problems[:4]:
+            print(f"    {problem}")
+    print(f"  run time                           {time.time() - start:.1f} s")
+
+    failed = trace_failures > 0 or totals["failed"] > 0 or totals["maps"] == 0
+    print("FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,820 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench case files from the reference model
+# ============================================================================
+
+import argparse
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NAMES, CLASS_NONE,
+                       RANK_DEPTH, RESET_SET, FrameSet, ModelError, RegionMerger, TILE,
+                       form_list, frame_transfers, front_end, run_stream, score_decode,
+                       score_encode)
+from check_merge import DR1_MAP, check_map
+import numpy as np
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+
+# ============================================================================
+# Tile painter
+# ============================================================================
+
+BACKGROUND = 128
+LOW = 40
+HIGH = 216
+
+
+def framed(inner):
+    """8x8 tile with a one-pixel ring of background around a 6x6 pattern.
+
+    The ring keeps the pattern's gradient inside the tile, so a painted tile
+    classes the same whatever its neighbours are.
+    """
+    tile = np.full((TILE, TILE), BACKGROUND, dtype=np.uint8)
+    tile[1:7, 1:7] = inner
+    return tile
+
+
+def stripes(levels, rows=6):
+    inner = np.full((6, 6), BACKGROUND, dtype=np.int32)
+    inner[:rows] = np.array(levels)
+    return inner
+
+
+def checker(module):
+    return np.array([[HIGH if ((x // module) + (y // module)) % 2 else LOW for x in range(6)]
+                     for y in range(6)])
+
+
+BAR_LEVELS = [LOW, LOW, HIGH, HIGH, LOW, LOW]
+
+TILE_PATTERNS = {
+    "B": framed(stripes(BAR_LEVELS)),
+    "H": framed(stripes(BAR_LEVELS).T),
+    "D": framed(np.array([[HIGH if ((x + y) // 2) % 2 else LOW for x in range(6)]
+                          for y in range(6)])),
+    "M": framed(checker(3)),
+    "C": framed(np.random.default_rng(1).integers(0, 256, (6, 6))),
+}
+TILE_CLASSES = {".": CLASS_NONE, "B": CLASS_BAR, "H": CLASS_BAR, "D": CLASS_BAR,
+                "M": CLASS_MATRIX, "C": CLASS_CLUTTER}
+
+
+def paint(rows, width_tiles=None, height_tiles=None, patterns=None):
+    """Pixels of a tile map given as strings, padded with flat tiles."""
+    width_tiles = width_tiles or max(len(row) for row in rows)
+    height_tiles = height_tiles or len(rows)
+    pixels = np.full((TILE * height_tiles, TILE * width_tiles), BACKGROUND, dtype=np.uint8)
+    tiles = {(r, c): TILE_PATTERNS[symbol] for r, row in enumerate(rows)
+             for c, symbol in enumerate(row) if symbol != "."}
+    tiles.update(patterns or {})
+    for (r, c), tile in tiles.items():
+        pixels[TILE * r:TILE * r + TILE, TILE * c:TILE * c + TILE] = tile
+    return pixels
+
+
+def intended_classes(rows, width_tiles, height_tiles):
+    classes = np.zeros((height_tiles, width_tiles), dtype=np.int32)
+    for r, row in enumerate(rows):
+        for c, symbol in enumerate(row):
+            classes[r, c] = TILE_CLASSES[symbol]
+    return classes
+
+
+def alternate(width, phase=0, symbols="BM"):
+    return "".join(symbols[(c + phase) % len(symbols)] for c in range(width))
+
+
+# ============================================================================
+# Score library
+# ============================================================================
+
+class ScoreLibrary:
+    """Single-tile patterns by class and score, measured away from the border."""
+
+    def __init__(self):
+        candidates = []
+        for rows in (6, 4, 2):
+            for bits in range(64):
+                levels = [HIGH if (bits >> i) & 1 else LOW for i in range(6)]
+                candidates.append(framed(stripes(levels, rows)))
+                candidates.append(framed(stripes(levels, rows).T))
+        for bits in range(512):
+            modules = np.array([(bits >> i) & 1 for i in range(9)]).reshape(3, 3)
+            candidates.append(framed(np.kron(modules, np.ones((2, 2), dtype=np.int32))
+                                     * (HIGH - LOW) + LOW))
+
+        per_row = 32
+        rows = (len(candidates) + per_row - 1) // per_row
+        height_tiles = 2 * rows + 1
+        width_tiles = 2 * per_row + 1
+        patterns = {}
+        for index, tile in enumerate(candidates):
+            patterns[(2 * (index // per_row) + 1, 2 * (index % per_row) + 1)] = tile
+        pixels = paint([], width_tiles, height_tiles, patterns)
+        front = front_end(pixels, RESET_SET.with_size(TILE * width_tiles, TILE * height_tiles))
+
+        self.tiles = {CLASS_BAR: {}, CLASS_MATRIX: {}}
+        for (r, c), tile in patterns.items():
+            tile_class = int(front.classes[r, c])
+            if tile_class in self.tiles:
+                self.tiles[tile_class].setdefault(int(front.scores[r, c]), tile)
+        occupied = np.zeros_like(front.classes, dtype=bool)
+        for r, c in patterns:
+            occupied[r, c] = True
+        if np.any(front.classes[~occupied] != CLASS_NONE):
+            raise ModelError("score library tiles leak into their neighbours")
+
+    def scores(self, tile_class):
+        return sorted(self.tiles[tile_class])
+
+    def tile(self, tile_class, score):
+        return self.tiles[tile_class][score]
+
+
+# ============================================================================
+# Scenes
+# ============================================================================
+
+def background(rng, width, height):
+    base = rng.uniform(90, 170)
+    slope_x = rng.uniform(-0.15, 0.15)
+    slope_y = rng.uniform(-0.3, 0.3)
+    ys, xs = np.mgrid[0:height, 0:width]
+    image = base + slope_x * (xs - width / 2) + slope_y * (ys - height / 2)
+    return image + rng.normal(0.0, 2.0, (height, width))
+
+
+def draw_barcode(image, rng, centre, angle, module, length, bar_height):
+    """1D code of random bar widths, with a light quiet zone."""
+    widths = []
+    while sum(widths) < length:
+        widths.append(int(rng.integers(1, 4)))
+    edges = np.cumsum(widths) * module
+    span = edges[-1]
+    quiet = 4 * module
+    height, width = image.shape
+    ys, xs = np.mgrid[0:height, 0:width]
+    cosine, sine = np.cos(np.radians(angle)), np.sin(np.radians(angle))
+    u = (xs - centre[0]) * cosine + (ys - centre[1]) * sine + span / 2
+    v = -(xs - centre[0]) * sine + (ys - centre[1]) * cosine
+    inside = (u >= -quiet) & (u < span + quiet) & (np.abs(v) < bar_height / 2 + quiet)
+    dark = (np.searchsorted(edges, u, side="right") % 2 == 0) & (u >= 0) & (u < span) \
+        & (np.abs(v) < bar_height / 2)
+    light = rng.uniform(190, 235)
+    image[inside] = light
+    image[dark] = rng.uniform(15, 60)
+
+
+def draw_matrix_code(image, rng, corner, modules, module):
+    """2D code: random modules inside an L-shaped finder and a clock track."""
+    grid = rng.random((modules, modules)) < 0.5
+    grid[:, 0] = True
+    grid[-1, :] = True
+    grid[0, :] = np.arange(modules) % 2 == 0
+    grid[:, -1] = np.arange(modules) % 2 == 1
+    quiet = 2 * module
+    x0, y0 = corner
+    size = modules * module
+    image[max(0, y0 - quiet):y0 + size + quiet,
+          max(0, x0 - quiet):x0 + size + quiet] = rng.uniform(190, 235)
+    block = np.kron(grid, np.ones((module, module), dtype=bool))
+    region = image[y0:y0 + size, x0:x0 + size]
+    region[block[:region.shape[0], :region.shape[1]]] = rng.uniform(15, 60)
+
+
+def draw_clutter(image, rng, corner, size):
+    x0, y0 = corner
+    patch = image[y0:y0 + size[1], x0:x0 + size[0]]
+    patch[...] = rng.uniform(0, 255, patch.shape)
+
+
+def draw_text(image, rng, corner, size):
+    """Rows of small dark glyph-like strokes."""
+    x0, y0 = corner
+    for line in range(0, size[1] - 6, 9):
+        x = 0
+        while x < size[0] - 6:
+            glyph_width = int(rng.integers(3, 6))
+            glyph = rng.random((7, glyph_width)) < 0.45
+            area = image[y0 + line:y0 + line + 7, x0 + x:x0 + x + glyph_width]
+            area[glyph[:area.shape[0], :area.shape[1]]] = rng.uniform(20, 70)
+            x += glyph_width + 1 + int(rng.integers(0, 3))
+
+
+DRAWERS = {"bar": draw_barcode, "matrix": draw_matrix_code, "clutter": draw_clutter,
+           "text": draw_text}
+
+
+def draw_items(image, rng, items):
+    for kind, *arguments in items:
+        DRAWERS[kind](image, rng, *arguments)
+    return np.clip(np.rint(image), 0, 255).astype(np.uint8)
+
+
+def scene(rng, width, height, items):
+    return draw_items(background(rng, width, height), rng, items)
+
+
+def random_items(rng, width, height, count):
+    items = []
+    for _ in range(count):
+        kind = rng.choice(["bar", "bar", "matrix", "clutter", "text"])
+        if kind == "bar":
+            items.append(("bar", (rng.uniform(0, width), rng.uniform(0, height)),
+                          rng.uniform(0, 180), int(rng.integers(2, 5)),
+                          int(rng.integers(20, 50)), rng.uniform(12, 40)))
+        elif kind == "matrix":
+            module = int(rng.integers(2, 5))
+            modules = int(rng.integers(8, 17))
+            size = module * modules
+            x0 = int(rng.integers(2 * module, max(2 * module + 1, width - size - 2 * module)))
+            y0 = int(rng.integers(2 * module, max(2 * module + 1, height - size - 2 * module)))
+            items.append(("matrix", (x0, y0), modules, module))
+        else:
+            size = (int(rng.integers(16, 64)), int(rng.integers(12, 40)))
+            x0 = int(rng.integers(0, max(1, width - size[0])))
+            y0 = int(rng.integers(0, max(1, height - size[1])))
+            items.append((kind, (x0, y0), size))
+    return items
+
+
+def random_tile_image(rng, width_tiles, height_tiles, density):
+    """Random tile map painted from the tile patterns, plus random scene items."""
+    symbols = "BHDMMC"
+    rows = ["".join(symbols[int(rng.integers(0, len(symbols)))] if rng.random() < density
+                    else "." for _ in range(width_tiles)) for _ in range(height_tiles)]
+    pixels = paint(rows, width_tiles, height_tiles).astype(np.float64)
+    items = random_items(rng, TILE * width_tiles, TILE * height_tiles, int(rng.integers(0, 3)))
+    return draw_items(pixels, rng, items)
+
+
+# ============================================================================
+# Framing errors
+# ============================================================================
+
+def early_tlast(transfers, width, line, x):
+    changed = list(transfers)
+    index = line * (width // 2) + x
+    tuser, _, data = changed[index]
+    changed[index] = (tuser, 1, data)
+    return changed
+
+
+def missing_tlast(transfers, width, line):
+    changed = list(transfers)
+    index = line * (width // 2) + width // 2 - 1
+    tuser, _, data = changed[index]
+    changed[index] = (tuser, 0, data)
+    return changed
+
+
+def cut(transfers, width, line, x):
+    return transfers[:line * (width // 2) + x]
+
+
+# ============================================================================
+# Case writer
+# ============================================================================
+
+class Case:
+    rank_depth = RANK_DEPTH
+
+    def __init__(self, name, purpose):
+        self.name = name
+        self.purpose = purpose
+        self.transfers = []
+        self.frames = []            # (first transfer, count, set, aborted, note)
+        self.results = None
+
+    def add(self, transfers, settings, aborted=False, note=""):
+        if not settings.legal_size():
+            raise ModelError(f"{self.name}: COMMIT refuses a frame of "
+                             f"{settings.width}x{settings.height}")
+        self.frames.append((len(self.transfers), len(transfers), settings, aborted, note))
+        self.transfers.extend(transfers)
+
+    def add_image(self, pixels, settings, note=""):
+        height, width = pixels.shape
+        if (width, height) != (settings.width, settings.height):
+            raise ModelError(f"{self.name}: image {width}x{height} against set "
+                             f"{settings.width}x{settings.height}")
+        self.add(frame_transfers(pixels), settings, False, note)
+
+    def run(self):
+        settings = [frame[2] for frame in self.frames]
+        self.results = run_stream(self.transfers, settings, self.rank_depth)
+        if len(self.results) != len(self.frames):
+            raise ModelError(f"{self.name}: {len(self.results)} frames started, "
+                             f"{len(self.frames)} planned")
+        for frame, result in zip(self.frames, self.results):
+            if (frame[0], frame[3]) != (result.first_transfer, result.aborted):
+                raise ModelError(f"{self.name} frame {result.number}: framing differs from plan")
+
+        # The expected lists hold only if each list has been taken before the
+        # next frame ends, so frame ends must lie well apart. 400 transfers
+        # cover the close-out bound of 300 cycles and a list of 33 words.
+        for before, after in zip(self.results, self.results[1:]):
+            if after.end_transfer - before.end_transfer < 400:
+                raise ModelError(f"{self.name}: frames {before.number} and {after.number} end "
+                                 f"{after.end_transfer - before.end_transfer} transfers apart")
+        return self.results
+
+    def write(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        lines = [f"{(tuser << 17) | (tlast << 16) | data:05x}"
+                 for tuser, tlast, data in self.transfers]
+        write_lines(directory / "frames.hex", lines)
+        write_lines(directory / "frame_index.hex",
+                    [f"{(first << 40) | (count << 16) | int(aborted):016x}"
+                     for first, count, _, aborted, _ in self.frames])
+        write_lines(directory / "settings.hex",
+                    [f"{settings.pack():016x}" for _, _, settings, _, _ in self.frames])
+
+        expect = []
+        index = []
+        for result in self.results:
+            index.append(f"{(len(expect) << 40) | (len(result.words) << 16):016x}")
+            expect += [f"{(tlast << 64) | word:017x}" for tlast, word in result.words]
+        write_lines(directory / "expect.hex", expect)
+        write_lines(directory / "expect_index.hex", index)
+        counts = (len(self.frames) << 40) | (len(self.transfers) << 16) | len(expect)
+        write_lines(directory / "counts.hex", [f"{counts:016x}"])
+
+    def summary(self, verbose):
+        tiles = Counter()
+        regions = descriptors = aborted = incomplete = 0
+        sizes = []
+        report = []
+        for frame, result in zip(self.frames, self.results):
+            size = f"{result.settings.width}x{result.settings.height}"
+            if size not in sizes:
+                sizes.append(size)
+            descriptors += len(result.words)
+            frame_tiles = Counter()
+            if result.aborted:
+                aborted += 1
+                text = "aborted"
+            else:
+                frame_tiles.update(result.front.classes.flatten().tolist())
+                tiles.update(frame_tiles)
+                regions += len(result.closed)
+                incomplete += result.tile_dropped
+                text = (f"bar {frame_tiles[CLASS_BAR]:4} matrix {frame_tiles[CLASS_MATRIX]:4} "
+                        f"clutter {frame_tiles[CLASS_CLUTTER]:4}  regions {len(result.closed):4}")
+            report.append(f"  frame {result.number:2}  {size:>9}  {text}  "
+                          f"list {len(result.words):3}  {frame[4]}")
+        header = (f"{self.name}: {len(self.frames)} frames ({', '.join(sizes)}), "
+                  f"{len(self.transfers)} transfers, tiles bar {tiles[CLASS_BAR]} "
+                  f"matrix {tiles[CLASS_MATRIX]} clutter {tiles[CLASS_CLUTTER]} "
+                  f"none {tiles[CLASS_NONE]}, regions {regions}, descriptors {descriptors}, "
+                  f"aborted {aborted}, incomplete {incomplete}")
+        self.totals = (len(self.frames), ", ".join(sizes), len(self.transfers), descriptors)
+        return [header] + (report if verbose else [])
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def expect_classes(case, result, rows):
+    settings = result.settings
+    want = intended_classes(rows, settings.width_tiles, settings.height_tiles)
+    got = result.front.classes
+    if not np.array_equal(got, want):
+        r, c = np.argwhere(got != want)[0]
+        raise ModelError(f"{case.name} frame {result.number}: tile ({r}, {c}) is "
+                         f"{CLASS_NAMES[got[r, c]]}, painted as {CLASS_NAMES[want[r, c]]}")
+
+
+def sized(width, height, **changes):
+    return FrameSet(width_tiles=width // TILE, height_tiles=height // TILE, **changes)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def case_workload(library):
+    case = Case("workload", "Back-to-back scenes for throughput, latency and activity")
+    rng = np.random.default_rng(101)
+    settings = sized(256, 64)
+    layouts = [
+        [("bar", (60, 30), 0, 2, 40, 40), ("bar", (190, 24), 90, 2, 18, 60),
+         ("matrix", (150, 40), 12, 3), ("clutter", (8, 44), (40, 16))],
+        [("bar", (70, 32), 30, 3, 30, 36), ("bar", (180, 32), 45, 2, 36, 30),
+         ("text", (120, 2), (60, 20))],
+        [("matrix", (20, 10), 14, 3), ("matrix", (110, 18), 10, 4), ("matrix", (200, 8), 16, 2),
+         ("bar", (200, 52), 0, 2, 30, 14)],
+        [("bar", (128, 32), 120, 3, 36, 44), ("clutter", (10, 4), (50, 30)),
+         ("clutter", (190, 34), (60, 26))],
+        [("text", (8, 8), (110, 48)), ("bar", (190, 30), 150, 2, 30, 24)],
+        [("bar", (40, 16), 60, 2, 24, 16), ("bar", (40, 48), 0, 3, 24, 16),
+         ("matrix", (96, 12), 12, 3), ("bar", (190, 20), 90, 2, 24, 20),
+         ("matrix", (200, 40), 8, 2), ("text", (120, 50), (56, 12))],
+    ]
+    for index, items in enumerate(layouts):
+        case.add_image(scene(rng, settings.width, settings.height, items), settings,
+                       f"scene {index}")
+    case.run()
+    return case
+
+
+def case_labels(library):
+    case = Case("labels", "Label reuse, U-shapes, combs, stairs and the DR-1 map")
+    notes = []
+
+    # DR-1 map
+    dr1 = RESET_SET.with_size(128, 64)
+    case.add_image(paint(DR1_MAP, 16, 8), dr1, "DR-1 map")
+    maps = {0: list(DR1_MAP)}
+
+    # Shapes after label churn
+    shapes = [
+        "B.M.B.M.B.M.B.M.B.M.B.M.B.M.B.M.",
+        ".B.M.B.M.B.M.B.M.B.M.B.M.B.M.B.M",
+        "..........................M.....",
+        "BBBBBBBBB.MMMMMMMMMM..B...M...BB",
+        "B.......B.M........M..BB..M..BB.",
+        "B.MMMM..B.M.B.B.B..M...BB.M.BB..",
+        "B.M..M..B.M.B.B.B..M....BBMBB...",
+        "B.M..M..B.MMBBBBBMMM.....BMB....",
+        "B.MMMM..B.........M......BMB....",
+        "B.......B...M.M.M.M.M....B.B....",
+        "BBBBBBBBB...MMMMMMMMM.BBBB.BBBB.",
+        "................................",
+    ]
+    case.add_image(paint(shapes), RESET_SET.with_size(256, 96), "U-shapes, combs, stairs")
+    maps[1] = shapes
+
+    # Random maps that a merger with unions by label value gets wrong
+    rng = random.Random(7)
+    found = 0
+    tried = 0
+    while found < 2:
+        tried += 1
+        rows = ["".join(rng.choice("BM") if rng.random() < 0.62 else "."
+                        for _ in range(32)) for _ in range(12)]
+        classes = intended_classes(rows, 32, 12)
+        correct, _ = RegionMerger().run_frame(classes, classes)
+        wrong, _ = RegionMerger(union_by_label=True).run_frame(classes, classes)
+        if [entry.descriptor() for entry in correct] != [entry.descriptor() for entry in wrong]:
+            maps[len(case.frames)] = rows
+            case.add_image(paint(rows), RESET_SET.with_size(256, 96),
+                           f"random map {tried} that unions by label split")
+            found += 1
+
+    # Label exhaustion: 136 regions open in row 0 and 136 more wanted in row 1
+    wide = RESET_SET.with_size(1088, 24)
+    rows = [alternate(136, 0), alternate(136, 1), alternate(136, 0)]
+    maps[len(case.frames)] = rows
+    case.add_image(paint(rows), wide, "label exhaustion")
+
+    case.run()
+    for number, rows in maps.items():
+        result = case.results[number]
+        expect_classes(case, result, rows)
+        classes = result.front.classes
+        problems, stats, _ = check_map(classes, result.front.scores, 8)
+        if problems:
+            raise ModelError(f"labels frame {number}: merger and flood fill differ: {problems[0]}")
+        wrong, _ = RegionMerger(union_by_label=True).run_frame(classes, result.front.scores)
+        differs = [entry.descriptor() for entry in wrong] != \
+            [entry.descriptor() for entry in result.closed]
+        notes.append(f"frame {number}: {stats['reused']} label reuses, "
+                     f"{stats['dropped']} tiles dropped, unions by label "
+                     f"{'differ' if differs else 'agree'}")
+        if number in (0, 2, 3) and not differs:
+            raise ModelError(f"labels frame {number} does not catch unions by label")
+    exhausted = case.results[-1]
+    if not exhausted.tile_dropped:
+        raise ModelError("labels: the exhaustion frame drops no tile")
+    case.notes = notes
+    return case
+
+
+def case_settings(library):
+    case = Case("settings", "Threshold and frame-size changes between back-to-back frames")
+    rng = np.random.default_rng(303)
+    base = sized(256, 32)
+    image_a = scene(rng, 256, 32, [("bar", (60, 16), 0, 2, 40, 24),
+                                   ("bar", (150, 16), 35, 3, 20, 20),
+                                   ("matrix", (200, 6), 8, 2), ("text", (100, 4), (30, 24))])
+    image_a = np.clip(image_a.astype(np.int32) // 3 + 85, 0, 255).astype(np.uint8)
+    image_b = scene(rng, 128, 16, [("bar", (40, 8), 90, 2, 12, 40), ("matrix", (90, 2), 6, 2)])
+    image_c = scene(rng, 384, 24, [("bar", (80, 12), 0, 2, 50, 16), ("matrix", (250, 4), 8, 2),
+                                   ("bar", (330, 12), 80, 2, 16, 16),
+                                   ("clutter", (150, 2), (40, 20))])
+    plan = [
+        (image_a, base, "reset thresholds"),
+        (image_a, sized(256, 32, edge_thr=150, energy_min=900), "EDGE_THR and TILE_THR change"),
+        (image_b, sized(128, 16, edge_thr=150, energy_min=900), "frame size change"),
+        (image_c, sized(384, 24, par_min=12, mat_min=8, coh_min=10), "size and SHAPE_THR change"),
+        (image_a, base, "back to the first set"),
+    ]
+    for pixels, settings, note in plan:
+        case.add_image(pixels, settings, note)
+    case.run()
+
+    # A frame run with the set of the frame before must give another list.
+    for number in range(1, len(plan)):
+        before = case.results[number - 1].settings
+        now = case.results[number]
+        if (before.width_tiles, before.height_tiles) != (now.settings.width_tiles,
+                                                         now.settings.height_tiles):
+            continue
+        closed, dropped = RegionMerger().run_frame(*front_classes(plan[number][0], before))
+        if form_list(number, closed, dropped) == now.words:
+            raise ModelError(f"settings frame {number}: the old set gives the same list")
+    return case
+
+
+def front_classes(pixels, settings):
+    front = front_end(pixels, settings)
+    return front.classes, front.scores
+
+
+def case_minwidth(library):
+    case = Case("minwidth", "Minimum-width frames with the most labels a row allows")
+    tall = RESET_SET.with_size(128, 16)
+    short = RESET_SET.with_size(128, 8)
+    plan = [
+        (tall, [alternate(16, 0), alternate(16, 1)], "32 regions open at the frame end"),
+        (tall, [alternate(16, 0), alternate(16, 0)], "16 regions of two rows"),
+        (tall, [alternate(16, 1), "................"], "16 regions end in row 0"),
+        (tall, [alternate(16, 0), "BBBBBBBBBBBBBBBB"], "comb of 8 bar teeth"),
+        (short, [alternate(16, 0)], "16 regions"),
+        (short, [alternate(16, 1)], "16 regions"),
+        (short, ["BMHMDMBMCMBMHMDM"], "15 regions and a clutter tile"),
+        (short, [alternate(16, 0, "DM")], "16 regions"),
+    ]
+    for settings, rows, note in plan:
+        case.add_image(paint(rows, 16, settings.height_tiles), settings, note)
+    case.run()
+    for (settings, rows, _), result in zip(plan, case.results):
+        expect_classes(case, result, rows)
+    return case
+
+
+def case_worstcase(library):
+    case = Case("worstcase", "256 regions open at the end of a 2048-pixel-wide frame")
+    settings = RESET_SET.with_size(2048, 16)
+    rng = random.Random(404)
+    row = "".join(rng.choice("BHD") if c % 2 == 0 else "M" for c in range(256))
+    case.add_image(paint([row, row]), settings, "256 regions at the frame end")
+    scene_rng = np.random.default_rng(404)
+    items = [("bar", (100 + 230 * k, 8), 0 if k % 2 else 90, 2, 30, 10) for k in range(8)]
+    items += [("matrix", (60 + 250 * k, 2), 6, 2) for k in range(8)]
+    case.add_image(scene(scene_rng, 2048, 16, items), settings, "scene")
+    case.run()
+    expect_classes(case, case.results[0], [row, row])
+    at_end = [entry for entry in case.results[0].closed if entry.last_row == 1]
+    if len(at_end) != 256:
+        raise ModelError(f"worstcase: {len(at_end)} regions open at the frame end")
+    return case
+
+
+def case_ranker(library):
+    case = Case("ranker", "Bursts of region closes with falling, rising and equal scores")
+    bar = library.scores(CLASS_BAR)
+    matrix = library.scores(CLASS_MATRIX)
+    options = sorted({(score, CLASS_BAR) for score in bar}
+                     | {(score, CLASS_MATRIX) for score in matrix})
+
+    def tiles_for(sequence):
+        return [library.tile(tile_class, score) for score, tile_class in sequence]
+
+    top = options[::-1]
+    falling = top[0:20:2]
+    rising = top[1:21:2][::-1]
+    equal = [top[10]] * 6
+    burst_one = falling + rising + equal + [top[2], top[12], top[18], top[5], top[8]]
+    burst_two = [top[0], top[9], top[15], top[3], top[6]] + top[4:20:2][::-1] + top[1:17:2] \
+        + [top[7]] * 5 + [top[1], top[11], top[17], top[4], top[7]]
+    designs = []
+
+    def single_row_frame(width_tiles, height_tiles, bursts, note):
+        patterns = {}
+        for row, sequence in bursts:
+            for k, tile in enumerate(tiles_for(sequence)):
+                patterns[(row, 2 * k + 1)] = tile
+        pixels = paint([], width_tiles, height_tiles, patterns)
+        case.add_image(pixels, RESET_SET.with_size(TILE * width_tiles, TILE * height_tiles), note)
+        designs.append(bursts)
+
+    single_row_frame(64, 5, [(1, burst_one), (3, burst_two)], "two bursts of 31")
+    single_row_frame(16, 3, [(1, [top[0], top[20], top[30], top[6], top[12]])],
+                     "DR-10 insert order")
+    single_row_frame(64, 5, [(1, [options[7]] * 31), (3, [options[7]] * 31)], "62 equal scores")
+
+    # Rising sums of two-tile regions, more than the ranker holds
+    pairs = sorted({(score_of(a, b), a, b) for a in options for b in options
+                    if a[1] == b[1]})
+    chosen = []
+    for total, upper, lower in pairs:
+        if not chosen or total > chosen[-1][0]:
+            chosen.append((total, upper, lower))
+    step = len(chosen) / 35
+    chosen = [chosen[int(k * step)] for k in range(35)]
+    patterns = {}
+    for k, (_, upper, lower) in enumerate(chosen):
+        patterns[(1, 2 * k + 1)] = library.tile(upper[1], upper[0])
+        patterns[(2, 2 * k + 1)] = library.tile(lower[1], lower[0])
+    case.add_image(paint([], 72, 4, patterns), RESET_SET.with_size(576, 32),
+                   "35 rising two-tile regions")
+    designs.append([(1, [(total, None) for total, _, _ in chosen])])
+
+    case.run()
+    for number, bursts in enumerate(designs):
+        closed = case.results[number].closed
+        position = 0
+        for _, sequence in bursts:
+            burst = closed[position:position + len(sequence)]
+            got = [score_decode(entry.region.score) for entry in burst]
+            want = [score for score, _ in sequence]
+            if got != want:
+                raise ModelError(f"ranker frame {number}: close order {got}, designed {want}")
+            position += len(sequence)
+        if position != len(closed):
+            raise ModelError(f"ranker frame {number}: {len(closed)} regions, designed {position}")
+    return case
+
+
+def score_of(upper, lower):
+    """Score of a region of two tiles, one above the other."""
+    return score_decode(score_encode(score_decode(score_encode(upper[0])) + lower[0]))
+
+
+def case_framing(library):
+    case = Case("framing", "Framing errors between good frames, and an empty frame")
+    rng = np.random.default_rng(505)
+    settings = RESET_SET.with_size(128, 16)
+    width = settings.width
+
+    def good():
+        items = [("bar", (rng.uniform(20, 108), 8), rng.choice([0, 90, 45]), 2, 20, 12),
+                 ("matrix", (int(rng.integers(4, 90)), 2), 6, 2)]
+        return frame_transfers(scene(rng, 128, 16, items))
+
+    empty = frame_transfers(scene(rng, 128, 16, []))
+    case.add(good(), settings, False, "good")
+    case.add(early_tlast(good(), width, 7, 40), settings, True, "early tlast, line 7")
+    case.add(good(), settings, False, "good")
+    case.add(missing_tlast(good(), width, 9), settings, True, "missing tlast, line 9")
+    case.add(good(), settings, False, "good")
+    case.add(cut(good(), width, 11, 17), settings, True, "start of frame in line 11")
+    case.add(good(), settings, False, "good")
+    case.add(empty, settings, False, "empty")
+    case.add(missing_tlast(good(), width, 15), settings, True, "missing tlast on the last transfer")
+    case.add(early_tlast(good(), width, 8, 0), settings, True,
+             "tlast on the first transfer of line 8")
+    case.add(empty, settings, False, "empty")
+    case.add(cut(good(), width, 15, 63), settings, True, "start of frame on the last transfer")
+    case.add(good(), settings, False, "good")
+    case.run()
+    return case
+
+
+def case_random(library):
+    case = Case("random", "Random tile maps and scenes of several sizes and thresholds")
+    rng = np.random.default_rng(606)
+    sizes = [(128, 8), (256, 32), (384, 16), (1024, 8), (512, 24), (128, 64), (128, 8)]
+    for width, height in sizes:
+        settings = sized(width, height,
+                         edge_thr=int(rng.integers(32, 161)),
+                         energy_min=int(rng.integers(64, 1025)),
+                         edge_min=int(rng.integers(4, 21)),
+                         coh_min=int(rng.integers(4, 13)),
+                         par_min=int(rng.integers(6, 13)),
+                         mat_min=int(rng.integers(8, 13)))
+        pixels = random_tile_image(rng, width // TILE, height // TILE, rng.uniform(0.2, 0.8))
+        case.add_image(pixels, settings, f"edge_thr {settings.edge_thr} "
+                                         f"energy_min {settings.energy_min}")
+    case.run()
+    return case
+
+
+def case_hist(library):
+    case = Case("hist", "Tiles with 64 edge pixels in one orientation bin")
+
+    # Four patches of 2-pixel-module stripes, one per orientation bin
+    width, height = 160, 40
+    ys, xs = np.mgrid[0:height, 0:width]
+    phases = [xs // 2, (xs + ys) // 2, ys // 2, (xs - ys) // 2]
+    pixels = np.full((height, width), BACKGROUND, dtype=np.uint8)
+    centres = [2, 7, 12, 17]
+    for phase, centre in zip(phases, centres):
+        area = (slice(8, 32), slice(TILE * (centre - 1), TILE * (centre + 2)))
+        pixels[area] = np.where(phase[area] % 2 == 1, HIGH, LOW)
+    case.add_image(pixels, RESET_SET.with_size(width, height), "one patch per bin")
+
+    # Stripes over a whole frame: one region of 1024 tiles
+    ys, xs = np.mgrid[0:256, 0:256]
+    case.add_image(np.where((xs // 2) % 2 == 1, HIGH, LOW).astype(np.uint8),
+                   RESET_SET.with_size(256, 256), "1024-tile region")
+
+    # Edge threshold 0 makes every pixel an edge
+    rows = ["B.M.H.D.C.BMBM.."]
+    case.add_image(paint(rows), sized(128, 8, edge_thr=0), "edge_thr 0")
+    case.run()
+
+    hist = case.results[0].front.stats.hist
+    for bin_index, centre in enumerate(centres):
+        counts = hist[2, centre].tolist()
+        if counts[bin_index] != 64 or case.results[0].front.classes[2, centre] != CLASS_BAR:
+            raise ModelError(f"hist: tile (2, {centre}) has bins {counts}")
+    big = case.results[1].closed
+    if len(big) != 1 or big[0].region.count != 1023:
+        raise ModelError("hist: the whole-frame region does not saturate its count")
+    return case
+
+
+CASE_BUILDERS = [case_workload, case_labels, case_settings, case_minwidth, case_worstcase,
+                 case_ranker, case_framing, case_random, case_hist]
+
+
+# ============================================================================
+# README
+# ============================================================================
+
+def readme(cases, rank_depth):
+    command = "model/gen_cases.py"
+    if rank_depth != RANK_DEPTH:
+        command += f" --rank-depth {rank_depth}"
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "The files in this folder are generated by ``model/gen_cases.py`` from the",
+        "reference model and must not be edited by hand. Each case folder holds the",
+        "pixel stream, the settings set of every frame and the expected descriptor lists",
+        "in the test case file formats of the specification. The lists are those of a",
+        f"design with ``RANK_DEPTH`` = {rank_depth}. To regenerate every case from the",
+        "repository root, run:",
+        "",
+        ".. code-block:: sh",
+        "",
+        f"   {command}",
+        "",
+        "A design with another ``RANK_DEPTH`` needs the cases regenerated with the",
+        "option ``--rank-depth``. The generator uses fixed seeds, so a second run",
+        "rewrites the same bytes.",
+        "",
+        "The expected lists assume that every list is taken before the next frame",
+        "ends. The generator keeps the ends of consecutive frames at least 400",
+        "transfers apart, which covers the close-out bound of 300 cycles and a full",
+        "list. The cases are listed in the following table.",
+        "",
+    ]
+    rows = [("Case", "Frames", "Sizes", "Transfers", "Descriptors", "Content")]
+    for case in cases:
+        frames, sizes, transfers, descriptors = case.totals
+        rows.append((case.name, str(frames), sizes, str(transfers), str(descriptors),
+                     case.purpose))
+    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines.append(rule)
+    lines.append("  ".join(text.ljust(w) for text, w in zip(rows[0], widths)).rstrip())
+    lines.append(rule)
+    for row in rows[1:]:
+        lines.append("  ".join(text.ljust(w) for text, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", type=Path, default=CASES, help="cases folder")
+    parser.add_argument("--rank-depth", type=int, default=RANK_DEPTH,
+                        help="RANK_DEPTH of the design under test")
+    parser.add_argument("--verbose", "-v", action="store_true", help="one line per frame")
+    args = parser.parse_args(argv)
+    if not 16 <= args.rank_depth <= 48:
+        parser.error("RANK_DEPTH must lie between 16 and 48")
+    Case.rank_depth = args.rank_depth
+
+    library = ScoreLibrary()
+    cases = []
+    for builder in CASE_BUILDERS:
+        case = builder(library)
+        case.write(args.out / case.name)
+        for line in case.summary(args.verbose):
+            print(line)
+        for note in getattr(case, "notes", []):
+            print(f"  {note}")
+        cases.append(case)
+    (args.out / "README.rst").write_text(readme(cases, args.rank_depth))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py : self-checks of the reference model
+# ============================================================================
+
+import contextlib
+import io
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_merge
+from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NONE, MARK_ABORTED,
+                       MARK_EMPTY, MARK_INCOMPLETE, MARK_RESET, RESET_SET, ClosedRegion,
+                       FrameSet, ListStage, Region, RegionMerger, aborted_list, classify_tile,
+                       edge_bins, form_list, frame_transfers, front_end, hist_word, lost_list,
+                       marker, reset_list, score_decode, score_encode, sobel, split_stream,
+                       tensor_word, tile_stats)
+import numpy as np
+
+
+# ============================================================================
+# Settings and score code
+# ============================================================================
+
+def test_settings_pack():
+    assert RESET_SET.pack() == 0x5440801000818100, hex(RESET_SET.pack())
+    changed = FrameSet(width_tiles=16, height_tiles=1, edge_thr=2047, energy_min=65535,
+                       edge_min=127, coh_min=15, par_min=15, mat_min=15)
+    assert FrameSet.unpack(changed.pack()) == changed
+    assert changed.pack() >> 63 == 0
+
+
+def test_score_code():
+    hand = {0: 0, 2047: 2047, 2048: 0x0800, 4095: 0x0FFF, 4096: 0x1000, 65535: 0x2FFF}
+    for value, code in hand.items():
+        assert score_encode(value) == code, (value, hex(score_encode(value)))
+    assert score_decode(0x2FFF) == 65520
+
+    previous = -1
+    for code in range(22 << 11):
+        value = score_decode(code)
+        assert value > previous, f"code {code:#x} does not order its value"
+        assert score_encode(value) == code, f"code {code:#x} does not round trip"
+        if code + 1 < (22 << 11):
+            assert score_encode(score_decode(code + 1) - 1) == code
+        previous = value
+    assert previous < 1 << 32
+
+
+# ============================================================================
+# Front end
+# ============================================================================
+
+def test_sobel_by_hand():
+    pixels = np.zeros((8, 128), dtype=np.uint8)
+    pixels[1:4, 1:4] = [[10, 20, 30], [40, 50, 60], [70, 80, 100]]
+    pixels[1:4, 10:13] = [[0, 0, 0], [0, 0, 100], [0, 100, 100]]
+    gx, gy = sobel(pixels)
+    edge, bins = edge_bins(gx, gy, 64)
+
+    # (30 + 120 + 100) - (10 + 80 + 70) and (70 + 160 + 100) - (10 + 40 + 30)
+    assert (gx[2, 2], gy[2, 2]) == (90, 250), (gx[2, 2], gy[2, 2])
+    assert edge[2, 2] and bins[2, 2] == 2, bins[2, 2]
+    assert (gx[2, 11], gy[2, 11]) == (300, 300), (gx[2, 11], gy[2, 11])
+    assert bins[2, 11] == 1, bins[2, 11]
+    assert not gx[0].any() and not gy[:, 0].any() and not gx[:, -1].any()
+
+    assert not edge_bins(gx, gy, 341)[0][2, 2] and edge_bins(gx, gy, 340)[0][2, 2]
+
+
+def test_tile_sums_round_down():
+    gx = np.zeros((8, 128), dtype=np.int32)
+    gy = np.zeros((8, 128), dtype=np.int32)
+    gx[3, 3], gy[3, 3] = -3, 5
+    gx[4, 12], gy[4, 12] = 100, 0
+    edge, bins = edge_bins(gx, gy, 64)
+    stats = tile_stats(gx, gy, edge, bins)
+    assert stats.sxy[0, 0] == -1, stats.sxy[0, 0]
+    assert stats.sxx[0, 0] == 0 and stats.syy[0, 0] == 0
+    assert stats.sxx[0, 1] == 156, stats.sxx[0, 1]
+    assert stats.hist[0, 1].tolist() == [1, 0, 0, 0]
+    assert tensor_word(156, 0, -1) == (0x1FFFFF << 42) | 156
+    assert hist_word([64, 1, 2, 3]) == 64 | (1 << 7) | (2 << 14) | (3 << 21)
+
+
+def test_classify_by_hand():
+    cases = [
+        ((100000, 0, 0, (64, 0, 0, 0)), (CLASS_BAR, 65535)),
+        ((50000, 50000, 0, (20, 0, 20, 0)), (CLASS_MATRIX, 25600)),
+        ((8000, 0, 0, (30, 0, 0, 0)), (CLASS_NONE, 0)),
+        ((50000, 50000, 0, (10, 10, 10, 10)), (CLASS_CLUTTER, 0)),
+        ((50000, 50000, 0, (2, 2, 2, 1)), (CLASS_NONE, 0)),
+    ]
+    for (sxx, syy, sxy, hist), want in cases:
+        got = classify_tile(sxx, syy, sxy, list(hist), RESET_SET)
+        assert got == want, (sxx, syy, sxy, hist, got, want)
+
+
+def test_painted_tiles():
+    settings = RESET_SET.with_size(128, 24)
+    ys, xs = np.mgrid[0:24, 0:128]
+    pixels = np.full((24, 128), 128, dtype=np.uint8)
+    pixels[:, 0:24] = np.where((xs[:, 0:24] // 2) % 2 == 1, 216, 40)
+    checker = ((xs[:6, :6] // 3) + (ys[:6, :6] // 3)) % 2 == 1
+    pixels[9:15, 49:55] = np.where(checker, 216, 40)
+    pixels[9:15, 81:87] = np.random.default_rng(1).integers(0, 256, (6, 6))
+    front = front_end(pixels, settings)
+    assert front.stats.hist[1, 1].tolist() == [64, 0, 0, 0], front.stats.hist[1, 1]
+    assert (front.classes[1, 1], front.scores[1, 1]) == (CLASS_BAR, 65535)
+    assert front.classes[1, 6] == CLASS_MATRIX, front.classes[1, 6]
+    assert front.classes[1, 10] == CLASS_CLUTTER, front.classes[1, 10]
+    assert front.classes[1, 15] == CLASS_NONE
+
+
+# ============================================================================
+# Pixel input
+# ============================================================================
+
+def test_framing():
+    settings = RESET_SET.with_size(128, 8)
+    good = frame_transfers(np.arange(1024, dtype=np.uint8).reshape(8, 128))
+    assert good[0] == (1, 0, 0x0100) and good[63][1] == 1 and good[62][1] == 0
+
+    early = list(good)
+    early[100] = (0, 1, early[100][2])
+    frames = split_stream(early + good[:70] + good, [settings] * 3)
+    assert [(f.aborted, f.ended) for f in frames] == [(True, True), (True, True), (False, True)]
+    assert [f.first_transfer for f in frames] == [0, 512, 582]
+    assert [f.end_transfer for f in frames] == [100, 582, 1093]
+    assert np.array_equal(frames[2].pixels, np.arange(1024, dtype=np.uint8).reshape(8, 128))
+
+
+# ============================================================================
+# Region merger
+# ============================================================================
+
+def merge(rows, **options):
+    classes = check_merge.parse_map(rows)
+    merger = RegionMerger(keep_tiles=True, **options)
+    closed, dropped = merger.run_frame(classes, np.ones_like(classes))
+    return closed, dropped, merger
+
+
+def test_merger_shapes():
+    u_shape = ["B...B..M", "B...B..M", "BBBBB.MM", "......M."]
+    closed, dropped, merger = merge(u_shape)
+    assert not dropped and not merger.faults
+    assert sorted(len(entry.region.tiles) for entry in closed) == [5, 9]
+    u_record = [entry for entry in closed if entry.region.count == 9][0]
+    assert (u_record.region.first_row, u_record.region.first_column) == (0, 0)
+    assert (u_record.region.left, u_record.region.right, u_record.last_row) == (0, 4, 2)
+    assert score_decode(u_record.region.score) == 9
+
+    closed, _, merger = merge(check_merge.DR1_MAP)
+    assert not merger.faults and max(entry.region.count for entry in closed) == 29
+    closed, _, merger = merge(check_merge.DR1_MAP, union_by_label=True)
+    assert merger.faults and max(entry.region.count for entry in closed) < 29
+
+
+def test_label_exhaustion():
+    rows = ["BMBMBMBM", "MBMBMBMB", "BBBBBBBB"]
+    closed, dropped, merger = merge(rows, label_bits=3)
+    assert dropped and merger.dropped_tiles == [(1, c) for c in range(8)]
+    assert len(closed) == 9 and not merger.faults
+
+
+def test_check_merge():
+    with contextlib.redirect_stdout(io.StringIO()):
+        good = check_merge.main(["--maps", "150"])
+        bad = check_merge.main(["--maps", "150", "--union-by-label"])
+    assert good == 0, "check_merge fails with unions by older root"
+    assert bad != 0, "check_merge passes with unions by label value"
+
+
+# ============================================================================
+# List stage
+# ============================================================================
+
+def closed_region(score, row, column):
+    return ClosedRegion(Region(CLASS_BAR, score_encode(score), 1, row, column, column, column),
+                        row)
+
+
+def test_list_stage():
+    assert form_list(7, [], False) == [(1, marker(MARK_EMPTY, 7))]
+    assert form_list(7, [], True) == [(1, (MARK_INCOMPLETE << 59) | 7)]
+    assert aborted_list(0x1234) == [(1, (MARK_ABORTED << 59) | 0x1234)]
+    assert reset_list() == [(1, MARK_RESET << 59)]
+
+    regions = [closed_region(100 + (k * 37) % 40, k // 8, k % 8) for k in range(40)]
+    words = form_list(3, regions, False)
+    assert len(words) == 32 and [tlast for tlast, _ in words] == [0] * 31 + [1]
+    keys = [((w >> 46) & 0xFFFF, 255 - ((w >> 28) & 0xFF)) for _, w in words]
+    assert keys == sorted(keys, reverse=True)
+    assert (words[0][1] >> 46) & 0xFFFF == score_encode(139)
+
+    ranked = sorted(regions, key=lambda entry: entry.rank_key(), reverse=True)[:32]
+    assert [word for _, word in words] == [entry.descriptor() for entry in ranked]
+
+    words = form_list(3, regions, False, dropped={5})
+    assert words[-1] == (1, marker(MARK_INCOMPLETE, 3)) and len(words) == 33
+
+    closed = closed_region(5000, 2, 9)
+    closed.last_row = 4
+    fields = (1 << 62) | (score_encode(5000) << 46) | (1 << 36) | (2 << 28) | (9 << 12) | (9 << 4)
+    assert closed.descriptor() == fields | (4 << 20)
+    assert closed.region.word() == fields | (9 << 20)
+
+
+def test_list_stage_sequence():
+    first, second, third = closed_region(300, 0, 1), closed_region(200, 0, 3), \
+        closed_region(100, 1, 5)
+    stage = ListStage()
+    stage.record(first)
+    stage.taken()
+    stage.record(second)
+    stage.frame_done(False)
+    stage.record(third)
+    stage.frame_done(False)
+    stage.frame_aborted()
+    stage.taken()
+    stage.frame_done(True)
+
+    frame_zero = [(0, second.descriptor()), (1, marker(MARK_INCOMPLETE, 0))]
+    assert stage.lists == [reset_list(), frame_zero, lost_list(1), lost_list(2),
+                           [(1, marker(MARK_INCOMPLETE, 3))]], stage.lists
+    assert form_list(0, [first, second], False, dropped={0}) == frame_zero
+    assert (stage.regions_dropped, stage.frames_lost) == (2, 2)
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+TESTS = [test_settings_pack, test_score_code, test_sobel_by_hand, test_tile_sums_round_down,
+         test_classify_by_hand, test_painted_tiles, test_framing, test_merger_shapes,
+         test_label_exhaustion, test_check_merge, test_list_stage, test_list_stage_sequence]
+
+
+def main():
+    passed = failed = 0
+    for test in TESTS:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print(f"FAIL {test.__name__}")
+            print("".join("  " + line for line in
+                          traceback.format_exc().splitlines(keepends=True)[-3:]), end="")
+        else:
+            passed += 1
+            print(f"ok   {test.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
