@@ -1,0 +1,171 @@
+========================
+Sifaka-RPE design review
+========================
+
+The plan was reviewed by working concrete cases through it step by step, with
+reviewers who had no part in it, once before design work (DR-1 to DR-13) and
+again later for six cases (DR-14 to DR-19), and the findings are listed in the
+following table. Sections cited are those of the document *Sifaka-RPE
+specification*, and the runs are the testbench's runs by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - A union by the smaller label with one parent read splits a region once
+       labels are reused. With labels 0 to 8 freed, row 5 ``#####..###``
+       leaves PARENT[9] = 2 and PARENT[2] = 0, and column 9 then reads 2,
+       which is not a root, and points 2 at 1. A region of 29 tiles leaves
+       as two descriptors. With fresh labels the case never shows.
+     - A union keeps the older root (opening row, then label), the opening
+       row is kept in PARENT and with the left run, and the one-read
+       invariant is stated (section 4.8).
+     - model/check_merge.py, labels
+   * - DR-2
+     - serious
+     - Settings applied at a start of frame reach the last tiles and the
+       close of the frame before, which are still in the pipeline. A change
+       of frame size misplaces that frame's border and last tile row.
+     - The set travels with the frame, and each unit loads it when the start
+       of frame reaches it (section 6).
+     - settings
+   * - DR-3
+     - serious
+     - The row-end work was budgeted at full width only. At the minimum width
+       only 384 cycles lie before the last tile row, and a close and flatten
+       over the whole tables takes 258 + 512.
+     - The row-end work is bounded by the tile columns, and the RTL asserts
+       that it has ended before the next row (sections 4.9 and 10.7).
+     - minwidth, with the RTL assertion
+   * - DR-4
+     - minor
+     - A HIST word of four 7-bit counts and a 7-bit edge count needs 35 bits,
+       and a bar code with 2-pixel modules puts 64 edge pixels in one bin.
+     - Four 7-bit counts only, the edge count being their sum.
+     - hist, with one patch of 2-pixel stripes for each bin
+   * - DR-5
+     - serious
+     - A core reset alone drops ``tvalid`` inside a list. Descriptors are
+       lost, the list never gets ``tlast`` and the next list is appended to
+       it, and an asynchronous fall can land in the DMA's setup window.
+     - The port flops are reset synchronously, and the first list after a
+       core reset is a reset marker with ``tlast`` (section 7).
+     - resets
+   * - DR-6
+     - serious
+     - A toggle handshake for the settings carries events, not values. After
+       a reset of one domain alone the core's set depends on the parity of
+       earlier commits. After an even number of commits and ``rst_n`` alone,
+       the core keeps a width of 2048 while the register reads 1024, and
+       every frame aborts.
+     - A four-phase handshake carries the whole set. The core asks for a
+       fresh copy after its reset and raises ``tready`` only when it has
+       arrived, and the APB side sends its reset values once after its own
+       reset.
+     - resets
+   * - DR-7
+     - serious
+     - Back-pressure held past the next frame's end loses whole lists without
+       a trace, and no frame-end bound can hold. Minimum frames with
+       ``tready`` low for 1,500 cycles lose two lists.
+     - A frame that ends while a list is pending is counted and gets a lost
+       marker after that list. The frame-end bound applies when the previous
+       list has been taken (section 5.2).
+     - backpressure
+   * - DR-8
+     - serious
+     - Revision B. After merges with reused labels the first-tile sector can
+       be wrong, because neither the older root nor the bounding box tells
+       which of two regions that opened in one row came first. With first
+       tiles at columns 5 and 10 of row 0, the survivor reports column 10.
+     - The record keeps the first-tile column, and a merged record takes the
+       first tile in raster order with its sector (section 4.7).
+     - labels and ranker in revision A, where the rule orders equal scores.
+       The sector itself is left to the testbench of revision B.
+   * - DR-9
+     - minor
+     - Settings written one register at a time can straddle a start of
+       frame, so a frame runs with a mix that software never wrote.
+     - Settings are handed over as one set at COMMIT.
+     - settings, which commits a two-register change across a start of frame
+   * - DR-10
+     - serious
+     - With a registered insert position, a record inserted in the cycle
+       after another meets an array that lacks the first. Scores 90, 80, 70
+       followed by 85 and 84 give 90, 84, 85, 80, 70.
+     - Each entry decides to hold, shift or load from its own compare in the
+       cycle of the move, and the RTL asserts the order (section 4.11).
+     - ranker, with the insert order of this case
+   * - DR-11
+     - minor
+     - An interrupt pin east of the centre of the south edge lies under the
+       south SRAM row.
+     - The interrupt pin is in the candidate pin zone (section 9).
+     - floorplan check
+   * - DR-12
+     - minor
+     - The second-last tile row has 6 lines of row-end time, not 7.
+     - Stated (section 5.1).
+     - minwidth, as DR-3
+   * - DR-13
+     - minor
+     - The first tile of the next minimum frame reaches the merger after
+       about 469 cycles, not 512.
+     - The margin over the close of the frame before is derived
+       (section 10.8).
+     - minwidth
+   * - DR-14
+     - serious
+     - A core reset let the ports complete transfers with logic already in
+       reset. ``rst_n`` falling between edges cleared the core at once, while
+       the synchronously reset port flops kept ``tready`` and ``tvalid`` high
+       until the next edge.
+     - Reset assertion is synchronized as well as release, and the port
+       flops clear one clock before the rest of the domain (section 7).
+     - resets
+   * - DR-15
+     - serious
+     - After back-pressure, a frame that contained a code could be reported
+       empty, because its only region was dropped while the previous list was
+       pending.
+     - The list of such a frame ends with an incomplete marker, which also
+       takes the place of the empty marker (section 4.13).
+     - backpressure
+   * - DR-16
+     - serious
+     - An abort early in a frame could overtake the close of the frame
+       before.
+     - The abort travels behind the last tile of the frame before, and its
+       marker follows that frame's list. When a list is pending, the single
+       marker is of kind lost (sections 4.6 and 4.13).
+     - framing, with an abort in the first line after a good frame
+   * - DR-17
+     - serious
+     - The region score and its merge rule were undefined, and a plain 16-bit
+       sum overflows.
+     - A 16-bit score code on a floating scale (section 4.10), and equal
+       scores ordered by the position of the first tile, independent of the
+       labels (section 4.11).
+     - ranker, hist, worstcase
+   * - DR-18
+     - serious
+     - A core reset could load settings that software had staged but never
+       committed.
+     - A committed copy in the APB domain, stable during a transfer, answers
+       the core's request (section 6).
+     - resets, registers
+   * - DR-19
+     - serious
+     - Nothing defined when the interrupt falls.
+     - The interrupt is a level while ``lists_done`` differs from LIST_ACK,
+       and LIST_ACK is carried by value on a channel of its own. Its
+       behaviour at each reset is defined in the document *Sifaka-RPE
+       interface*, sections 4 and 7.
+     - registers, resets

@@ -1,0 +1,1242 @@
+========================
+Sifaka-RPE specification
+========================
+
+1 Design
+========
+
+Sifaka-RPE is the code region proposal engine of a tunnel-scanner barcode
+reader. It finds 1D and 2D code regions in camera frames of up to
+2048 x 1536 8-bit pixels, so that the decode processor reads only those
+windows. Pixels arrive two per cycle on an AXI4-Stream port. Each frame is cut
+into tiles of 8 x 8 pixels, and every tile is classed from its gradient
+structure as none, bar, matrix or clutter. Neighbouring bar tiles and
+neighbouring matrix tiles are merged into regions, and the best regions of the
+frame leave as one ranked list of 64-bit descriptors on a second AXI4-Stream
+port. Thresholds, frame size and status are reached over APB3 on a clock of
+their own.
+
+The block is hardened flat in IHP SG13G2 as one level, ``sifaka_rpe``, with
+seven single-port SRAMs. This document describes revision A. Revision B adds
+angle-gated merging as a patch in the same outline, with the same pins and
+SRAM placement. Every sector field is 0 in revision A.
+
+The ports, the register map and the behaviour at the ports are specified in
+the document *Sifaka-RPE interface*.
+
+2 Units
+=======
+
+The units form one pipeline from west to east in the order of the following
+table. Each unit is one module. The cell counts are planning estimates, and
+measured counts are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 40 14 8
+
+   * - Unit
+     - Module
+     - Work
+     - Memories
+     - Planned cells
+   * - Pixel input
+     - ``rpe_pixel_in``
+     - Stream handshake, frame and line counters, framing checks
+     -
+     - 500
+   * - Gradient
+     - ``rpe_gradient``
+     - 3 x 3 Sobel on two pixels per cycle, edge test, orientation bin
+     - LB0, LB1
+     - 3,500
+   * - Tile accumulator
+     - ``rpe_tile_accum``
+     - Tensor sums and orientation histogram of each tile
+     - TENSOR, HIST
+     - 5,500
+   * - Tile classifier
+     - ``rpe_tile_class``
+     - Energy, coherence and parallelism tests, class and score
+     -
+     - 5,000
+   * - Region merger
+     - ``rpe_region_merge``
+     - Tile labelling, union-find, region records, region close
+     - LABEL, PARENT, REGION
+     - 5,500
+   * - Ranker and list stage
+     - ``rpe_ranker``
+     - Sorted array of the best regions of a frame in flops, list forming
+     -
+     - 7,000
+   * - Candidate output
+     - ``rpe_cand_out``
+     - Descriptor stream, list count, interrupt
+     -
+     - 500
+   * - Register block
+     - ``rpe_apb_regs``, ``rpe_cdc``
+     - APB3 registers, crossings between the two clocks
+     -
+     - 2,000
+   * - Wrapped cells
+     - ``rpe_sram_256x64``, ``rpe_sram_256x32``, ``rpe_sram_256x16``,
+       ``rpe_clock_gate``, ``rpe_sync``, ``rpe_reset_sync``
+     - Kit SRAMs, clock gates, synchronizers
+     -
+     - 1,000
+
+The planned total is 30,500 instances, counted as the cells of the
+synthesized netlist (buffers and ties included) plus the seven SRAMs. The only
+top-level parameter is ``RANK_DEPTH``, the number of ranker entries. It is 32
+by default and may be set from 16 to 48 at about 220 cells an entry. Shared
+constants are kept in the package ``rpe_pkg``.
+
+The pixel input, gradient, tile accumulator and tile classifier form the
+front end, which delivers one tile event at a time to the back end (region
+merger, ranker and candidate output). The back end accepts every event, so there is
+no back-pressure between the two.
+
+3 Memories
+==========
+
+All seven memories are single-port IHP SRAMs 118.78 um tall, listed in the
+following table with their accesses in one tile slot of four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 36 22
+
+   * - Name
+     - Macro, width
+     - Contents, per tile column or label
+     - Accesses per tile slot
+   * - LB0, LB1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 um
+     - The two previous pixel lines, 8 pixels a word
+     - 1 read and 1 write, roles rotating each line
+   * - TENSOR
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Tensor sums of the tile row in progress
+     - 1 read, 1 write
+   * - HIST
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 um
+     - Orientation histogram of the tile row in progress
+     - 1 read, 1 write
+   * - LABEL
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.8 um
+     - Label and class of the previous tile row
+     - 1 read of the next column, 1 write
+   * - PARENT
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - Union-find parent and opening row of each label
+     - 1 read, 1 write
+   * - REGION
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Region record of each label
+     - 1 read of the upper record, 1 write of the run's record, plus the
+       close sweep
+
+Each macro sits behind a wrapper ``rpe_sram_256xN`` with the ports ``clk``,
+``enable``, ``write``, ``address[7:0]``, ``write_data`` and ``read_data``. The
+wrapper ties the byte mask to all ones, ``A_DLY`` to 1 and every BIST input to
+0, and reads when ``enable`` is 1 and ``write`` is 0. Read data is valid in the
+cycle after the read and holds until the next read. Every read is captured in
+a flop placed beside the macro's pins, with no logic between the macro output
+and that flop, and addresses and write data come straight from flops.
+
+The word layouts are given in the following table. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Memory
+     - Bits
+     - Field
+   * - LB0, LB1
+     - [8i+7:8i]
+     - Pixel 8w+i of the line, in word w (i = 0 .. 7)
+   * - TENSOR
+     - [20:0]
+     - Sxx
+   * -
+     - [41:21]
+     - Syy
+   * -
+     - [62:42]
+     - Sxy, two's complement
+   * - HIST
+     - [6:0], [13:7], [20:14], [27:21]
+     - h0, h1, h2, h3, edge pixels of the tile in orientation bins 0 to 3
+   * - LABEL
+     - [7:0]
+     - Label
+   * -
+     - [9:8]
+     - Class
+   * -
+     - [13:10]
+     - Sector
+   * -
+     - [14]
+     - ``left_lost``, set where a union at this column was lost by the left
+       run's root
+   * - PARENT
+     - [7:0]
+     - Parent label
+   * -
+     - [15:8]
+     - Tile row in which the parent's region opened
+   * - REGION
+     - [63:62]
+     - Class
+   * -
+     - [61:46]
+     - Score code (section 4.10)
+   * -
+     - [45:36]
+     - Tile count, saturating at 1023
+   * -
+     - [35:28]
+     - First row
+   * -
+     - [27:20]
+     - Column of the first tile
+   * -
+     - [19:12]
+     - Left column
+   * -
+     - [11:4]
+     - Right column
+   * -
+     - [3:0]
+     - Sector of the first tile
+
+Tile coordinates are 8 bits (256 columns, 192 rows) and labels are 8 bits, so
+at most 256 regions are open at once. The last row of a region is not stored,
+because it follows from the row at which the region closes. The flags of each
+label (in use, extended in this row, merged as a child in this row) are flop
+maps of 256 bits.
+
+4 Function
+==========
+
+4.1 Settings set
+----------------
+
+The core works on one settings set of 63 bits, packed as in the following
+table. The register fields that hold the same values, with their ranges and
+reset values, are given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Use
+   * - [8:0]
+     - ``width_tiles``
+     - TW, frame width in tiles, W = 8 TW pixels
+   * - [16:9]
+     - ``height_tiles``
+     - TH, frame height in tiles, H = 8 TH lines
+   * - [27:17]
+     - ``edge_thr``
+     - Edge threshold on \|Gx\| + \|Gy\|
+   * - [43:28]
+     - ``energy_min``
+     - Least tile energy of a code tile
+   * - [50:44]
+     - ``edge_min``
+     - Least edge count of a code tile
+   * - [54:51]
+     - ``coh_min``
+     - Coherence threshold, in sixteenths
+   * - [58:55]
+     - ``par_min``
+     - Share of the largest bin in a bar tile, in sixteenths
+   * - [62:59]
+     - ``mat_min``
+     - Share of the larger bin pair in a matrix tile, in sixteenths
+
+The smallest frame is 128 x 8 pixels.
+
+4.2 Pixel input and framing
+---------------------------
+
+Each transfer carries two pixels, the even-x pixel in ``tdata[7:0]`` and the
+next one in ``tdata[15:8]``. ``tuser`` marks the first transfer of a frame and
+``tlast`` the last transfer of each line. The pixel input counts x, the
+transfer in the line (0 to W/2 - 1), and y, the line (0 to H - 1). It is in
+one of two states, WAIT_SOF (after a reset, after a frame end, after an abort)
+and IN_FRAME. The transfers are handled as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - State
+     - Transfer
+     - Action
+   * - WAIT_SOF
+     - ``tuser`` = 0
+     - Discarded, not counted
+   * - WAIT_SOF
+     - ``tuser`` = 1
+     - Starts a frame with this transfer as its first pixel pair, loads the
+       frame's set and sets x = y = 0
+   * - IN_FRAME
+     - ``tuser`` = 1
+     - Aborts the frame in progress and starts a new one as in WAIT_SOF
+   * - IN_FRAME
+     - ``tlast`` differs from (x = W/2 - 1)
+     - Aborts the frame, discards the transfer, goes to WAIT_SOF
+   * - IN_FRAME
+     - x = W/2 - 1, y = H - 1, ``tlast`` = 1
+     - Ends the frame, goes to WAIT_SOF
+
+The ``tlast`` of a transfer that starts a frame is not checked, because that
+transfer is always the first of its frame.
+
+Frames are numbered from 0 in the order in which they start after a core
+reset, modulo 2^16. Every started frame ends exactly once, normally or
+aborted, and the ends reach the list stage in frame order.
+
+4.3 Gradient and edge bins
+--------------------------
+
+For a pixel P[y][x] with 1 <= x <= W - 2 and 1 <= y <= H - 2 the gradient is
+
+.. code-block:: text
+
+   Gx = (P[y-1][x+1] + 2 P[y][x+1] + P[y+1][x+1]) - (P[y-1][x-1] + 2 P[y][x-1] + P[y+1][x-1])
+   Gy = (P[y+1][x-1] + 2 P[y+1][x] + P[y+1][x+1]) - (P[y-1][x-1] + 2 P[y-1][x] + P[y-1][x+1])
+
+Gx and Gy are 11-bit signed, and both are 0 on the border of the frame
+(x = 0, x = W - 1, y = 0, y = H - 1). Row y is filtered while line y + 1
+arrives, with lines y - 1 and y read from LB0 and LB1. Because row H - 1 is
+zero, the last tile row is complete when the frame's last line has arrived.
+
+A pixel is an edge pixel when \|Gx\| + \|Gy\| >= ``edge_thr``. With
+``edge_thr`` = 0 every pixel is an edge pixel, border pixels included. With
+ax = \|Gx\| and ay = \|Gy\|, an edge pixel falls into the orientation bin given
+by the first of these tests that holds:
+
+1. 5 ay <= 2 ax gives bin 0.
+2. 5 ax <= 2 ay gives bin 2.
+3. Gx Gy > 0 gives bin 1.
+4. Otherwise the bin is 3.
+
+4.4 Tile sums
+-------------
+
+Tile (r, c) holds the pixels of lines 8r to 8r + 7 and columns 8c to 8c + 7.
+For each pixel the accumulator forms
+
+.. code-block:: text
+
+   txx = (Gx * Gx) >>> 6      tyy = (Gy * Gy) >>> 6      txy = (Gx * Gy) >>> 6
+
+where >>> is the arithmetic shift, so that each term is rounded toward minus
+infinity. Sxx, Syy and Sxy are the sums of these terms over the tile's 64
+pixels. Sxx and Syy are below 2^20 and \|Sxy\| is below 2^20, so each fits
+its 21-bit field. The histogram counts h0 to h3 are the tile's edge pixels in
+each bin (0 to 64, 7 bits), and the edge count E = h0 + h1 + h2 + h3 is not
+stored.
+
+TENSOR and HIST are read, updated and written once per tile column in every
+pixel row. The first pixel row of a tile row writes without reading.
+
+4.5 Tile classifier
+-------------------
+
+The classifier computes, from the sums of one tile,
+
+.. code-block:: text
+
+   sum    = Sxx + Syy                         (21 bits)
+   energy = sum >> 5                          (16 bits)
+   s      = max(0, bitlen(sum) - 12)          bitlen(0) = 0
+   a = Sxx >> s     b = Syy >> s     xy = Sxy >>> s
+   num = (a - b)^2 + 4 xy^2
+   den = (a + b)^2
+   coherent = (16 num >= coh_min * den)
+   hmax = max(h0, h1, h2, h3)
+   if h0 + h2 >= h1 + h3:  psum = h0 + h2,  pmin = min(h0, h2)
+   else:                   psum = h1 + h3,  pmin = min(h1, h3)
+
+and then classes the tile by the first row of the following table that holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Condition
+     - Class
+     - Tile score (16 bits)
+   * - energy < ``energy_min`` or E < ``edge_min``
+     - none (0)
+     - 0
+   * - coherent and 16 hmax >= ``par_min`` * E
+     - bar (1)
+     - min(65535, 16 E hmax)
+   * - 16 psum >= ``mat_min`` * E and 8 pmin >= E
+     - matrix (2)
+     - min(65535, 16 E psum)
+   * - otherwise
+     - clutter (3)
+     - 0
+
+Bar and matrix are the code classes. Tiles reach the merger in raster order,
+one every four cycles, during the first line of the next tile row. The tiles
+of the last tile row reach it during the frame's last line.
+
+4.6 Tile events
+---------------
+
+The front end hands each tile to the merger as one event of the following
+table. Events are at least four cycles apart and in frame order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Meaning
+   * - ``tile_valid``
+     - A tile event
+   * - ``tile_row[7:0]``, ``tile_col[7:0]``
+     - Tile position r, c
+   * - ``tile_class[1:0]``, ``tile_score[15:0]``
+     - Class and tile score
+   * - ``tile_sector[3:0]``
+     - Orientation sector, 0 in revision A
+   * - ``tile_row_end``
+     - Last tile of its row
+   * - ``tile_frame_end``
+     - Last tile of the frame (``tile_row_end`` is then 1 too)
+   * - ``frame_abort``
+     - One-cycle pulse that aborts the frame in progress, never with
+       ``tile_valid``
+
+The abort of frame N + 1 is emitted after the last tile of frame N, however
+early in frame N + 1 it happens.
+
+4.7 Region merger
+-----------------
+
+The merger labels code tiles from their left and upper neighbours. Two tiles
+join only if they have the same class. The left run is held in registers
+(``left_valid``, ``left_root``, ``left_open``, ``left_class``,
+``left_sector``), together with the cached record of the run's root.
+``left_valid`` is 0 at the start of every row. The key of a root x is
+(opening row of x, x), and a smaller key belongs to the older region.
+
+For a code tile (r, c) of class k and tile score t:
+
+1. The upper neighbour is valid when r > 0 and ``LABEL[c].class`` = k. Then
+   u = ``LABEL[c].label`` and one read gives (U, Uo) = PARENT[u]. U is a root
+   (section 4.8).
+2. The tile joins left when ``left_valid`` = 1 and ``left_class`` = k, and
+   joins up when the upper neighbour is valid.
+3. With neither, the lowest free label n is allocated, PARENT[n] = (n, r), and
+   a new record is started. With no free label the tile is dropped and
+   counted, its frame becomes incomplete, and the tile is treated as class
+   none from then on.
+4. With left only the root is ``left_root``. With up only, or with both and
+   U = ``left_root``, the root is U.
+5. With both and U different from ``left_root``, the two regions are united.
+   S is the one of the two with the smaller key and X is the other.
+   PARENT[X] = (S, opening row of S), X is marked as a child in this row, the
+   record of S absorbs the record of X, and ``LABEL[c].left_lost`` is set when
+   X is ``left_root``. The root is S.
+6. The tile is added to the root's record, the root is marked as extended in
+   this row, LABEL[c] = (root, k, sector, ``left_lost``), and the left run
+   becomes (1, root, opening row of root, k, sector).
+
+A tile of class none or clutter writes LABEL[c] = (0, class, 0, 0), a
+dropped tile writes LABEL[c] = (0, none, 0, 0), and both clear
+``left_valid``.
+
+The records change by the rules of the following table. Score sums are formed
+on decoded values and encoded again (section 4.10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Record
+   * - New region
+     - Class k, score enc(t), count 1, first tile (r, c) with its sector, left
+       and right column c
+   * - Tile added
+     - count = min(1023, count + 1), score = enc(dec(score) + t),
+       left = min(left, c), right = max(right, c)
+   * - Union with the tile
+     - count = min(1023, count(S) + count(X) + 1),
+       score = enc(dec(score(S)) + dec(score(X)) + t), first tile and its
+       sector from the record whose first tile comes first in raster order
+       (smaller first row, then smaller first column), left and right the
+       extremes of both records and c
+
+The first tile is taken in raster order whichever root survives, so the rank
+key of a region (section 4.11) does not depend on the labels.
+
+4.8 One parent read per tile
+----------------------------
+
+The merge loop reads PARENT once per tile and takes what it reads as a root.
+This holds for three reasons.
+
+1. At the start of a tile row every label held in LABEL is a root, because the
+   flatten of the previous row end (section 4.9) wrote the final root into
+   every code column.
+2. A union keeps the region that opened in the earlier tile row, ties going
+   to the smaller label. The opening row of a root is therefore the top row of
+   its region.
+3. Let u, read at column c, have lost a union earlier in the row to S. The
+   tiles of u in the previous row, at the union and at column c, are joined by
+   a path of u's region through the rows above, and the path closes a pocket
+   over the row between them. A region that meets S between the two columns
+   reaches the previous row only inside the pocket, below the path, so it
+   opened later than u, and u opened no earlier than S. Such a region cannot
+   win against S, so S is still a root when column c reads PARENT[u].
+
+Within the row, a run whose root loses to an upper region at a later column
+leaves its earlier LABEL entries pointing at the loser. These chains are
+repaired by the flatten, which works from right to left and re-points the
+loser (marked by ``left_lost``) before it reaches the loser's own columns.
+
+The check model/check_merge.py runs the merger's exact algorithm from the
+reference model against a flood-fill labeller, on the tile map of the failing
+case of the design review and on random tile maps with reduced label widths,
+so that labels are reused and run out. It fails on any PARENT read that is
+not a root, on any LABEL entry that is not a root after the flatten, on any
+region that differs from the flood fill, and on any record field that
+disagrees with the region's tiles. With the option that decides unions by
+label value alone it shows the region split that the key prevents. The RTL
+asserts in simulation that U is a root.
+
+4.9 Row end, frame end and abort
+--------------------------------
+
+After the last tile of a row r < TH - 1 the merger does two pieces of work,
+which may overlap.
+
+Flatten
+   For the columns from TW - 1 down to 0, where LABEL[c] holds a code class
+   with label S: (F, Fo) = PARENT[S] and LABEL[c] = (F, class, sector, 0). If
+   ``LABEL[c].left_lost`` was set, X is the label of column c - 1 before its
+   own flatten, and PARENT[X] = (F, Fo).
+
+Close
+   Every label that is in use, not a child and not extended in row r closes,
+   because its region gained no tile in row r. Its record leaves for the
+   ranker with last row r - 1, in increasing label order. The close is a
+   sweep that reads REGION for every label from 0 to the highest label
+   allocated in the frame, one a cycle.
+
+Then the labels of children and of closed regions are freed, and the extended
+and child maps are cleared. The row-end work takes at most 4 TW + 16 cycles,
+and the RTL asserts that it has ended when the next row's first tile arrives.
+Section 10.7 derives the time that is available.
+
+After the last tile of the frame there is no flatten. Every label that is in
+use and not a child closes, in increasing label order, with last row TH - 1 if
+it was extended in that row and TH - 2 otherwise. All maps are then cleared
+and ``frame_done`` goes to the ranker. The frame is incomplete if any of its
+tiles was dropped for lack of a label.
+
+An abort makes the merger abandon the frame at once, in the middle of a row or
+of row-end work. All maps are cleared, nothing more is sent for that frame,
+and ``frame_aborted`` goes to the ranker after the previous frame's records
+and its ``frame_done``.
+
+4.10 Score code
+---------------
+
+A region score is a 16-bit code {e[4:0], m[10:0]} with
+
+.. code-block:: text
+
+   dec(e, m) = m                          if e = 0
+             = (2048 + m) << (e - 1)      otherwise
+
+   enc(v)    = {0, v}                     if v < 2048
+             = {n - 11, (v >> (n - 12)) - 2048}   otherwise, n = bitlen(v)
+
+for values v below 2^32. The encoding truncates, and an unsigned compare of
+two codes orders their values. The largest true region score is
+49,152 tiles x 65,535 = 3,221,176,320, which is below 2^32, and the truncated
+sums never exceed the true ones.
+
+4.11 Ranker
+-----------
+
+Each closed region reaches the ranker as its record and last row. The rank key
+is the 32-bit value {score, 255 - first row, 255 - first-tile column}, and a
+higher key ranks first. Two regions of one frame never share a first tile, so
+keys are unique within a frame, and equal scores are ordered by the position
+of the first tile.
+
+The ranker holds up to ``RANK_DEPTH`` entries in flops in descending key
+order. For an insert, every entry decides from its own compare with the new
+key, and its neighbour's compare, whether to hold, to take the entry above or
+to load the new record, in the same cycle as the move. A full array drops its
+smallest entry, or the new record if that is the smallest. One record can be
+inserted every cycle, back to back. The RTL asserts that the valid entries are
+strictly descending after every cycle.
+
+4.12 Descriptors and markers
+----------------------------
+
+A list holds descriptors, one for each ranked region, and markers. A
+descriptor has the layout of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - Class, 1 bar, 2 matrix
+   * - [61:46]
+     - Score code
+   * - [45:36]
+     - Tile count
+   * - [35:28]
+     - First row
+   * - [27:20]
+     - Last row
+   * - [19:12]
+     - Left column
+   * - [11:4]
+     - Right column
+   * - [3:0]
+     - Sector of the first tile
+
+A marker has class 0 in [63:62], its kind in [61:59] and a frame number in
+[15:0], and all its other bits are 0. The kinds are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Kind
+     - Name
+     - Sent as
+   * - 1
+     - empty
+     - The whole list of a frame that closed no region and is not incomplete
+   * - 2
+     - aborted
+     - The whole list of a frame aborted by a framing error
+   * - 3
+     - reset
+     - The first list after a core reset, with frame number 0
+   * - 4
+     - lost
+     - The whole list of a frame that ended while an earlier list was pending
+   * - 5
+     - incomplete
+     - The last word of the list of a frame that lost a tile or a region
+
+4.13 List stage
+---------------
+
+The list stage is in the ranker. It is in state COLLECT while the regions of
+the current frame are inserted, and in state SEND while a list is pending or
+being sent. Every frame gets exactly one list, in frame order, and the last
+word of a list has ``tlast``.
+
+* At ``frame_done`` in COLLECT, the list is the array's entries in order,
+  followed by an incomplete marker if the frame is incomplete. An empty array
+  and a complete frame give a single empty marker. The state becomes SEND.
+* At ``frame_aborted`` in COLLECT, the array is cleared and the list is a
+  single aborted marker. The state becomes SEND.
+* In SEND, a record that arrives is dropped and counted, and the frame it
+  belongs to (the frame in progress at the merger) is marked incomplete. A
+  ``frame_done`` or ``frame_aborted`` that arrives in SEND makes its frame
+  lost. The frame is counted, and its list is a single lost marker.
+* Lost markers are sent after the pending list, one list each, in frame
+  order, with consecutive frame numbers.
+* After a core reset the list stage starts in SEND with the reset marker.
+
+The list stage returns to COLLECT when the last pending word, lost markers
+included, has been accepted. Frame numbers count frame ends at the list stage
+since the core reset, starting at 0, so they equal the numbers of the pixel
+input.
+
+4.14 Candidate output and interrupt
+-----------------------------------
+
+The candidate port sends each list at one word a cycle while ``tready`` is
+high. ``lists_done`` (8 bits, wrapping) counts the accepted words with
+``tlast`` since the core reset, and ``lists_acked`` is the core's copy of the
+LIST_ACK register, 0 after a core reset. The interrupt is the registered level
+``lists_done != lists_acked``.
+
+4.15 Status events
+------------------
+
+The core counts the events of the following table and keeps a sticky flag
+for each. The counters saturate, and all are cleared by a core reset.
+Their register fields are given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Event
+     - Source
+     - Counter and flag
+   * - Frame started
+     - ``rpe_pixel_in``
+     - Frames started
+   * - Frame aborted
+     - ``rpe_pixel_in``
+     - Frames aborted, flag frame aborted
+   * - Tile dropped, no free label
+     - ``rpe_region_merge``
+     - Tiles dropped, flag tile dropped
+   * - Region dropped in SEND
+     - ``rpe_ranker``
+     - Regions dropped, flag region dropped
+   * - Frame lost
+     - ``rpe_ranker``
+     - Frames lost, flag frame lost
+
+5 Timing
+========
+
+5.1 Frame timing
+----------------
+
+A line takes W/2 cycles and a frame W H / 2 cycles, with no gap between lines
+or frames. Because row y is filtered while line y + 1 arrives, tile row r is
+complete during line 8r + 8, the first line of the next tile row, and its
+tiles reach the merger during that line. The merger and ranker are thus busy
+during one line in eight. The last tile row is complete during the frame's
+last line, one line earlier than the others.
+
+The row-end work of row r runs in the lines between its tiles and those of
+row r + 1. That is 7 lines for every row but the second-last, which has 6
+lines because the last tile row comes one line early.
+
+5.2 Frame-end budget
+--------------------
+
+The ranked list is complete when the first word of a frame's list is offered
+on the candidate port. The specification's limit is 300 cycles from the
+handshake of the frame's last pixel to ``tvalid`` of that word, provided that
+the previous list had been taken. The worst case has 256 open regions at the
+end of a 2048-wide frame. The budget is split as in the following table, and
+the planned pipeline depths are given beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Planned
+     - Budget
+     - Unit
+   * - Gradient and edge pipeline, accumulator and classifier, to the last
+       tile
+     - 16
+     - 20
+     - front end
+   * - Merge of the last tile
+     - 6
+     - 6
+     - merger
+   * - Close sweep over 256 labels, one REGION read a cycle, plus the read
+       and hand-over cycles
+     - 258
+     - 258
+     - merger
+   * - Ranker insert and output register, to ``tvalid``
+     - 3
+     - 5
+     - ranker
+   * - Total
+     - 283
+     - 289
+     -
+
+The budget leaves 11 cycles of the limit unallocated. The close is the only
+step that grows with the number of regions, at one cycle a label. The
+testbench checks the limit on every frame of every run whose previous list
+had been taken, and the workload run reports the largest value as a figure.
+
+5.3 Throughput
+--------------
+
+The pixel port's ``tready`` stays high once the core holds a settings set, so
+frames run back to back at two pixels a cycle. At the core clock this is
+280 Mpixel/s, and a full frame of 1,572,864 cycles takes 11.23 ms, or 89.0
+frames a second. The close-out of frame N overlaps frame N + 1. The
+specification's goal is at least 1,995 pixels accepted per 1,000 cycles,
+measured in the testbench's workload run from the first to the last pixel over
+back-to-back frames with the source never idle.
+
+6 Settings handover
+===================
+
+Settings are written over APB into staged registers and handed to the core as
+one set when software commits them. The committed copy stays in the APB
+domain, and the four-phase settings channel carries all 63 bits to the core,
+which keeps the last set it captured (``set_pending``). The set travels with
+the frame. The pixel input loads ``set_pending`` into the frame's set at each
+start of frame. It marks every pixel pair with its place in the frame (end of
+line, last word of a line, last line), so the frame size travels with the
+data, and the row and frame ends of the tiles follow from these marks. The
+start of frame passes down the pipeline as a marker, and the gradient unit
+and the classifier load their thresholds from the frame's set when the marker
+reaches them. The last tiles and the close-out of frame N therefore still use
+frame N's set while frame N + 1 arrives.
+
+A set that is committed while a frame is in progress takes effect at the next
+start of frame after it has arrived, and a set committed one register at a
+time can never mix with the previous one.
+
+7 Resets
+========
+
+Each clock domain has its own reset input (``rst_n`` for ``clk``,
+``apb_presetn`` for ``apb_pclk``) and its own reset synchronizer,
+``rpe_reset_sync``. The synchronizer is a chain of four flops without reset,
+so both the assertion and the release are synchronized and no asynchronous
+edge of the reset input reaches any other flop. The second stage is the
+synchronous reset of the domain's port flops, and the fourth stage is the
+asynchronous reset of every other flop. The port flops therefore clear one
+clock before the rest of the domain, and no port accepts a transfer while the
+logic behind it is in reset. The clock must run while a reset is held
+(interface document, section 7). In scan modes (``test_mode`` = 1) both outputs follow the
+reset input directly.
+
+A core reset alone clears every frame in progress, the open regions, any list
+in progress or pending, the lost-frame count, the status counters and flags,
+``lists_done`` and the core's copy of LIST_ACK. After the release the core
+asks for a fresh copy of the committed settings and holds the pixel port's
+``tready`` low until it has arrived. The first list after a core reset is a
+reset marker, which closes any list that the DMA still had open. The APB side
+runs on undisturbed, and an access that needs the core while it is in reset
+completes at once with an error.
+
+An APB reset alone returns every register and the committed copy to their
+reset values. The APB side then sends that copy to the core once, and the core
+applies it at the next start of frame. LIST_ACK returns to 0 and is not sent,
+and a status read or acknowledge transfer in flight is abandoned. The core
+runs on undisturbed.
+
+The sequence at the ports and the outcome of accesses around each reset are
+given in the interface document.
+
+8 Clocks, modes and test
+========================
+
+8.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, with the periods and
+uncertainties of the following table. Timing is signed off at the slow corner
+(1.08 V, 125 C) with 5 % on-chip variation, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 22 22
+
+   * - Clock
+     - Use
+     - ``func``
+     - ``shift``
+     - Setup / hold uncertainty
+   * - ``clk``
+     - Core, 140 MHz
+     - 7.14 ns
+     - 40 ns
+     - 0.21 / 0.05 ns
+   * - ``apb_pclk``
+     - APB, 50 MHz
+     - 20 ns
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+All core flops are clocked on the rising edge of ``clk`` and all APB flops on
+the rising edge of ``apb_pclk``. Every path between the clocks passes through
+``rpe_cdc``. Each request, acknowledge and state signal that crosses goes
+through a two-flop synchronizer (``rpe_sync``) whose first stage feeds only
+the second. The data that crosses (settings, acknowledge value, status word)
+is held stable by a four-phase handshake while it is sampled. These crossing paths and the
+paths from the asynchronous reset inputs are bounded by a maximum delay of one
+core clock period.
+
+The crossings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Crossing
+     - Direction
+     - Carries
+   * - Settings channel
+     - APB to core
+     - The committed set, four-phase, started by a commit, by an APB reset
+       or by the core's request ``want``
+   * - Acknowledge channel
+     - APB to core
+     - LIST_ACK by value and the accumulated status clear mask, four-phase
+   * - Status channel
+     - core to APB
+     - One status word, selected by a word index, four-phase
+   * - ``core_up``
+     - core to APB
+     - 1 while the core is out of reset
+   * - ``want``
+     - core to APB
+     - The core asks for a fresh settings set after its reset
+
+8.2 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``func`` the inputs ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1, every clock gate is open through
+its test enable and the reset synchronizers are bypassed, so the reset inputs
+must be held high while the chains shift.
+
+Scan is full scan with 8 chains, so that no chain mixes clocks. Chains 0 to 6
+are on ``clk`` and chain 7 is on ``apb_pclk``. The flops become scan flops at
+the floorplan and the chains are stitched later in the flow. In the RTL the
+inputs ``scan_in`` are unread and the outputs ``scan_out`` are tied to 0. The
+SRAMs are not in the chains.
+
+8.3 Clock gating
+----------------
+
+Clock gates are the kit's integrated gate ``sg13g2_slgcp_1`` behind the
+wrapper ``rpe_clock_gate`` (ports ``clk``, ``enable``, ``test_enable``,
+``gated_clk``). Every register bank of 16 bits or more that is loaded together
+under one enable is clocked through a gate in the RTL, whose enable is the
+load condition and whose test enable is ``scan_en``. Synthesis adds a gate of
+the same kind, also with ``scan_en`` as test enable, to every other bank of
+four or more flops that share an enable. Other flops are clocked directly.
+
+9 Floorplan and clocking
+========================
+
+The outline is 4:1 with the long edges east-west, between the image
+compressor to the north and the decode subsystem to the south. The SRAMs stand
+in two rows along the long edges, so that the logic band between them is
+unbroken and the 64-bit paths between the accumulator, the classifier and the
+region table stay inside the band. The north row is placed R0 with its pins
+facing south, and the south row is mirrored (MX) with its pins facing north.
+Each unit sits across the band from its memories, in data-flow order. The rows
+are filled from west to east as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Row
+     - West to east
+   * - North
+     - LB0, TENSOR, REGION
+   * - South
+     - APB pin zone and register block, LB1, HIST, PARENT, LABEL, candidate
+       pin zone and ranker
+
+Signals cannot cross an SRAM from north to south, because Metal2 and Metal4
+are blocked over the macros and TopMetal1 carries power. The south-edge pins
+therefore stay in the two zones that no SRAM covers. The north row starts at
+the west end of the core. The south row starts east of the APB pin zone and
+leaves the candidate pin zone free at its east end. Every macro has a keep-out
+halo of 10 um and the macros of a row are 10 um apart. The pins are placed by
+interface in a fixed order, so that both revisions get the same pinout, as in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - West, within the logic band, Metal3
+     - Test pins, ``rst_n``, ``clk``, pixel input
+   * - South, west end, Metal2
+     - ``apb_pclk``, ``apb_presetn``, APB
+   * - South, east end, Metal2
+     - ``irq_frame_done``, candidate port
+   * - North and east
+     - No signal pin
+
+Signals are routed on Metal1 to Metal5. The power grid uses Metal5 and
+TopMetal1. TopMetal1 straps run north-south over the whole core and are the
+block's supply pins. Metal5 straps run east-west over every SRAM, where they
+pick up the macros' Metal4 supply pins, and over the logic band. The Metal1
+follow-pin rails are joined to TopMetal1 by via stacks. Each Metal5 strap is
+centred on a Metal1 rail of its own net, so that no via stack crosses a Metal5
+strap of the other net. TopMetal2 belongs to the chip and is not used. The static drop is computed with feed points where the chip's
+TopMetal2 straps are assumed to cross, and the specification's limit is 3 % of
+the supply on each rail.
+
+The core clock enters on the west edge and is distributed by a balanced tree
+along the long axis. The SRAM clock pins are on the register tree and balanced
+with the flops, because the SRAM read path has little margin (section 10.5).
+The APB clock enters at the west end of the south edge, where the register
+block sits. Skew and insertion delay are measured by the project's own
+scripts.
+
+If the core measured at RTL freeze is too short for the north row, PARENT and
+LABEL move to the north row and REGION to the south row before anything else
+is changed.
+
+10 Derived sizes and margins
+============================
+
+10.1 Core outline
+-----------------
+
+Utilization is the standard-cell area of the synthesized, scan-inserted
+netlist over the core area less the SRAM area, and it is 51 % at RTL freeze.
+The planned cell area is 0.56 mm^2. The SRAM area follows from the macro
+sizes in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Macro
+     - Count
+     - Area
+   * - 256x64, 784.48 x 118.78 um
+     - 4
+     - 372,722 um^2
+   * - 256x32, 416.64 x 118.78 um
+     - 1
+     - 49,488 um^2
+   * - 256x16, 236.8 x 118.78 um
+     - 2
+     - 56,254 um^2
+   * - Total
+     - 7
+     - 478,465 um^2
+
+The core area is 0.478 mm^2 + 0.56 mm^2 / 0.51 = 1.577 mm^2, which gives a
+core of 2,511 x 628 um at 4:1. The floorplan rounds the height up to whole
+standard-cell rows of 3.78 um and the width to whole sites of 0.48 um, so the
+planned netlist gets a core of 2,525.28 x 631.26 um (167 rows) at 50.2 %. The
+die adds a margin of 10.08 um on the west and east and 11.34 um on the south
+and north. The final outline is fixed at RTL freeze from the measured netlist
+by the same rule. Revision B, at 33,000 planned instances and the same average
+cell size, fills this outline to 54.3 %.
+
+10.2 SRAM rows
+--------------
+
+The rows are checked against the core length in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Row
+     - Starts at
+     - Ends at
+     - Free to the east
+   * - North, LB0, TENSOR, REGION
+     - 0 um
+     - 2,373.44 um
+     - 151.84 um
+   * - South, LB1, HIST, PARENT, LABEL
+     - 240 um
+     - 1,944.72 um
+     - 580.56 um
+   * - North after the swap, LB0, TENSOR, PARENT, LABEL
+     - 0 um
+     - 2,072.56 um
+     - 452.72 um
+   * - South after the swap, LB1, HIST, REGION
+     - 240 um
+     - 2,245.60 um
+     - 279.68 um
+
+The south row sits on the south edge of the core and the north row on the
+highest row boundary that fits it, at 510.30 um. This leaves a logic band of
+391.52 um between the rows, 371.52 um inside the halos.
+
+10.3 Pin zones
+--------------
+
+The pin zones are checked in the following table. The south pins are
+1.92 um apart and the west pins 3.36 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 10 15 15
+
+   * - Zone
+     - Pins
+     - Count
+     - Span
+     - Room
+   * - West
+     - 20 pixel, 2 clock and reset, 18 test
+     - 40
+     - 131.04 um
+     - 371.52 um
+   * - South, west end
+     - 81 APB, ``apb_pclk``, ``apb_presetn``
+     - 83
+     - 157.44 um
+     - 228.08 um
+   * - South, east end
+     - 67 candidate, 1 interrupt
+     - 68
+     - 128.64 um
+     - 568.64 um
+
+The room of a south zone is its length less the SRAM halo and one pin pitch
+at the core corner.
+
+10.4 Port budgets
+-----------------
+
+The external delays of the ports are given in the interface document and
+count from the mean clock arrival at the port registers. The time left inside
+the block is the clock period less the external delay and the setup
+uncertainty, as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Interface
+     - Period
+     - External delay
+     - Uncertainty
+     - Left
+   * - Pixel input
+     - 7.14 ns
+     - 2.9 ns
+     - 0.21 ns
+     - 4.03 ns
+   * - Candidates
+     - 7.14 ns
+     - 3.2 ns
+     - 0.21 ns
+     - 3.73 ns
+   * - Interrupt
+     - 7.14 ns
+     - 3.9 ns
+     - 0.21 ns
+     - 3.03 ns
+   * - APB
+     - 20 ns
+     - 10 ns
+     - 0.6 ns
+     - 9.4 ns
+
+Every output comes straight from a flop, so the time left for an output
+covers only the flop's clock-to-output delay and the buffers to the pin.
+
+10.5 SRAM read margin
+---------------------
+
+The SRAM data out arrives 5.2 to 5.3 ns after the clock at the slow corner,
+so every read is captured in a flop beside the macro. The margin of that path
+is derived in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 7.14
+   * - Setup uncertainty
+     - -0.21
+   * - Macro clock to data out, slow corner
+     - -5.30
+   * - On-chip variation, 5 % of the access time
+     - -0.27
+   * - Capture flop setup, slow corner
+     - -0.20
+   * - Margin before clock skew
+     - 1.16
+
+The margin is about one gate delay, so no logic may sit between the macro and
+its capture flop, and the macro's clock pin must be balanced with the capture
+flop's clock on the register tree.
+
+10.6 Merge loop
+---------------
+
+Two pixels a cycle make one 8-pixel tile line every four cycles, so the merger
+receives one tile every four cycles. The loop through PARENT, from one tile's
+read to the next tile's read, must close in those four cycles. It is
+scheduled as in the following table, with cycle 0 the cycle in which the tile
+arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - The class tests against the left run and against the column's LABEL
+       entry, which was fetched when the tile to the left arrived, are
+       registered together with the PARENT read address.
+   * - 1
+     - PARENT is read.
+   * - 2
+     - The read data is captured in the flop beside the macro.
+   * - 3
+     - The merge decision (root compare, key compare and label select) is
+       made from registered data. The result is registered with the
+       PARENT write address and data and the new left run.
+   * - 4
+     - PARENT is written. The next tile arrives in this cycle, and its PARENT
+       read in cycle 5 sees the write.
+
+The free-label search takes two register stages over the in-use map, which is
+updated at the end of cycle 4 of the tile before, so the lowest free label is
+ready in cycle 3. The region record is updated in a pipeline that runs beside
+the loop and keeps the run's record in registers, so REGION sees at most one
+read and one write in each tile slot.
+
+10.7 Row-end window
+-------------------
+
+The row-end work of a row must take at most 4 TW + 16 cycles (section 4.9).
+The flatten takes two cycles a column. The close sweep takes one cycle a
+label up to the highest label allocated in the frame, which stays below 2 TW,
+because at most TW regions continue from the previous row and at most TW open
+in the current one. The two run together, so the work takes about 2 TW cycles
+and some pipeline cycles. The shortest window is the one before the last tile
+row, 6 lines or 3 W = 24 TW cycles. At the minimum width of 16 tiles this is
+384 cycles against the bound of 80, and at the full width of 256 tiles 6,144
+cycles against 1,040.
+
+10.8 Minimum frame
+------------------
+
+Frames of the smallest size give the shortest time from the close of one
+frame to the first tile of the next. Such a frame has 64 transfers a line and
+one tile row, which is complete during its eighth line. Its first tile needs
+pixel 8 of that line, which arrives with transfer 452, counting the frame's
+first transfer as cycle 0, so the tile cannot reach the merger before cycle
+453. The frame before ended with its last pixel at cycle -1. Within the
+budgets of section 5.2 its last tile and close are over at the merger by
+cycle -1 + 20 + 264 = 283, even with 256 open regions. The first tile of the
+new frame therefore finds the merger free with at least 170 cycles to spare,
+whatever the size of the frame before.
