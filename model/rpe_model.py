@@ -33,7 +33,7 @@ MARK_LOST = 4
 MARK_INCOMPLETE = 5
 MARK_NAMES = {1: "empty", 2: "aborted", 3: "reset", 4: "lost", 5: "incomplete"}
 
-RANK_DEPTH = 32
+RANK_DEPTH = 16
 LABEL_BITS = 8
 TILE = 8
 

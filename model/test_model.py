@@ -11,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_merge
-from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NONE, MARK_ABORTED,
+from rpe_model import (RANK_DEPTH, CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NONE, MARK_ABORTED,
                        MARK_EMPTY, MARK_INCOMPLETE, MARK_RESET, RESET_SET, ClosedRegion,
                        FrameSet, ListStage, Region, RegionMerger, aborted_list, classify_tile,
                        edge_bins, form_list, frame_transfers, front_end, hist_word, lost_list,
@@ -191,16 +191,16 @@ def test_list_stage():
 
     regions = [closed_region(100 + (k * 37) % 40, k // 8, k % 8) for k in range(40)]
     words = form_list(3, regions, False)
-    assert len(words) == 32 and [tlast for tlast, _ in words] == [0] * 31 + [1]
+    assert len(words) == RANK_DEPTH and [tlast for tlast, _ in words] == [0] * (RANK_DEPTH - 1) + [1]
     keys = [((w >> 46) & 0xFFFF, 255 - ((w >> 28) & 0xFF)) for _, w in words]
     assert keys == sorted(keys, reverse=True)
     assert (words[0][1] >> 46) & 0xFFFF == score_encode(139)
 
-    ranked = sorted(regions, key=lambda entry: entry.rank_key(), reverse=True)[:32]
+    ranked = sorted(regions, key=lambda entry: entry.rank_key(), reverse=True)[:RANK_DEPTH]
     assert [word for _, word in words] == [entry.descriptor() for entry in ranked]
 
     words = form_list(3, regions, False, dropped={5})
-    assert words[-1] == (1, marker(MARK_INCOMPLETE, 3)) and len(words) == 33
+    assert words[-1] == (1, marker(MARK_INCOMPLETE, 3)) and len(words) == RANK_DEPTH + 1
 
     closed = closed_region(5000, 2, 9)
     closed.last_row = 4

@@ -5,7 +5,7 @@
 module sifaka_rpe
   import rpe_pkg::*;
 #(
-  parameter int RANK_DEPTH = 32
+  parameter int RANK_DEPTH = 16
 )(
   // clocks and resets
   input  logic        clk,
