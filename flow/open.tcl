@@ -1,0 +1,129 @@
+# ============================================================================
+# open.tcl : corners, constraints and checks shared by the stages
+# ============================================================================
+
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib [concat $::env(CELL_LIB_SLOW) $::env(SRAM_LIB_SLOW)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(CELL_LIB_FAST) $::env(SRAM_LIB_FAST)] {
+    read_liberty -corner fast $lib
+}
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+# Keeps the database for a look at the cause, then stops the stage
+proc stage_fail {stage message} {
+    write_db $::build/$stage-failed.odb
+    utl::error FLW 1 "$stage: $message"
+}
+
+# The functional constraints with scan_en and test_mode left free. Any
+# warning while they are read (a name that matches nothing, above all) fails
+# the stage.
+proc read_flow_sdc {stage} {
+    set ::scan_controls_free 1
+    utl::teeStringBegin
+    read_sdc constraints/sifaka_rpe_func.sdc
+    set text [utl::teeStringEnd]
+    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $text line]} {
+        stage_fail $stage "the constraints do not read cleanly: $line"
+    }
+}
+
+# Unclocked registers, ports without delays, unconstrained endpoints and loops
+# fail the stage. Scan inputs that no chain drives yet wait for stitching.
+proc check_constraints {stage} {
+    set file  [open $::reports/${stage}_constraints.txt w]
+    set found {}
+    foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+        set pins {}
+        foreach pin [lrange $finding 1 end] {
+            set net [get_nets -of_objects [get_pins -quiet $pin]]
+            if {[regexp {/SCD$} $pin] && $net in {"" NULL}} {
+                continue
+            }
+            lappend pins $pin
+        }
+        if {[llength $finding] > 1 && ![llength $pins]} {
+            continue
+        }
+        puts $file [lindex $finding 0]
+        foreach pin $pins {
+            puts $file "  $pin"
+        }
+        lappend found "[lindex $finding 0] [lrange $pins 0 2]"
+    }
+    close $file
+    if {[llength $found]} {
+        stage_fail $stage "check_setup is not clean: [lindex $found 0]"
+    }
+}
+
+# Macros fixed, inside the core, on the manufacturing grid and clear of each other
+proc check_macros {stage} {
+    set block [ord::get_db_block]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set core  [$block getCoreArea]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            stage_fail $stage "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            if {$value % $grid} {
+                stage_fail $stage "macro $name is off the manufacturing grid"
+            }
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stage_fail $stage "macro $name lies outside the core"
+        }
+        foreach {other x0 y0 x1 y1} $placed {
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                stage_fail $stage "macros $name and $other overlap"
+            }
+        }
+        lappend placed $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {![llength $placed]} {
+        stage_fail $stage "no macro found"
+    }
+}
+
+# Every instance supply pin on its net, and each grid joined to its pins
+proc check_supplies {stage} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            set type [[$term getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        stage_fail $stage "[llength $open] supply pins are unconnected, first [lindex $open 0]"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -error_file $::reports/${stage}_grid_$net.rpt} message]} {
+            stage_fail $stage "check_power_grid -net $net: $message"
+        }
+    }
+}

@@ -1,0 +1,74 @@
+# ============================================================================
+# settings.mk : flow settings by stage
+# ============================================================================
+
+DESIGN               := sifaka_rpe
+THREADS              ?= 4
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+# Technology, cell LEF and cell Liberty are the platform copies that the
+# sign-off command reads, so that the database carries the same layers and vias.
+KIT_DIR              := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR             := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF             := $(KIT_DIR)/lef/sg13g2_tech.lef
+CELL_LEF             := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW        := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST        := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_RC               := $(KIT_DIR)/setRC.tcl
+SRAMS                := RM_IHPSG13_1P_256x64_c2_bm_bist \
+                        RM_IHPSG13_1P_256x32_c2_bm_bist \
+                        RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEF             := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_LIB_SLOW        := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIB_FAST        := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Clock gates come from synthesis only. The bus holder and sg13g2_dfrbp_2
+# follow the platform's own exclusions.
+DONT_USE_CELLS       := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_TOP            ?= $(DESIGN)
+SYNTH_PERIOD_PS      := 7140
+SYNTH_DRIVER         := sg13g2_buf_4
+SYNTH_LOAD           := 6
+SYNTH_GATE_MIN_FLOPS := 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_UTILIZATION     := 0.51
+CORE_ASPECT          := 4
+DIE_MARGIN           := 10.08 11.34
+SRAM_GAP             := 10
+SRAM_HALO            := 10
+APB_ZONE_WIDTH       := 240
+SOUTH_PIN_PITCH      := 1.92
+WEST_PIN_PITCH       := 3.36
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+RAIL_WIDTH           := 0.44
+TM1_WIDTH            := 4.0
+TM1_PITCH            := 75.6
+M5_WIDTH             := 1.4
+M5_PITCH             := 30.24
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_DENSITY        := 0.65
+PLACE_TIMING_DRIVEN  := 1
+ROUTE_ADJUSTMENT     := 0.3
+SETUP_MARGIN         := 0.0
+HOLD_MARGIN          := 0.05
+REPAIR_TNS_PERCENT   := 100
