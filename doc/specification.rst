@@ -89,8 +89,11 @@ measured counts are recorded with the runs.
 
 The planned total is 30,500 instances, counted as the cells of the
 synthesized netlist (buffers and ties included) plus the seven SRAMs. The only
-top-level parameter is ``RANK_DEPTH``, the number of ranker entries. It is 32
-by default and may be set from 16 to 48 at about 220 cells an entry. Shared
+top-level parameter is ``RANK_DEPTH``, the number of ranker entries, which
+the plan allows from 16 to 48. It was planned at 32 entries of about 220 cells.
+The first synthesis measured about 520 cells an entry, and the depth is set to
+16, the value whose netlist comes nearest the planned instance count (31,515
+cells with the SRAMs). Shared
 constants are kept in the package ``rpe_pkg``.
 
 The pixel input, gradient, tile accumulator and tile classifier form the
@@ -520,6 +523,14 @@ region that differs from the flood fill, and on any record field that
 disagrees with the region's tiles. With the option that decides unions by
 label value alone it shows the region split that the key prevents. The RTL
 asserts in simulation that U is a root.
+
+On 6,000 random maps of 2 to 40 tiles a side with 8, 16, 32 and 256 labels
+(seed 1), 5,744 maps reused labels and 1,263 ran out of them. Every one of the
+326,344 regions matched the flood fill, with no PARENT read and no flattened
+LABEL entry that was not a root. With unions decided by label value the same
+maps gave 23 PARENT reads that were not a root and 15 maps that differ from the
+flood fill, and the failing case of the design review split its 29-tile region
+in two.
 
 4.9 Row end, frame end and abort
 --------------------------------

@@ -1,0 +1,23 @@
+==========================
+Sifaka-RPE implementation runs
+==========================
+
+Each row is one run of the flow on revision A. Figures come from the stage reports
+under ``build/sifaka_rpe/reports/`` of that run. Timing is at the slow corner
+(1.08 V, 125 C) with the specification's uncertainty and 5 % derates, hold at the fast
+corner. A dash means the stage was not reached.
+
+.. table:: Runs of revision A
+
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)   Record
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   R01  0ecd46e    synthesis   39,697   --           --         --        --        --     1,080,873    r01_first_synthesis.rst
+   R02  c8432f1    synthesis   31,515   --           --         --        --        --     961,906      r01_first_synthesis.rst
+   R03  c8432f1    placement   33,629   -0.366       -6.44      --        --        --     574,459      r02_first_placement.rst
+   R04  c8432f1    placement   33,629   +0.344       0.000      +0.049    --        --     574,459      r02_first_placement.rst
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+Cells count every instance of the netlist at that stage, buffers and ties included,
+with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis rows) or
+the placed standard-cell area without them (placement rows).
