@@ -124,14 +124,19 @@ module rpe_tile_accum (
       product_row_end   <= 1'b0;
       product_frame_end <= 1'b0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        xx_low[p]  <= multiply_10x5(mag_x[p], mag_x[p][4:0]);
-        xx_high[p] <= multiply_10x5(mag_x[p], mag_x[p][9:5]);
-        yy_low[p]  <= multiply_10x5(mag_y[p], mag_y[p][4:0]);
-        yy_high[p] <= multiply_10x5(mag_y[p], mag_y[p][9:5]);
-        xy_low[p]  <= multiply_10x5(mag_x[p], mag_y[p][4:0]);
-        xy_high[p] <= multiply_10x5(mag_x[p], mag_y[p][9:5]);
-      end
+      xx_low[0]  <= multiply_10x5(mag_x[0], mag_x[0][4:0]);
+      xx_high[0] <= multiply_10x5(mag_x[0], mag_x[0][9:5]);
+      yy_low[0]  <= multiply_10x5(mag_y[0], mag_y[0][4:0]);
+      yy_high[0] <= multiply_10x5(mag_y[0], mag_y[0][9:5]);
+      xy_low[0]  <= multiply_10x5(mag_x[0], mag_y[0][4:0]);
+      xy_high[0] <= multiply_10x5(mag_x[0], mag_y[0][9:5]);
+
+      xx_low[1]  <= multiply_10x5(mag_x[1], mag_x[1][4:0]);
+      xx_high[1] <= multiply_10x5(mag_x[1], mag_x[1][9:5]);
+      yy_low[1]  <= multiply_10x5(mag_y[1], mag_y[1][4:0]);
+      yy_high[1] <= multiply_10x5(mag_y[1], mag_y[1][9:5]);
+      xy_low[1]  <= multiply_10x5(mag_x[1], mag_y[1][4:0]);
+      xy_high[1] <= multiply_10x5(mag_x[1], mag_y[1][9:5]);
       product_neg       <= grad_neg;
       product_count0    <= count0;
       product_count1    <= count1;
@@ -224,12 +229,15 @@ module rpe_tile_accum (
       term_row_end   <= 1'b0;
       term_frame_end <= 1'b0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        term_xx[p]    <= xx_full[p][19:6];
-        term_yy[p]    <= yy_full[p][19:6];
-        term_xy[p]    <= {1'b0, xy_full[p][19:6]} ^ {15{product_neg[p]}};
-        term_carry[p] <= product_neg[p] & (xy_full[p][5:0] == 6'd0);
-      end
+      term_xx[0]    <= xx_full[0][19:6];
+      term_yy[0]    <= yy_full[0][19:6];
+      term_xy[0]    <= {1'b0, xy_full[0][19:6]} ^ {15{product_neg[0]}};
+      term_carry[0] <= product_neg[0] & (xy_full[0][5:0] == 6'd0);
+
+      term_xx[1]    <= xx_full[1][19:6];
+      term_yy[1]    <= yy_full[1][19:6];
+      term_xy[1]    <= {1'b0, xy_full[1][19:6]} ^ {15{product_neg[1]}};
+      term_carry[1] <= product_neg[1] & (xy_full[1][5:0] == 6'd0);
       term_count0    <= product_count0;
       term_count1    <= product_count1;
       term_count2    <= product_count2;

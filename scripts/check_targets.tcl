@@ -1,0 +1,306 @@
+# ============================================================================
+# check_targets.tcl : outline, utilization and clock figures of the layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+
+set freeze_utilization  51.0
+set freeze_tolerance    1.0
+set aspect_target       4.0
+set aspect_tolerance    0.01
+set clocks              {clk apb_pclk}
+set corners             {slow fast}
+
+# Data ports; clocks, resets and test pins have no port registers
+set data_inputs  {s_axis_pix_tdata* s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast
+                  m_axis_cand_tready apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}
+set data_outputs {s_axis_pix_tready m_axis_cand_tdata* m_axis_cand_tvalid m_axis_cand_tlast
+                  irq_frame_done apb_prdata* apb_pready apb_pslverr}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set passed 0
+set failed 0
+
+proc result {ok name detail} {
+    if {$ok} {
+        incr ::passed
+        set word PASS
+    } else {
+        incr ::failed
+        set word FAIL
+    }
+    puts [format "%-6s %-26s %s" $word $name $detail]
+}
+
+proc note {name detail} {
+    puts [format "%-6s %-26s %s" NOTE $name $detail]
+}
+
+proc figure {name value} {
+    puts "FIGURE $name $value"
+}
+
+# Standard-cell area over the core less the SRAMs, in percent. Fill and decap
+# cells are not standard-cell area.
+proc utilization {block} {
+    set cells  0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+            continue
+        }
+        set area [expr {[$master getWidth] * double([$master getHeight])}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    return [expr {100.0 * $cells / ([$core dx] * double([$core dy]) - $macros)}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Early and late rise arrival of a clock pin at one corner
+proc arrival {pin clock corner} {
+    utl::redirectStringBegin
+    report_arrival -scene $corner -digits 4 $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no $clock arrival at [get_full_name $pin] ($corner): [string trim $text]"
+    }
+    return [list $early $late]
+}
+
+# ----------------------------------------------------------------------------
+# Measurement
+# ----------------------------------------------------------------------------
+
+proc measure {} {
+    global clocks corners
+    cd $::root
+
+    # Flow settings, as make reads them
+    set names {DESIGN CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST KIT_RC RCX_RULES}
+    set probe "values:\n"
+    foreach name $names {
+        append probe "\t@echo '$name=\$($name)'\n"
+    }
+    set text [exec make --no-print-directory -s -f flow/settings.mk -f - values << $probe]
+    foreach name $names {
+        if {![regexp -line "^$name=(\\S.*)\$" $text -> value]} {
+            error "setting $name is not read from flow/settings.mk"
+        }
+        set setting($name) [string trim $value]
+        if {$name ne "DESIGN"} {
+            foreach file $setting($name) {
+                if {![file isfile $file]} {
+                    error "$name: missing $file"
+                }
+            }
+        }
+    }
+
+    set build    build/$setting(DESIGN)
+    set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
+    set freeze   [expr {[info exists ::env(FREEZE_DATABASE)] ? $::env(FREEZE_DATABASE) : "$build/floorplan.odb"}]
+    set out      [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$build/checks"}]/targets
+    if {![file isfile $database]} {
+        result 0 database "not run: $database does not exist"
+        return
+    }
+    if {![file isfile $freeze]} {
+        error "missing $freeze"
+    }
+    file mkdir $out
+    puts "Database $database"
+    puts "Freeze   $freeze"
+
+    # ------------------------------------------------------------------------
+    # Design and corners
+    # ------------------------------------------------------------------------
+
+    define_corners {*}$corners
+    foreach lib [concat $setting(CELL_LIB_SLOW) $setting(SRAM_LIB_SLOW)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $setting(CELL_LIB_FAST) $setting(SRAM_LIB_FAST)] {
+        read_liberty -corner fast $lib
+    }
+    read_db $database
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    # Functional mode with the clocks propagated through the built tree
+    set ::clock_tree_built 1
+    utl::redirectStringBegin
+    read_sdc constraints/sifaka_rpe_func.sdc
+    set text [utl::redirectStringEnd]
+    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $text line]} {
+        error "the functional constraints do not read cleanly: $line"
+    }
+    set_propagated_clock [all_clocks]
+
+    # Extracted parasitics on a routed database, else estimated from placement
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $setting(RCX_RULES)
+        note parasitics "extracted with [file tail $setting(RCX_RULES)]"
+    } else {
+        source $setting(KIT_RC)
+        estimate_parasitics -placement
+        note parasitics "estimated from placement: $database is not routed"
+    }
+
+    # ------------------------------------------------------------------------
+    # Outline and utilization
+    # ------------------------------------------------------------------------
+
+    set freeze_db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $freeze_db $freeze} message] || [$freeze_db getChip] eq "NULL"} {
+        error "$freeze is not read: $message"
+    }
+    set freeze_value [utilization [[$freeze_db getChip] getBlock]]
+    odb::dbDatabase_destroy $freeze_db
+    set final_value [utilization $block]
+    result [expr {abs($freeze_value - $::freeze_utilization) <= $::freeze_tolerance}] utilization_freeze \
+        [format "%.1f %% for the scan-inserted netlist of the floorplan, target %.0f +/- %.0f %%" \
+            $freeze_value $::freeze_utilization $::freeze_tolerance]
+    note utilization_layout [format "%.1f %% for the cells of the layout" $final_value]
+    figure utilization_freeze_pct [format %.1f $freeze_value]
+    figure utilization_layout_pct [format %.1f $final_value]
+
+    set core   [$block getCoreArea]
+    set width  [expr {[$core dx] / double($dbu)}]
+    set height [expr {[$core dy] / double($dbu)}]
+    set aspect [expr {$width / $height}]
+    result [expr {$width > $height && abs($aspect / $::aspect_target - 1) <= $::aspect_tolerance}] outline_aspect \
+        [format "core %.2f x %.2f um, %.3f:1 east-west, target %.0f:1 within %.0f %%" \
+            $width $height $aspect $::aspect_target [expr {100 * $::aspect_tolerance}]]
+    figure outline_aspect [format %.3f $aspect]
+
+    # ------------------------------------------------------------------------
+    # Clock arrivals
+    # ------------------------------------------------------------------------
+
+    # Port registers: the first registers after the data inputs and the last
+    # ones before the data outputs
+    set port_insts {}
+    foreach pin [get_fanout -from [get_ports $::data_inputs] -endpoints_only -flat] {
+        lappend port_insts [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach pin [get_fanin -to [get_ports $::data_outputs] -startpoints_only -flat] {
+        if {[get_cells -quiet -of_objects $pin] ne ""} {
+            lappend port_insts [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    set port_insts [lsort -unique $port_insts]
+
+    set list_file [open $out/clock_pins.txt w]
+    puts $list_file [format "%-8s %-6s %-10s %-56s %9s %9s" clock corner group pin early_ns late_ns]
+    foreach clock $clocks {
+        set flops {}
+        set srams {}
+        set ports {}
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+                lappend srams $pin
+            } elseif {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} {
+                lappend flops $pin
+                if {[get_full_name $cell] in $port_insts} {
+                    lappend ports $pin
+                }
+            }
+        }
+        if {![llength $flops]} {
+            error "no registers on $clock"
+        }
+
+        # Late arrivals at the slow corner and early ones at the fast corner
+        foreach corner $corners {
+            set side [expr {$corner eq "slow" ? 1 : 0}]
+            foreach group {flops srams ports} {
+                set values($group) {}
+                foreach pin [set $group] {
+                    set pair [arrival $pin $clock $corner]
+                    lappend values($group) [lindex $pair $side]
+                    if {$group ne "flops"} {
+                        puts $list_file [format "%-8s %-6s %-10s %-56s %9.4f %9.4f" $clock $corner \
+                            [string range $group 0 end-1] [get_full_name $pin] {*}$pair]
+                    }
+                }
+            }
+            set low   [tcl::mathfunc::min {*}$values(flops)]
+            set high  [tcl::mathfunc::max {*}$values(flops)]
+            set level [mean $values(flops)]
+            note "${clock}_$corner" [format "%d flops, arrival %.3f / %.3f / %.3f ns (min / mean / max, %s)" \
+                [llength $flops] $low $level $high [expr {$side ? "late" : "early"}]]
+            figure clock_latency_${clock}_${corner}_ns [format %.3f $level]
+            figure clock_skew_${clock}_${corner}_ns [format %.3f [expr {$high - $low}]]
+            set worst 0.0
+            foreach pin $srams value $values(srams) {
+                set offset [expr {$value - $level}]
+                note "  [get_full_name $pin]" [format "%.3f ns, %+.3f ns from the flop mean" $value $offset]
+                set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+            }
+            if {[llength $srams]} {
+                figure sram_clock_offset_${clock}_${corner}_ns [format %.3f $worst]
+            }
+            if {[llength $ports]} {
+                set port_low  [tcl::mathfunc::min {*}$values(ports)]
+                set port_high [tcl::mathfunc::max {*}$values(ports)]
+                note "  port registers" [format "%d, arrival %.3f to %.3f ns, mean %+.3f ns from the flop mean" \
+                    [llength $ports] $port_low $port_high [expr {[mean $values(ports)] - $level}]]
+                figure port_register_spread_${clock}_${corner}_ns [format %.3f [expr {$port_high - $port_low}]]
+            }
+        }
+    }
+    close $list_file
+
+    # The timer's own reports, for comparison
+    set reports $out/clock_reports.txt
+    file delete $reports
+    foreach {check corner} {setup slow hold fast} {
+        utl::redirectFileAppendBegin $reports
+        report_clock_skew -$check -scenes $corner -digits 3
+        utl::redirectFileEnd
+    }
+    foreach clock $clocks {
+        foreach corner $corners {
+            utl::redirectFileAppendBegin $reports
+            report_clock_latency -clocks $clock -scenes $corner -digits 3
+            utl::redirectFileEnd
+        }
+    }
+    note lists "$out/clock_pins.txt, $out/clock_reports.txt"
+}
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+# Any error (a missing file, object or setting) fails the check
+if {[catch {measure} message]} {
+    result 0 error $message
+}
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
