@@ -11,8 +11,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NAMES, CLASS_NONE,
-                       RANK_DEPTH, RESET_SET, FrameSet, ModelError, RegionMerger, TILE,
-                       form_list, frame_transfers, front_end, run_stream, score_decode,
+                       CODE_CLASSES, RANK_DEPTH, RESET_SET, FrameSet, ModelError, RegionMerger,
+                       TILE, form_list, frame_transfers, front_end, run_stream, score_decode,
                        score_encode)
 from check_merge import DR1_MAP, check_map
 import numpy as np
@@ -426,7 +426,7 @@ def case_workload(library):
 
 
 def case_labels(library):
-    case = Case("labels", "Label reuse, U-shapes, combs, stairs and the DR-1 map")
+    case = Case("labels", "Label reuse, U-shapes, combs, stairs, stale roots and the DR-1 map")
     notes = []
 
     # DR-1 map
@@ -469,6 +469,24 @@ def case_labels(library):
                            f"random map {tried} that unions by label split")
             found += 1
 
+    # Roots left stale by an empty row
+    stale_frames = []
+    for width_tiles, labels in ((16, range(14)),
+                                (40, (14, 15, 16, 17, 19, 23, 24, 27, 31, 32, 35, 37))):
+        rows, patterns = stale_root_map(library, width_tiles, labels)
+        stale_frames.append((len(case.frames), labels))
+        maps[len(case.frames)] = rows
+        case.add_image(paint(rows, width_tiles, len(rows), patterns),
+                       RESET_SET.with_size(TILE * width_tiles, TILE * len(rows)),
+                       f"stale roots {labels[0]} to {labels[-1]} after empty rows")
+
+    # The last free label goes to column 119 of row 1. Column 120 is dropped,
+    # and column 121 has its class, so it must not join the dropped tile.
+    rows = [alternate(136, 0), alternate(120, 1) + "MM" + "." * 14]
+    maps[len(case.frames)] = rows
+    last_label = len(case.frames)
+    case.add_image(paint(rows), RESET_SET.with_size(1088, 16), "a tile dropped ahead of its class")
+
     # Label exhaustion: 136 regions open in row 0 and 136 more wanted in row 1
     wide = RESET_SET.with_size(1088, 24)
     rows = [alternate(136, 0), alternate(136, 1), alternate(136, 0)]
@@ -491,11 +509,77 @@ def case_labels(library):
                      f"{'differ' if differs else 'agree'}")
         if number in (0, 2, 3) and not differs:
             raise ModelError(f"labels frame {number} does not catch unions by label")
+    for number, labels in stale_frames:
+        check_stale_roots(case.results[number], labels)
+    merger = RegionMerger()
+    merger.run_frame(case.results[last_label].front.classes, case.results[last_label].front.scores)
+    if merger.dropped_tiles != [(1, 120)]:
+        raise ModelError(f"labels frame {last_label}: tiles {merger.dropped_tiles} dropped, "
+                         f"designed (1, 120)")
     exhausted = case.results[-1]
     if not exhausted.tile_dropped:
         raise ModelError("labels: the exhaustion frame drops no tile")
     case.notes = notes
     return case
+
+
+STALE_SCORE = 49152
+
+
+def stale_root_map(library, width_tiles, labels):
+    """Rows of L + 1 single-tile regions, each row followed by an empty row.
+
+    A code row starts with a flat tile, which meets the root of the code row
+    before after that root has closed. The row's last tile opens label L and
+    carries the frame's top score, so a second close of L shows in the list.
+    """
+    rows = ["." * width_tiles]
+    patterns = {}
+    for label in labels:
+        if label + 3 > width_tiles:
+            raise ModelError(f"stale roots: label {label} does not fit {width_tiles} tiles")
+        row = ["."] * width_tiles
+        for c in range(1, label + 1):
+            row[c] = "BM"[(c - 1) % 2]
+        last = "M" if label and row[label] == "B" else "B"
+        row[label + 1] = last
+        patterns[(len(rows), label + 1)] = library.tile(TILE_CLASSES[last], STALE_SCORE)
+        rows += ["".join(row), "." * width_tiles]
+    rows.append("." * width_tiles)
+    return rows, patterns
+
+
+class StaleRootMerger(RegionMerger):
+    """Merger that marks one label in use when it is the root at a non-code tile."""
+
+    def __init__(self, label):
+        super().__init__()
+        self.stale_label = label
+
+    def tile(self, r, c, tile_class, score, sector=0):
+        if tile_class not in CODE_CLASSES and getattr(self, "left_root", None) == self.stale_label:
+            self.in_use |= 1 << self.stale_label
+        super().tile(r, c, tile_class, score, sector)
+
+
+def check_stale_roots(result, labels):
+    """Each designed label is in the list, and marking it in use changes the list."""
+    number = result.number
+    listed = {((word >> 28) & 0xFF, (word >> 12) & 0xFF) for _, word in result.words}
+    for index, label in enumerate(labels):
+        row = 2 * index + 1
+        if (row, label + 1) not in listed:
+            raise ModelError(f"labels frame {number}: the region of label {label} in row {row} "
+                             f"is not in the list")
+        merger = StaleRootMerger(label)
+        closed, dropped = merger.run_frame(result.front.classes, result.front.scores)
+        try:
+            words = form_list(number, closed, dropped)
+        except ModelError:
+            continue
+        if words == result.words:
+            raise ModelError(f"labels frame {number}: a stale root {label} marked in use "
+                             f"gives the same list")
 
 
 def case_settings(library):
@@ -750,8 +834,9 @@ def readme(cases, rank_depth):
         "Test cases",
         "==========",
         "",
-        "The files in this folder are generated by ``model/gen_cases.py`` from the",
-        "reference model and must not be edited by hand. Each case folder holds the",
+        "The case folders here are generated by ``model/gen_cases.py`` from the",
+        "reference model and must not be edited by hand (the folder ``checks`` holds",
+        "the hand-written inputs of the project's own check scripts). Each case folder holds the",
         "pixel stream, the settings set of every frame and the expected descriptor lists",
         "in the test case file formats of the specification. The lists are those of a",
         f"design with ``RANK_DEPTH`` = {rank_depth}. To regenerate every case from the",
