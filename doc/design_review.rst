@@ -145,7 +145,8 @@ specification*, and the runs are the testbench's runs by name.
      - The abort travels behind the last tile of the frame before, and its
        marker follows that frame's list. When a list is pending, the single
        marker is of kind lost (sections 4.6 and 4.13).
-     - framing, with an abort in the first line after a good frame
+     - worstcase, with an abort 20 transfers into the frame after the
+       256-region frame, with the DMA ready and stalled; framing
    * - DR-17
      - serious
      - The region score and its merge rule were undefined, and a plain 16-bit
