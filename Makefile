@@ -22,6 +22,7 @@ LOGS       = $(BUILD)/logs
 
 YOSYS_VERSION    = $(shell yosys -V)
 OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
+KLAYOUT_VERSION  = $(shell klayout -v 2>/dev/null)
 
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -33,16 +34,24 @@ export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN SRAM_GAP SRAM_HALO APB_ZONE_WIDTH
 export SOUTH_PIN_PITCH WEST_PIN_PITCH
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH
 export PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
+export ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION RCX_RULES
+export CELL_GDS SRAM_GDS LAYER_MAP
 
-.PHONY: all synth floorplan pdn place synth-unit early clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route gds synth-unit early clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
+scan:      $(BUILD)/scan.odb
+cts:       $(BUILD)/cts.odb
+grt:       $(BUILD)/grt.odb
+route:     $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -85,6 +94,31 @@ $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
 	    OPENROAD_VERSION DONT_USE_CELLS PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT \
 	    SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT)
 
+$(BUILD)/scan.key: $(BUILD)/place.odb FORCE
+	$(call key,$< flow/scan.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
+	    OPENROAD_VERSION DONT_USE_CELLS)
+
+$(BUILD)/cts.key: $(BUILD)/scan.odb FORCE
+	$(call key,$< flow/cts.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
+	    OPENROAD_VERSION DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT)
+
+$(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
+	$(call key,$< flow/grt.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN)
+
+$(BUILD)/route.key: $(BUILD)/grt.odb FORCE
+	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL FILL_CELLS ROUTE_END_ITERATION)
+
+$(BUILD)/gds.key: $(BUILD)/final.def FORCE
+	$(call key,$< flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP), \
+	    KLAYOUT_VERSION)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -101,6 +135,24 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
+$(BUILD)/scan.odb: $(BUILD)/scan.key
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.key
+	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+
+# The routed database, its netlist and its DEF come from one run
+$(BUILD)/final.odb: $(BUILD)/route.key
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/gds.key
+	$(call run,gds,klayout -b -rd design=$(DESIGN) -rd build=$(BUILD) -r flow/gds.py)
+
 # One unit on its own, for its cell count
 synth-unit:
 	$(if $(UNIT),,$(error name the module, as in make synth-unit UNIT=rpe_gradient))
@@ -115,3 +167,29 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# check-floorplan reads the newest stage database from placement on, and
+# check-targets and scan-shift read the final views, unless DATABASE, NETLIST
+# or CHAINS names another. Their files go to CHECK_DIR.
+CHECK_DIR ?= $(BUILD)/checks
+
+.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs
+
+check-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+four-state:
+	CHECK_DIR=$(CHECK_DIR) RTL_DIR=$(RTL_DIR) scripts/four_state_sim.sh
+
+scan-shift:
+	CHECK_DIR=$(CHECK_DIR) scripts/scan_shift_sim.sh
+
+check-targets:
+	CHECK_DIR=$(CHECK_DIR) $(OPENROAD) scripts/check_targets.tcl
+
+check-bad-inputs:
+	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh

@@ -127,3 +127,29 @@ proc check_supplies {stage} {
         }
     }
 }
+
+# Setup at the slow corner and hold at the fast one, as lines for a stage
+# report, and the ten worst paths of each into their own files. Endpoint pins
+# are taken first, because each report_checks frees the paths that
+# find_timing_paths returned.
+proc timing_summary {stage} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set lines [list \
+        [format "Setup WNS   %10.3f ns (slow corner)" [expr {1e9 * [sta::worst_slack_scene slow max]}]] \
+        [format "Setup TNS   %10.3f ns (slow corner)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]] \
+        [format "Hold WNS    %10.3f ns (fast corner)" [expr {1e9 * [sta::worst_slack_scene fast min]}]] \
+        [format "Hold TNS    %10.3f ns (fast corner)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]]]
+    foreach {check scene name} {max slow setup min fast hold} {
+        set ends [find_timing_paths -path_delay $check -scenes $scene -group_path_count 10 \
+            -endpoint_path_count 1 -sort_by_slack]
+        set worst [lmap end [lrange $ends 0 9] {$end pin}]
+        set file $::reports/${stage}_paths_$name.txt
+        file delete $file
+        foreach pin $worst {
+            report_checks -path_delay $check -scenes $scene -to $pin \
+                -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $file
+        }
+    }
+    return $lines
+}

@@ -72,3 +72,37 @@ ROUTE_ADJUSTMENT     := 0.3
 SETUP_MARGIN         := 0.0
 HOLD_MARGIN          := 0.05
 REPAIR_TNS_PERCENT   := 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters are
+# at most 8 sinks and the trunk is buffered at a fixed distance.
+CTS_BUFFERS             := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER         := sg13g2_buf_8
+CTS_CLUSTER_SIZE        := 8
+CTS_CLUSTER_DIAMETER    := 60
+CTS_BUF_DISTANCE        := 100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals stay on Metal5 and below, with Metal1 left to the cell pins
+ROUTE_LAYERS            := Metal2-Metal5
+ROUTE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_CELL            := sg13g2_antennanp
+ANTENNA_MARGIN          := 10
+FILL_CELLS              := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTE_END_ITERATION     := 64
+RCX_RULES               := $(KIT_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------------
+
+# SRAM layouts are taken from the platform where it has one, as sign-off does
+CELL_GDS                := $(KIT_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS                := $(foreach m,$(SRAMS),$(firstword $(wildcard $(KIT_DIR)/gds/$(m).gds) $(SRAM_DIR)/gds/$(m).gds))
+LAYER_MAP               := $(KIT_DIR)/sg13g2.map

@@ -1,0 +1,120 @@
+# ============================================================================
+# grt.tcl : global routing and antenna repair
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_flow_sdc grt
+source $::env(KIT_RC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal2 and Metal3 keep most of their tracks for the detailed router, which
+# then spends far less time on the crowded lower layers.
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Runs the global router and returns the total overflow of its last
+# congestion table
+proc route_globally {args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        stage_fail grt "global_route: $message"
+    }
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+    if {![llength $totals]} {
+        stage_fail grt "no total overflow in the global router's report"
+    }
+    return [lindex $totals end]
+}
+
+set overflow [route_globally -congestion_report_file $reports/grt_congestion.rpt -verbose]
+if {$overflow > 0} {
+    stage_fail grt "global routing leaves an overflow of $overflow"
+}
+
+estimate_parasitics -global_routing
+set before_repair [timing_summary grt_pre_repair]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Routed wires are longer than placement's estimate, so timing is repaired
+# again, and only the nets that the repair touched are routed anew.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_connect
+global_route -end_incremental
+
+# A full pass gives the final congestion table
+set overflow [route_globally -congestion_report_file $reports/grt_congestion_repair.rpt -verbose]
+if {$overflow > 0} {
+    stage_fail grt "global routing after repair leaves an overflow of $overflow"
+}
+
+estimate_parasitics -global_routing
+set before_antennas [timing_summary grt_pre_antenna]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_CELL)} {
+        incr diodes
+    }
+}
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+    stage_fail grt "check_placement: $message"
+}
+check_supplies grt
+check_constraints grt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $reports/grt.txt w]
+puts $report [format "Overflow    %10d" $overflow]
+puts $report [format "Diodes      %10d" $diodes]
+puts $report ""
+puts $report "Before repair"
+puts $report [join $before_repair "\n"]
+puts $report ""
+puts $report "Before antenna repair"
+puts $report [join $before_antennas "\n"]
+puts $report ""
+puts $report "After antenna repair"
+puts $report [join [timing_summary grt] "\n"]
+close $report
+
+set die [$block getDieArea]
+save_image -resolution [expr {[$die dx] / double($dbu) / 2000}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/grt.png
+
+write_db $build/grt.odb
