@@ -38,7 +38,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF
 export ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION RCX_RULES
 export CELL_GDS SRAM_GDS LAYER_MAP
 
-.PHONY: all synth floorplan pdn place scan cts grt route gds synth-unit early clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route finish gds synth-unit early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -50,7 +50,8 @@ place:     $(BUILD)/place.odb
 scan:      $(BUILD)/scan.odb
 cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
-route:     $(BUILD)/final.odb
+route:     $(BUILD)/route.odb
+finish:    $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -113,7 +114,12 @@ $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
 	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
-	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL FILL_CELLS ROUTE_END_ITERATION)
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION)
+
+$(BUILD)/finish.key: $(BUILD)/route.odb FORCE
+	$(call key,$< flow/finish.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
+	    OPENROAD_VERSION FILL_CELLS)
 
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
 	$(call key,$< flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP), \
@@ -144,9 +150,12 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key
 $(BUILD)/grt.odb: $(BUILD)/grt.key
 	$(call run,grt,$(OPENROAD) flow/grt.tcl)
 
-# The routed database, its netlist and its DEF come from one run
-$(BUILD)/final.odb: $(BUILD)/route.key
+$(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+# The final database, its netlist and its DEF come from one run
+$(BUILD)/final.odb: $(BUILD)/finish.key
+	$(call run,finish,$(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb
 
@@ -193,3 +202,22 @@ check-targets:
 
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off: the layout to GDS, the signoff command on every check, and
+# the project's own scripts. Every part runs even when an earlier one fails, and
+# the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/sifaka_rpe
+
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/sifaka_rpe.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status

@@ -48,27 +48,44 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -balance_levels \
     -repair_clock_nets
 
-# Tree buffers whose output reaches flops directly
-set leaves {}
 set tree_buffers 0
 foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
-        continue
+    if {![dict exists $existing [$inst getName]]} {
+        incr tree_buffers
     }
-    incr tree_buffers
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-    }
-    foreach term [[$output getNet] getITerms] {
-        if {[[$term getMTerm] getName] eq "CLK" && [[$term getInst] findITerm SCD] ne "NULL"} {
-            lappend leaves $inst
-            break
+}
+
+# Leaf buffers of the free part of the clk tree: reached from the clock
+# port through buffers alone, with no clock gate on the way, and driving
+# flops directly. An SRAM hung below a clock gate would be clocked only
+# when that gate is enabled.
+set leaves {}
+set nets   [list [$block findNet clk]]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set flops 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst   [$term getInst]
+        set output [$inst findITerm X]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+        } elseif {[[$term getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+            set flops 1
         }
     }
+    set driver [$net getFirstOutput]
+    if {$flops && $driver ne "NULL"} {
+        lappend leaves [$driver getInst]
+    }
+}
+if {![llength $leaves]} {
+    stage_fail cts "no leaf buffer of clk drives ungated flops"
 }
 
 # ----------------------------------------------------------------------------

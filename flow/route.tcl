@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : detailed routing, fill and the final views
+# route.tcl : detailed routing and antenna repair
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -29,7 +29,7 @@ detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
 # Diodes added for what the routed wires break cost one more routing pass
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/route_antennas.txt] && $antenna_rounds < 2} {
-    repair_antennas $::env(ANTENNA_CELL) -iterations 5
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1
     global_connect
     detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
     incr antenna_rounds
@@ -48,37 +48,20 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 
 # ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Plain fill only: decap cells break the Metal1 spacing rule on this kit
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 if {[catch {check_placement -verbose} message]} {
     stage_fail route "check_placement: $message"
 }
-check_macros route
 check_supplies route
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches. A database that the router left with violations is kept
-# for a look at them, under its own name.
-write_def $build/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
 if {$violations || $antenna_nets} {
-    write_db $build/route-failed.odb
-} else {
-    write_db $build/final.odb
+    stage_fail route "$violations router violations, $antenna_nets nets over the antenna rule"
 }
+
+# The database is written ahead of extraction, which drops the router's
+# patches
+write_db $build/route.odb.tmp
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -86,27 +69,13 @@ if {$violations || $antenna_nets} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-set wire_length 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-        incr wire_length [$wire getLength]
-    }
-}
+write_spef $build/route.spef
 
 set report [open $reports/route.txt w]
 puts $report [format "Router DRC   %9d" $violations]
 puts $report [format "Antenna nets %9d (after %d repair rounds)" $antenna_nets $antenna_rounds]
-puts $report [format "Wire length  %9.0f um (signal and clock)" [expr {double($wire_length) / $dbu}]]
 puts $report ""
 puts $report [join [timing_summary route] "\n"]
 close $report
 
-set die [$block getDieArea]
-save_image -resolution [expr {[$die dx] / double($dbu) / 2000}] \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
-
-if {$violations || $antenna_nets} {
-    utl::error FLW 2 "route: $violations router violations, $antenna_nets nets over the antenna rule"
-}
+file rename -force $build/route.odb.tmp $build/route.odb
