@@ -96,6 +96,9 @@ The first synthesis measured about 520 cells an entry, and the depth is set to
 cells with the SRAMs). Shared
 constants are kept in the package ``rpe_pkg``.
 
+The RTL of revision A is frozen at commit 9581595. The outline of section 10
+is derived from that netlist and is kept for revision B.
+
 The pixel input, gradient, tile accumulator and tile classifier form the
 front end, which delivers one tile event at a time to the back end (region
 merger, ranker and candidate output). The back end accepts every event, so there is
