@@ -28,20 +28,22 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads
 
 export DESIGN THREADS RTL_FILES SYNTH_TOP
 export BUILD_DIR = $(BUILD)
-export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST KIT_RC
+export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW CELL_LIB_FAST CELL_LIB_TYP SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYP KIT_RC
 export DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD SYNTH_GATE_MIN_FLOPS
 export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN SRAM_GAP SRAM_HALO APB_ZONE_WIDTH
 export SOUTH_PIN_PITCH WEST_PIN_PITCH
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH
-export PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT
+export PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+export CAP_MARGIN SLEW_MARGIN
+export REPAIR_TNS_PERCENT
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION RCX_RULES
 export CELL_GDS SRAM_GDS LAYER_MAP
 
-.PHONY: all synth floorplan pdn place scan cts grt route finish gds synth-unit early clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route finish gds views synth-unit early clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds views
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -53,6 +55,11 @@ grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 finish:    $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
+
+VIEWS        = $(BUILD)/views
+VIEW_CORNERS = slow fast typ
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).spef \
+       $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(c).lib)
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -93,7 +100,7 @@ $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
 	$(call key,$< flow/place.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT \
-	    SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT)
+	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
 
 $(BUILD)/scan.key: $(BUILD)/place.odb FORCE
 	$(call key,$< flow/scan.tcl flow/open.tcl $(SDC_FILES) \
@@ -104,12 +111,13 @@ $(BUILD)/cts.key: $(BUILD)/scan.odb FORCE
 	$(call key,$< flow/cts.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT)
+	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
 
 $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 	$(call key,$< flow/grt.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
-	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN)
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN \
+	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT)
 
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
 	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
@@ -119,11 +127,17 @@ $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/finish.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
-	    OPENROAD_VERSION FILL_CELLS)
+	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
 
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
 	$(call key,$< flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP), \
 	    KLAYOUT_VERSION)
+
+$(BUILD)/views.key: $(BUILD)/final.odb FORCE
+	$(call key,$< $(BUILD)/final.spef flow/views.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CELL_LIB_TYP) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(SRAM_LIB_TYP), \
+	    OPENROAD_VERSION)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -161,6 +175,26 @@ $(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb
 
 $(BUILD)/final.gds: $(BUILD)/gds.key
 	$(call run,gds,klayout -b -rd design=$(DESIGN) -rd build=$(BUILD) -r flow/gds.py)
+
+# Hand-off views. Each timing model and the shift constraints come from a
+# session of their own, and the abstract, netlist, functional constraints and
+# pin list from one more.
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_pins.csv &: $(BUILD)/views.key
+	$(call run,views,$(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.key
+	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/views.key
+	$(call run,views_shift,env VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.spef $@
 
 # One unit on its own, for its cell count
 synth-unit:
@@ -210,12 +244,14 @@ check-bad-inputs:
 # The whole sign-off: the layout to GDS, the signoff command on every check, and
 # the project's own scripts. Every part runs even when an earlier one fails, and
 # the target fails if any did.
-SIGNOFF_OUT ?= build/signoff/sifaka_rpe
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_OUT   ?= build/signoff/sifaka_rpe
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/sifaka_rpe.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/sifaka_rpe.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \

@@ -996,10 +996,11 @@ TopMetal1. TopMetal1 straps run north-south over the whole core and are the
 block's supply pins. Metal5 straps run east-west over every SRAM, where they
 pick up the macros' Metal4 supply pins, and over the logic band. The Metal1
 follow-pin rails are joined to TopMetal1 by via stacks. Each Metal5 strap is
-centred on a Metal1 rail of its own net, so that no via stack crosses a Metal5
-strap of the other net. TopMetal2 belongs to the chip and is not used. The static drop is computed with feed points where the chip's
-TopMetal2 straps are assumed to cross, and the specification's limit is 3 % of
-the supply on each rail.
+centred midway between two Metal1 rails, so that the Metal5 pads of the rails'
+via stacks keep the Metal5 spacing of 0.21 um to every strap. TopMetal2
+belongs to the chip and is not used. The static drop is computed with feed
+points where the chip's TopMetal2 straps are assumed to cross, and the
+specification's limit is 3 % of the supply on each rail.
 
 The core clock enters on the west edge and is distributed by a balanced tree
 along the long axis. The SRAM clock pins are on the register tree and balanced

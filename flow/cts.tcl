@@ -50,6 +50,54 @@ clock_tree_synthesis \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too. Below a clock gate the
+# tree builder can hang 16 branches on the root buffer of a small tree, so a
+# buffer over the limit is copied onto its own input net and each copy takes
+# a group of neighbouring loads. The copies keep the tree's depth, and the
+# nets are taken from the leaves up, so that a parent sees its final loads.
+set max_fanout 8
+set copies     0
+foreach net [lreverse [clock_nets]] {
+    set loads  [net_loads $net]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] <= $max_fanout || $driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    set ranked [lsort -integer -index 1 [lmap term $loads {list $term [lindex [$term getAvgXY] 1]}]]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $ranked [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set copy    [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$group"]
+        set output  [odb::dbNet_create $block "[$net getName]_copy$group"]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            set term [lindex $member 0]
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $term disconnect
+            $term connect $output
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+}
+puts "Clock buffers copied for fanout: $copies"
+
 set tree_buffers 0
 foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {
@@ -177,6 +225,17 @@ check_macros cts
 check_supplies cts
 check_constraints cts
 
+set over {}
+foreach net [clock_nets] {
+    set count [llength [net_loads $net]]
+    if {$count > $max_fanout} {
+        lappend over "[$net getName] ($count)"
+    }
+}
+if {[llength $over]} {
+    stage_fail cts "[llength $over] clock nets drive more than $max_fanout pins, first [lindex $over 0]"
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -194,6 +253,7 @@ proc arrival_line {label pins} {
 
 set report [open $reports/cts.txt w]
 puts $report [format "Tree buffers %9d" $tree_buffers]
+puts $report [format "Fanout copies %8d" $copies]
 puts $report ""
 puts $report [format "%-18s %6s %8s %8s %8s %8s %8s %8s" sinks count slow_min slow_mean slow_max \
     fast_min fast_mean fast_max]

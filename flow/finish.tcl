@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : fill, final views and extracted timing
+# finish.tcl : routed repair, fill, final views and timing
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -13,7 +13,119 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Wire capacitance is taken 12 % above the extracted nominal at the slow
+# corner and 12 % below it at the fast corner, as the sign-off corners define
+# their parasitics. Each corner gets a copy of the SPEF with its unit scaled.
+proc read_corner_parasitics {spef} {
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        set input  [open $spef]
+        set output [open [file rootname $spef]_$corner.spef w]
+        set text   [read $input]
+        close $input
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" text]} {
+            stage_fail finish "$spef has no capacitance unit of 1 PF"
+        }
+        puts -nonewline $output $text
+        close $output
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Setup, hold, slew and capacitance are repaired once more on the routed
+# wires, with the route stage's extraction read for each corner, because the
+# estimates before routing miss by tens of picoseconds at both corners and by
+# far more on long nets with weak drivers. Placed cells are locked around the
+# legaliser, so only new and resized cells move.
+read_corner_parasitics $build/route.spef
+set before_eco [timing_summary finish_pre_eco]
+
+set masters [dict create]
+set locked  {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# Electrical repair keeps each cell's footprint
+global_route -start_incremental
+repair_design -match_cell_footprint -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# A resized cell is freed, so that the legaliser can move it off its locked
+# neighbours
+foreach inst $locked {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new or resized cell are removed for the router
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_connect
+global_route -end_incremental
+
+set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+file delete $reports/finish_drc.rpt
+if {$changed} {
+    detailed_route -output_drc $reports/finish_drc.rpt {*}$route_options
+}
+
 set antenna_nets [check_antennas -report_file $reports/finish_antennas.txt]
+if {$antenna_nets} {
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1
+    global_connect
+    detailed_route -output_drc $reports/finish_drc.rpt {*}$route_options
+    set antenna_nets [check_antennas -report_file $reports/finish_antennas.txt]
+}
+
+set violations 0
+if {[file exists $reports/finish_drc.rpt]} {
+    set file [open $reports/finish_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $file
+}
+if {$violations} {
+    stage_fail finish "$violations router violations after the routed repair"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -55,12 +167,19 @@ write_db $build/final.odb.tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+read_corner_parasitics $build/final.spef
+check_sram_outputs finish
 
 set report [open $reports/finish.txt w]
-puts $report [format "Antenna nets %9d" $antenna_nets]
+puts $report [format "Changed cells %8d" $changed]
+puts $report [format "Rerouted nets %8d" [dict size $touched]]
+puts $report [format "Router DRC    %8d" $violations]
+puts $report [format "Antenna nets  %8d" $antenna_nets]
 puts $report ""
+puts $report "Before the routed repair"
+puts $report [join $before_eco "\n"]
+puts $report ""
+puts $report "Final"
 puts $report [join [timing_summary finish] "\n"]
 close $report
 

@@ -55,7 +55,7 @@ set before_repair [timing_summary grt_pre_repair]
 # Routed wires are longer than placement's estimate, so timing is repaired
 # again, and only the nets that the repair touched are routed anew.
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -94,6 +94,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_supplies grt
 check_constraints grt
+check_sram_outputs grt
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -128,6 +128,70 @@ proc check_supplies {stage} {
     }
 }
 
+# SRAM outputs within Liberty's capacitance limit at both corners, with the
+# parasitics that the stage last estimated or read. The report's violators
+# must agree in number with the timer's own count, or the stage fails.
+proc check_sram_outputs {stage} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 3
+    set text [sta::redirect_string_end]
+    set file [open $::reports/${stage}_sram_outputs.txt w]
+    puts $file $text
+    close $file
+    set count [sta::max_capacitance_violation_count]
+    set lines [regexp -all -inline -line {^[ \t]*\S+[ \t]+\S+[ \t]+\S+[ \t]+\S+[ \t]+\(VIOLATED\)[ \t]*$} $text]
+    if {[llength $lines] != $count} {
+        stage_fail $stage "[llength $lines] lines read from a capacitance report of $count violations"
+    }
+    set over [lsearch -all -inline -regexp $lines {/A_DOUT\[[0-9]+\]}]
+    if {[llength $over]} {
+        stage_fail $stage "[llength $over] SRAM outputs over their capacitance limit, first [string trim [lindex $over 0]]"
+    }
+    return $count
+}
+
+# Nets of the clock network, from the clock ports through buffers,
+# inverters, muxes and clock gates, in order from the roots
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set nets  [list [$block findNet clk] [$block findNet apb_pclk]]
+    set seen  [dict create]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match sg13g2_*lgcp_* $master] && [[$term getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } elseif {[regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
+                set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+            }
+            if {$output ni {"" NULL} && [$output getNet] ne "NULL" &&
+                ![dict exists $seen [[$output getNet] getName]]} {
+                dict set seen [[$output getNet] getName] 1
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Input pins on a net
+proc net_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            lappend loads $term
+        }
+    }
+    return $loads
+}
+
 # Setup at the slow corner and hold at the fast one, as lines for a stage
 # report, and the ten worst paths of each into their own files. Endpoint pins
 # are taken first, because each report_checks frees the paths that
@@ -139,7 +203,9 @@ proc timing_summary {stage} {
         [format "Setup WNS   %10.3f ns (slow corner)" [expr {1e9 * [sta::worst_slack_scene slow max]}]] \
         [format "Setup TNS   %10.3f ns (slow corner)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]] \
         [format "Hold WNS    %10.3f ns (fast corner)" [expr {1e9 * [sta::worst_slack_scene fast min]}]] \
-        [format "Hold TNS    %10.3f ns (fast corner)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]]]
+        [format "Hold TNS    %10.3f ns (fast corner)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]] \
+        [format "Hold WNS    %10.3f ns (slow corner)" [expr {1e9 * [sta::worst_slack_scene slow min]}]] \
+        [format "Hold TNS    %10.3f ns (slow corner)" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow min]}]]]
     foreach {check scene name} {max slow setup min fast hold} {
         set ends [find_timing_paths -path_delay $check -scenes $scene -group_path_count 10 \
             -endpoint_path_count 1 -sort_by_slack]

@@ -26,11 +26,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps run north-south over the whole core and are the block's
 # supply pins. Metal5 straps run east-west over the logic band and the SRAM
 # rows. A Metal1 rail under a Metal5 strap would get no via stack to
-# TopMetal1, so each Metal5 strap lies midway between two rails (rails are
-# 3.78 um apart) and its partner in the next gap.
+# TopMetal1, and the Metal5 pad of a rail's via stack must stay 0.21 um from
+# a strap (rule M5.b), so each Metal5 strap is centred midway between two
+# rails (rails are 3.78 um apart) and its partner in the next gap. pdngen
+# measures the offset from the core's lower edge to the strap's centre line.
 set row_height 3.78
 set m5_width   $::env(M5_WIDTH)
-set m5_offset  [expr {($row_height - $m5_width) / 2.0}]
+set m5_offset  [expr {$row_height / 2.0}]
 set m5_spacing [expr {$row_height - $m5_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

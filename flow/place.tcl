@@ -16,6 +16,59 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 $::env(ROUTE_ADJUSTMENT)
 
 # ----------------------------------------------------------------------------
+# SRAM read flops
+# ----------------------------------------------------------------------------
+
+# An SRAM output is rated for 64 fF only, and its data arrive 5.3 ns into the
+# cycle, so each flop that an A_DOUT pin drives is set in front of that pin,
+# two rows deep outside the halo, and held there through global placement.
+# The legaliser then only packs them.
+set row_height [expr {round(3.78 * $dbu)}]
+set offset     [expr {round(($::env(SRAM_HALO) + 0.5) * $dbu)}]
+set read_flops {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    set box  [$sram getBBox]
+    set pins {}
+    foreach term [$sram getITerms] {
+        if {![string match A_DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$term getAvgXY] found pin_x pin_y
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set flop [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || [$flop findITerm SCD] eq "NULL"} {
+                stage_fail place "[$sram getName]/[[$term getMTerm] getName] drives [$flop getName], not a flop's D"
+            }
+            lappend pins [list $flop $pin_x $pin_y]
+        }
+    }
+    set index 0
+    foreach entry [lsort -integer -index 1 $pins] {
+        lassign $entry flop pin_x pin_y
+        set depth [expr {($index % 2) * $row_height}]
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+            set y [expr {[$box yMin] - $offset - $row_height - $depth}]
+        } else {
+            set y [expr {[$box yMax] + $offset + $depth}]
+        }
+        set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        lappend read_flops $flop
+        incr index
+    }
+}
+if {![llength $read_flops]} {
+    stage_fail place "no flop is driven by an SRAM output"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -24,14 +77,19 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend options -timing_driven
 }
 global_placement {*}$options
+foreach flop $read_flops {
+    $flop setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# The margin covers the gap between the placement estimate and extracted
+# wires on the SRAM outputs, whose limit Liberty gives.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 global_connect
 
 # Setup at the slow corner and hold at the fast one; the clocks are still
@@ -59,6 +117,7 @@ if {[catch {check_placement -verbose} message]} {
 check_macros place
 check_supplies place
 check_constraints place
+check_sram_outputs place
 
 # ----------------------------------------------------------------------------
 # Reports

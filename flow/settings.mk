@@ -17,6 +17,7 @@ TECH_LEF             := $(KIT_DIR)/lef/sg13g2_tech.lef
 CELL_LEF             := $(KIT_DIR)/lef/sg13g2_stdcell.lef
 CELL_LIB_SLOW        := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST        := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP         := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_RC               := $(KIT_DIR)/setRC.tcl
 SRAMS                := RM_IHPSG13_1P_256x64_c2_bm_bist \
                         RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -24,6 +25,7 @@ SRAMS                := RM_IHPSG13_1P_256x64_c2_bm_bist \
 SRAM_LEF             := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIB_SLOW        := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIB_FAST        := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_LIB_TYP         := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # Clock gates come from synthesis only. The bus holder and sg13g2_dfrbp_2
 # follow the platform's own exclusions.
@@ -70,8 +72,21 @@ PLACE_DENSITY        := 0.65
 PLACE_TIMING_DRIVEN  := 1
 ROUTE_ADJUSTMENT     := 0.3
 SETUP_MARGIN         := 0.0
-HOLD_MARGIN          := 0.05
 REPAIR_TNS_PERCENT   := 100
+
+# Sign-off's extraction gave up to 0.075 ns less hold than the estimates
+# before routing, at the slow corner as well as the fast one, so hold is
+# repaired to 0.1 ns there. The routed repair works on extracted parasitics
+# and needs less.
+HOLD_MARGIN          := 0.1
+ECO_HOLD_MARGIN      := 0.05
+ECO_SETUP_MARGIN     := 0.05
+
+# Percent kept below Liberty's capacitance and slew limits, for the gap
+# between estimated and extracted wires. The SRAM pins bind first (64 fF on a
+# read output, 0.6 ns on an input at the slow corner).
+CAP_MARGIN           := 20
+SLEW_MARGIN          := 20
 
 # ----------------------------------------------------------------------------
 # Clock tree

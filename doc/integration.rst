@@ -1,0 +1,99 @@
+==============================
+Sifaka-RPE integration notes
+==============================
+
+1 Block
+=======
+
+Sifaka-RPE revision A is delivered as a flat hard macro for the IHP SG13G2
+process. The die is 2,499.84 x 642.60 um with the long edges east-west, and the
+core inside it is 2,479.68 x 619.92 um. The block's own wiring uses Metal1 to
+Metal5 for signals and Metal5 and TopMetal1 for power. TopMetal2 is left free
+for the chip, which routes over the whole block on it.
+
+The signal pins lie on the west edge and in two zones of the south edge, as
+section 9 (Floorplan and clocking) of the specification gives them. The north and east edges carry
+no pin, so the block can abut the image compressor to the north.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views of the final database to
+``build/sifaka_rpe/views/``, as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``sifaka_rpe.gds``
+     - Layout, streamed from the final database with the kit's cell and
+       SRAM layouts merged in
+   * - ``sifaka_rpe.lef``
+     - Abstract with the pins, the TopMetal1 supply straps and obstructions
+       on every layer that the block uses
+   * - ``sifaka_rpe_slow.lib``
+     - Timing model at 1.08 V and 125 C
+   * - ``sifaka_rpe_typ.lib``
+     - Timing model at 1.20 V and 25 C
+   * - ``sifaka_rpe_fast.lib``
+     - Timing model at 1.32 V and -40 C (SRAMs at -55 C, the kit's nearest
+       view)
+   * - ``sifaka_rpe.v``
+     - Final netlist without supply pins
+   * - ``sifaka_rpe.spef``
+     - Parasitics extracted by the flow with the kit's extraction rules
+   * - ``sifaka_rpe_func.sdc``, ``sifaka_rpe_shift.sdc``
+     - The block's constraints for each mode, as read by the flow
+   * - ``sifaka_rpe_pins.csv``
+     - Every signal pin with its direction, layer, centre and edge
+
+Each timing model is written by a session that has only its own corner
+loaded, because a session with several corners gives the fast model the slow
+corner's clock-to-output delays and hides hold misses at the chip level. The
+models include the clock tree's insertion delay and use the flow's own
+extraction at every corner, so they are estimates of the sign-off figures,
+which use the kit's maximum and minimum extraction rules.
+
+3 Supplies
+==========
+
+The supply pins are the TopMetal1 straps, 4.0 um wide and 75.6 um apart for
+each net, running north-south over the whole core. The VDD straps are centred
+at x = 66.78 + 75.6 k um and the VSS straps at x = 28.98 + 75.6 k um, for
+k = 0 to 32, measured from the die's south-west corner. The block has one
+supply of 1.2 V, and the SRAMs' array supply is joined to VDD inside it.
+
+The block's static drop is computed with the chip's TopMetal2 straps assumed
+to run east-west at a pitch of 200 um, with VDD straps at y = 100, 300 and
+500 um and VSS straps at y = 150, 350 and 550 um, each joined to every
+TopMetal1 strap of its net that it crosses. A chip grid with a wider pitch or
+fewer vias gives a larger drop than the figure in the README.
+
+4 Clocks and resets
+===================
+
+The core clock ``clk`` (140 MHz) and the APB clock ``apb_pclk`` (50 MHz) are
+asynchronous to each other. Each has its own tree inside the block, and the
+timing models carry the insertion delay of each tree. The chip's clock tree
+should balance the pins against that delay. Both resets are asynchronous in
+assertion and are synchronized inside the block, so the chip can drive them
+from any clock or from none.
+
+5 Port timing
+=============
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, as the interface description gives it, and the block's SDC states it in
+that form. Every output comes straight from a flop through a buffer, and every
+input goes through one buffer to its first register or synchronizer.
+
+6 Test
+======
+
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``, all on the west edge. Seven chains run on ``clk`` and one
+on ``apb_pclk``. In shift mode both clocks run at up to 25 MHz with
+``scan_en`` and ``test_mode`` high. In functional operation both must be held
+low.
