@@ -158,10 +158,28 @@ proc measure {} {
             break
         }
     }
+    # The extractor's own annotation does not hold for both corners of one
+    # session, so the SPEF is written and read back for each corner, with the
+    # wire capacitance 12 % above nominal at the slow corner and 12 % below
+    # it at the fast one
     if {$routed} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $setting(RCX_RULES)
-        note parasitics "extracted with [file tail $setting(RCX_RULES)]"
+        write_spef $out/extracted.spef
+        set input [open $out/extracted.spef]
+        set text  [read $input]
+        close $input
+        foreach {corner unit} {slow 1.12 fast 0.88} {
+            set scaled $text
+            if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $unit PF" scaled]} {
+                error "the extracted SPEF has no capacitance unit of 1 PF"
+            }
+            set output [open $out/extracted_$corner.spef w]
+            puts -nonewline $output $scaled
+            close $output
+            read_spef -corner $corner $out/extracted_$corner.spef
+        }
+        note parasitics "extracted with [file tail $setting(RCX_RULES)], capacitance x1.12 slow, x0.88 fast"
     } else {
         source $setting(KIT_RC)
         estimate_parasitics -placement
