@@ -135,7 +135,7 @@ $(BUILD)/gds.key: $(BUILD)/final.def FORCE
 	    KLAYOUT_VERSION)
 
 $(BUILD)/views.key: $(BUILD)/final.odb FORCE
-	$(call key,$< $(BUILD)/final.spef flow/views.tcl $(SDC_FILES) \
+	$(call key,$< $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef flow/views.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CELL_LIB_TYP) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(SRAM_LIB_TYP), \
 	    OPENROAD_VERSION)
 
@@ -195,6 +195,8 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.spef $@
+	cp $(BUILD)/final_slow.spef $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(BUILD)/final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
 
 # One unit on its own, for its cell count
 synth-unit:

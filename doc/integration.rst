@@ -42,8 +42,9 @@ no pin, so the block can abut the image compressor to the north.
        view)
    * - ``sifaka_rpe.v``
      - Final netlist without supply pins
-   * - ``sifaka_rpe.spef``
-     - Parasitics extracted by the flow with the kit's extraction rules
+   * - ``sifaka_rpe.spef``, ``sifaka_rpe_slow.spef``, ``sifaka_rpe_fast.spef``
+     - Parasitics extracted by the flow with the kit's extraction rules, at
+       nominal and with the wire capacitance 12 % above and below nominal
    * - ``sifaka_rpe_func.sdc``, ``sifaka_rpe_shift.sdc``
      - The block's constraints for each mode, as read by the flow
    * - ``sifaka_rpe_pins.csv``
@@ -52,9 +53,9 @@ no pin, so the block can abut the image compressor to the north.
 Each timing model is written by a session that has only its own corner
 loaded, because a session with several corners gives the fast model the slow
 corner's clock-to-output delays and hides hold misses at the chip level. The
-models include the clock tree's insertion delay and use the flow's own
-extraction at every corner, so they are estimates of the sign-off figures,
-which use the kit's maximum and minimum extraction rules.
+models include the clock tree's insertion delay. The slow and fast models read
+the extraction with the wire capacitance 12 % above and below nominal, as the
+sign-off corners define it, and the typical model reads it at nominal.
 
 3 Supplies
 ==========
@@ -77,7 +78,9 @@ fewer vias gives a larger drop than the figure in the README.
 The core clock ``clk`` (140 MHz) and the APB clock ``apb_pclk`` (50 MHz) are
 asynchronous to each other. Each has its own tree inside the block, and the
 timing models carry the insertion delay of each tree. The chip's clock tree
-should balance the pins against that delay. Both resets are asynchronous in
+should balance the pins against that delay. In run R07 the mean insertion
+delay of ``clk`` at its flops is 2.39 ns at the slow corner and 0.90 ns at the
+fast corner, and that of ``apb_pclk`` is 0.93 ns and 0.35 ns. Both resets are asynchronous in
 assertion and are synchronized inside the block, so the chip can drive them
 from any clock or from none.
 
@@ -86,8 +89,8 @@ from any clock or from none.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, as the interface description gives it, and the block's SDC states it in
-that form. Every output comes straight from a flop through a buffer, and every
-input goes through one buffer to its first register or synchronizer.
+that form. Every output comes straight from a flop, and every signal port has
+a buffer of its own beside the pin.
 
 6 Test
 ======

@@ -32,8 +32,14 @@ foreach lib $libs {
     read_liberty $lib
 }
 
+# Each corner reads the final extraction with its own capacitance scaling,
+# as the routed repair wrote it
 read_db $build/final.odb
-read_spef $build/final.spef
+set spef $build/final.spef
+if {$corner in {slow fast}} {
+    set spef $build/final_$corner.spef
+}
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Constraints
