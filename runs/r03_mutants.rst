@@ -1,6 +1,6 @@
-==============================
+================================
 R05: mutation check of the bench
-==============================
+================================
 
 The first mutation run on the passing bench caught 22 of 30 mutants over all modules
 (85 % needed) and 17 of 20 in control logic. The survivors showed four gaps in the
@@ -46,3 +46,80 @@ revision A. None of them was proved by the tool.
   flatten, which always ends later.
 
 The bench's run time went from 3.4 s to about 5 s, within the 40 s allowed.
+
+Status read and flatten survivors
+---------------------------------
+
+The whole sign-off run of revision A (output folder full2) passed the mutation check
+with two survivors in control logic that were not explained above. Its report gave:
+
+.. code-block:: text
+
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   note: survivor 107 (control): rtl/rpe_apb_regs.sv:144: 'status_done & status_valid' stuck at 1, in the logic of u_apb_regs.status_ok
+   note: survivor 108 (control): rtl/rpe_region_merge.sv:137: 'class_code == CLASS_MATRIX' stuck at 1, in the logic of u_region_merge.parent_flatten_read
+
+Survivor 107 can be seen at the APB port. The APB side takes the status word and its
+valid flag without a synchronizer in the cycle that ends a read, and with the fault it
+ignores the flag. When the core captures the word and a core reset then clears it in
+the two APB cycles between the APB side sampling the acknowledge and answering, the
+faulty block answers 0 without error. The interface document requires a read that is
+waiting when the core enters reset to end with an error, and the intact block does so.
+No run had a core reset inside a status read.
+
+The registers run now makes 24 STATUS reads that each meet a core reset. In every
+trial ``rst_n`` falls one core clock later than in the one before and is held for
+eight APB cycles, so the APB side sees the reset. A read still waiting when the core
+is cleared, right after the fourth core edge, must end with PSLVERR and ``apb_prdata``
+0. A read answered before that must return the word from before the reset
+(0x00090009 in the first trial, 0x00010001 once the reset marker has been taken).
+With the fault put into a copy of the RTL outside the repository, the run failed:
+
+.. code-block:: text
+
+   ERROR at 55374.31 ns: STATUS read with the core cleared 29.02 ns before apb_pready rose: pslverr 0
+   ERROR at 56014.31 ns: STATUS read with the core cleared 26.42 ns before apb_pready rose: pslverr 0
+   STATUS reads across a core reset: 5 failed, 19 completed first
+   BENCH FAIL (6 errors)
+
+On the intact RTL, 11 reads fail and 13 are answered first. The mutation check of the
+extended bench (output folder mutants_status) catches 107 in the registers run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 216 s
+         control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+         note: survivor 108 (control): rtl/rpe_region_merge.sv:137: 'class_code == CLASS_MATRIX' stuck at 1, in the logic of u_region_merge.parent_flatten_read
+
+Survivor 108 was read against the RTL and judged unobservable at the ports. It was not
+proved, and the tool did not set it aside. The fault makes the row-end flatten read
+PARENT for every column, and not only for a column whose label entry holds a bar or
+matrix tile. The extra reads take the flatten's own read slots, which come every two
+cycles and never meet its parent writes. No tile reaches the merger before the
+row-end work has finished, which the merger's own assertion checks in every run, so the
+parent table port check still holds. The entry of a column without a code tile
+has label 0, so the extra read returns PARENT[0]. That word reaches only
+``carry_root``, ``carry_open`` and ``flatten3_root``, which are used only when the
+same column writes its label entry back or carries a lost left root to the next
+column. Both need a code tile in the column. A tile uses the parent word only when it
+joins its upper neighbour, and it then uses the word of its own read.
+
+.. table:: Before and after the STATUS reads across a core reset
+
+   ============  ===============  ===============
+   Draw          Before (full2)   After
+   ============  ===============  ===============
+   Seed 1, all   27 of 30         27 of 30
+   Seed 1, ctrl  18 of 20         19 of 20
+   Seed 2, all   not run          29 of 30
+   Seed 2, ctrl  not run          17 of 20
+   ============  ===============  ===============
+
+The seed 2 draw (output folder mutants_status_seed2) was not run on the bench before
+this change. Its control survivors are 95 (``cache_valid`` stuck at 0 in the merger),
+99 (``~commit_ready`` stuck at 0 in the set of ``commit_wait_q``) and 104
+(``stage_valid[3]`` inverted in the update of ``label_high``), and they have not been
+examined. The registers run now makes 25 core resets instead of 1, and the twelve runs
+took 2.7 s together in the mutants_status run. The gate-level check passed on both
+netlists with the extended bench (24 of 24 items, output folder gatesim_status).
