@@ -63,7 +63,8 @@ Survivor 107 can be seen at the APB port. The APB side takes the status word and
 valid flag without a synchronizer in the cycle that ends a read, and with the fault it
 ignores the flag. When the core captures the word and a core reset then clears it in
 the two APB cycles between the APB side sampling the acknowledge and answering, the
-faulty block answers 0 without error. The interface document requires a read that is
+faulty block answers 0 without error. The interface description (section 8, Concurrent
+requests) requires a read that is
 waiting when the core enters reset to end with an error, and the intact block does so.
 No run had a core reset inside a status read.
 
