@@ -124,3 +124,99 @@ this change. Its control survivors are 95 (``cache_valid`` stuck at 0 in the mer
 examined. The registers run now makes 25 core resets instead of 1, and the twelve runs
 took 2.7 s together in the mutants_status run. The gate-level check passed on both
 netlists with the extended bench (24 of 24 items, output folder gatesim_status).
+
+Seed 2 control survivors
+------------------------
+
+The seed 2 draw on the bench of the section above (output folder mutants_seed2_b)
+passed with the three control survivors named there:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 163 s
+         note: survivor 95 (control): rtl/rpe_region_merge.sv:530: u_region_merge.cache_valid stuck at 0 in 'if (keep) begin', in the logic of u_region_merge.cache_valid
+         note: survivor 99 (control): rtl/rpe_apb_regs.sv:159: '~commit_ready' stuck at 0, in the logic of u_apb_regs.commit_wait_q
+         note: survivor 104 (control): rtl/rpe_region_merge.sv:528: u_region_merge.stage_valid[3] inverted as the condition of 'if (stage_valid[3]) begin', in the logic of u_region_merge.label_high
+
+Survivor 104 can be seen at the candidate port. With the fault the label high-water
+mark is updated in every cycle but the decision cycle, from the tile held in the slot
+and the free-label search. The search still shows the old maps for two cycles after
+a frame closes, so when the frame's last tile opened a label, the next frame starts
+with its mark at the lowest label that was free. Its close sweep then reads those
+labels as well, and its list starts late. The specification (section 4.9, Row end,
+frame end and abort) sweeps only up to the highest label allocated in the frame, and
+section 5.2 (Frame-end budget) gives the cycles of every other step. The bench held
+lists only to the 300-cycle limit. The merger's own assertion on the mark fails in the
+minwidth and resets runs with the fault in a copy of the RTL, but the mutation check
+simulates without assertions.
+
+Every flat or line frame whose list latency the bench measures now has to start its
+list within 34 cycles, the budget with a one-label sweep (front end 20, merge 6,
+sweep 1 + 2, ranker 5), because neither kind allocates a label above 0. The minwidth
+run then replays
+frame 0 of its case, a checkerboard of bar and matrix tiles whose last tile opens
+label 31 with labels 0 to 31 in use, and follows it with a line frame of 16 x 1 tiles.
+With the mutation check's netlist and the fault selected (``+signoff_mutant=104``),
+the run failed:
+
+.. code-block:: text
+
+   ERROR at 64163.61 ns: frame 9: first descriptor 59 cycles after the last pixel, limit 34
+   line frame 9 after the checkerboard: list after 59 cycles, limit 34
+   BENCH FAIL (1 errors)
+
+On the intact RTL that list starts after 27 cycles, and every flat or line frame of
+the twelve runs is within the limit.
+
+Survivor 95 was read against the RTL and judged unobservable at the ports. It was not
+proved, and the proof cannot settle it because it cuts out the SRAMs. The fault makes
+the cache flag follow the keep decision of every tile, so a tile that is not kept
+clears it. The flag chooses the cached record over REGION only for a tile that joins
+its upper neighbour alone, with that root cached, and for the close sweep. A join to
+the left uses the cache without the flag and needs a kept tile just before, which sets
+the flag in both designs. A tile that is not kept writes the cached record back in its
+stage 4 if it is newer, and the write lands before the next tile's REGION read in its
+stage 3 and before a sweep's first read. From then on REGION and the cache hold the
+same record. A tile that joins up then reads the record from REGION and folds it in
+the merged stage, which gives the same count, score sum, columns and first tile,
+because the upper record's first tile lies in an earlier row.
+
+Survivor 99 was also judged unobservable, for a master that keeps to APB3, and was not
+proved. The fault never sets ``commit_wait_q``, so a COMMIT that meets a settings
+transfer in flight is taken again in every cycle while ``apb_psel`` stays high. Each
+retake decodes the same address and data against the same staged frame size and
+selects no other register. In the first cycle with ``commit_ready`` set, it gives the
+commit pulse and ``apb_pready`` at the same edge as the intact block. The two differ
+only when the master changes or drops the transfer before ``apb_pready``, which the
+interface description (section 5.1, Transfers) does not allow. A probe in a copy of
+the RTL showed that no run sets ``commit_wait_q``. A trial bench outside the
+repository wrote COMMIT twice back to back six times. Each second write waited 5 or 6
+wait states, and the registers run passed both with no fault selected and with
+the fault.
+
+.. table:: Before and after the one-label latency checks
+
+   ============  =====================  =====================
+   Draw          Before                 After
+   ============  =====================  =====================
+   Seed 1, all   27 of 30               27 of 30
+   Seed 1, ctrl  19 of 20               19 of 20
+   Seed 2, all   29 of 30               29 of 30
+   Seed 2, ctrl  17 of 20               18 of 20
+   ============  =====================  =====================
+
+The before figures are those of mutants_status and mutants_seed2_b, and the after
+figures those of mutants_seed1_after and mutants_seed2_after. The seed 2 draw now
+ends with:
+
+.. code-block:: text
+
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   note: survivor 95 (control): rtl/rpe_region_merge.sv:530: u_region_merge.cache_valid stuck at 0 in 'if (keep) begin', in the logic of u_region_merge.cache_valid
+   note: survivor 99 (control): rtl/rpe_apb_regs.sv:159: '~commit_ready' stuck at 0, in the logic of u_apb_regs.commit_wait_q
+
+The seed 1 survivors are unchanged. The twelve runs took 2.8 s together in the bench
+run (output folder bench_seed2_b), and the gate-level check passed on both netlists
+with the extended bench (24 of 24 items, output folder gatesim_seed2_b). No run makes
+a COMMIT wait for a settings transfer, so the wait-state case of the interface
+description (section 8, Concurrent requests) is still unchecked.
