@@ -57,7 +57,65 @@ models include the clock tree's insertion delay. The slow and fast models read
 the extraction with the wire capacitance 12 % above and below nominal, as the
 sign-off corners define it, and the typical model reads it at nominal.
 
-3 Supplies
+3 Layer density
+===============
+
+The block carries no fill. Of the kit's density rules, its GDS breaks only the
+global minimum densities, which the chip's fill step reaches over the whole
+die. The densities of the R07 layout, measured over the die by the kit's
+density rule deck, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Layer
+     - Density
+     - Global minimum
+     - Global maximum
+   * - Activ
+     - 34.1 %
+     - 35 %
+     - 55 %
+   * - GatPoly
+     - 19.7 %
+     - 15 %
+     - --
+   * - Metal1
+     - 30.6 %
+     - 35 %
+     - 60 %
+   * - Metal2
+     - 17.6 %
+     - 35 %
+     - 60 %
+   * - Metal3
+     - 21.2 %
+     - 35 %
+     - 60 %
+   * - Metal4
+     - 18.1 %
+     - 35 %
+     - 60 %
+   * - Metal5
+     - 12.7 %
+     - 35 %
+     - 60 %
+   * - TopMetal1
+     - 10.2 %
+     - 25 %
+     - 70 %
+   * - TopMetal2
+     - 0 %
+     - 25 %
+     - 70 %
+
+The abstract obstructs Metal1 to Metal5 over the whole core, so a chip fill
+step that reads the LEF leaves the block alone. Fill inside the block must
+therefore be placed on the GDS, and it adds coupling that the block's timing
+models do not include.
+
+4 Supplies
 ==========
 
 The supply pins are the TopMetal1 straps, 4.0 um wide and 75.6 um apart for
@@ -72,7 +130,7 @@ to run east-west at a pitch of 200 um, with VDD straps at y = 100, 300 and
 TopMetal1 strap of its net that it crosses. A chip grid with a wider pitch or
 fewer vias gives a larger drop than the figure in the README.
 
-4 Clocks and resets
+5 Clocks and resets
 ===================
 
 The core clock ``clk`` (140 MHz) and the APB clock ``apb_pclk`` (50 MHz) are
@@ -84,7 +142,7 @@ fast corner, and that of ``apb_pclk`` is 0.93 ns and 0.35 ns. Both resets are as
 assertion and are synchronized inside the block, so the chip can drive them
 from any clock or from none.
 
-5 Port timing
+6 Port timing
 =============
 
 Every port budget counts from the mean clock arrival at the block's port
@@ -92,7 +150,7 @@ registers, as the interface description gives it, and the block's SDC states it 
 that form. Every output comes straight from a flop, and every signal port has
 a buffer of its own beside the pin.
 
-6 Test
+7 Test
 ======
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and

@@ -13,24 +13,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Wire capacitance is taken 12 % above the extracted nominal at the slow
-# corner and 12 % below it at the fast corner, as the sign-off corners define
-# their parasitics. Each corner gets a copy of the SPEF with its unit scaled.
-proc read_corner_parasitics {spef} {
-    foreach {corner unit} {slow 1.12 fast 0.88} {
-        set input  [open $spef]
-        set output [open [file rootname $spef]_$corner.spef w]
-        set text   [read $input]
-        close $input
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" text]} {
-            stage_fail finish "$spef has no capacitance unit of 1 PF"
-        }
-        puts -nonewline $output $text
-        close $output
-        read_spef -corner $corner [file rootname $spef]_$corner.spef
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
@@ -40,7 +22,7 @@ proc read_corner_parasitics {spef} {
 # estimates before routing miss by tens of picoseconds at both corners and by
 # far more on long nets with weak drivers. Placed cells are locked around the
 # legaliser, so only new and resized cells move.
-read_corner_parasitics $build/route.spef
+read_corner_parasitics finish $build/route.spef
 set before_eco [timing_summary finish_pre_eco]
 
 set masters [dict create]
@@ -167,7 +149,7 @@ write_db $build/final.odb.tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_corner_parasitics $build/final.spef
+read_corner_parasitics finish $build/final.spef
 check_sram_outputs finish
 
 set report [open $reports/finish.txt w]

@@ -192,6 +192,24 @@ proc net_loads {net} {
     return $loads
 }
 
+# Wire capacitance is taken 12 % above the extracted nominal at the slow
+# corner and 12 % below it at the fast corner, as the sign-off corners define
+# their parasitics. Each corner gets a copy of the SPEF with its unit scaled.
+proc read_corner_parasitics {stage spef} {
+    set input [open $spef]
+    set text  [read $input]
+    close $input
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
+            stage_fail $stage "$spef has no capacitance unit of 1 PF"
+        }
+        set output [open [file rootname $spef]_$corner.spef w]
+        puts -nonewline $output $scaled
+        close $output
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}
+
 # Setup at the slow corner and hold at the fast one, as lines for a stage
 # report, and the ten worst paths of each into their own files. Endpoint pins
 # are taken first, because each report_checks frees the paths that

@@ -70,6 +70,7 @@ write_db $build/route.odb.tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/route.spef
+read_corner_parasitics route $build/route.spef
 
 set report [open $reports/route.txt w]
 puts $report [format "Router DRC   %9d" $violations]
