@@ -220,3 +220,22 @@ run (output folder bench_seed2_b), and the gate-level check passed on both netli
 with the extended bench (24 of 24 items, output folder gatesim_seed2_b). No run makes
 a COMMIT wait for a settings transfer, so the wait-state case of the interface
 description (section 8, Concurrent requests) is still unchecked.
+
+The registers run now makes a COMMIT meet a settings transfer in four trials. Each
+trial commits a set with the frame size of another frame of the settings case, writes
+FRAME_SIZE and commits again with no idle cycle or one in between, and then runs the
+frame whose set was committed second against the model's list. The second COMMIT must
+complete without error, at least six APB cycles after the first, because both
+acknowledge edges of the four-phase transfer pass two-flop synchronizers into the APB
+domain (specification, section 8.1, Clocks), and within 12 wait states, twice the six of
+a status handshake (interface description, section 5.1, Transfers). On the intact RTL
+the second COMMITs took 2 to 4 wait states, and a probe in a copy of the bench outside
+the repository saw ``commit_wait_q`` set in 11 APB cycles, against none before. With
+``commit_ready`` ignored in a copy of the RTL, and the crossing's own assertion removed
+as in the mutation check, the run failed with ``commit trial 0: second COMMIT completed
+4 APB cycles after the first, 0 wait states`` and ``BENCH FAIL (5 errors)``. Survivor 99
+is not caught, because its ports behave as those of the intact block. The bench run
+(output folder bench_commit) passed 16 of 16 items, with the twelve runs taking 3.9 s
+together, and the mutation checks mutants_commit and mutants_commit_seed2 passed with
+27 of 30 and 19 of 20 for seed 1 and 29 of 30 and 18 of 20 for seed 2, the same counts
+as before.
