@@ -19,11 +19,12 @@ corner. A dash means the stage was not reached.
    R05  --         bench       --       --           --         --        --        --     --           r03_mutants.rst
    R06  3fcd199    GDS         31,508   +0.195       0.000      -0.023    0         866    626,680      r04_first_full_pass.rst
    R07  0272c1d    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
+   R08  650ffb6    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 Cells count every instance of the netlist at that stage, buffers and ties included,
 with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis rows) or
 the placed standard-cell area without them (placement rows).
 
-The timing of R06 and R07 is the signoff command's, on its own extraction. Their DRC
+The timing of R06 to R08 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.

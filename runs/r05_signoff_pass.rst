@@ -1,6 +1,6 @@
-=====================================================
-R07: the first whole sign-off run without a miss
-=====================================================
+=====================================================================
+R07 and R08: the first whole sign-off runs without a miss
+=====================================================================
 
 The flow was rebuilt from an empty build folder at commit 0272c1d with ``make gds``
 (8 threads), and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` then ran every check
@@ -101,6 +101,18 @@ densities unmet, since the block carries no fill (Activ 34.1 %, Metal1 30.6 %, M
 17.6 %, Metal3 21.2 %, Metal4 18.1 %, Metal5 12.7 %, TopMetal1 10.2 %, against 35 % on
 Activ and Metal1 to Metal5 and 25 % on TopMetal1). The integration notes leave fill to
 the chip.
+
+R08 repeated the whole build from a fresh clone at commit 650ffb6 (``make gds``, 8
+threads, 37 minutes with other work on the machine), and ``make signoff THREADS=14``
+then ran at commit 4cb9735, which adds bench checks only, in 26 minutes. The layout and
+every figure equalled R07's, and the record check compared them with runs/signoff.csv.
+The clone had no locked limits beside it, so the lock check had nothing to compare
+there. R07 compared them and passed.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sifaka_rpe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 .. image:: r05_final.png
    :width: 100 %
