@@ -14,9 +14,25 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-BUILD     ?= build/$(DESIGN)
+# Revision A builds from rtl/. Revision B (REVISION=b) builds from a copy of
+# rtl/ and tb/ with the patches of eco/ applied, and its layout starts from
+# revision A's power grid database.
+REVISION  ?= a
+A_BUILD   := build/$(DESIGN)
+B_BUILD   := build/$(DESIGN)_b
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+RTL_NAMES  = rpe_pkg.sv $(filter-out rpe_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
+
+ifeq ($(REVISION),a)
+BUILD     ?= $(A_BUILD)
 RTL_DIR   ?= rtl
-RTL_FILES  = $(RTL_DIR)/rpe_pkg.sv $(filter-out $(RTL_DIR)/rpe_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+else ifeq ($(REVISION),b)
+BUILD     ?= $(B_BUILD)
+RTL_DIR   ?= $(BUILD)/source/rtl
+else
+$(error REVISION is a or b)
+endif
+RTL_FILES  = $(addprefix $(RTL_DIR)/,$(RTL_NAMES))
 SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
 LOGS       = $(BUILD)/logs
 
@@ -40,7 +56,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF
 export ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION RCX_RULES
 export CELL_GDS SRAM_GDS LAYER_MAP
 
-.PHONY: all synth floorplan pdn place scan cts grt route finish gds views synth-unit early clean FORCE
+.PHONY: all source synth floorplan pdn place scan cts grt route finish gds views synth-unit early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -82,6 +98,34 @@ define run
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
 endef
 
+# ----------------------------------------------------------------------------
+# Revision B sources
+# ----------------------------------------------------------------------------
+
+source: $(B_BUILD)/source/done
+
+$(B_BUILD)/source.key: FORCE
+	$(call key,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES),)
+
+$(B_BUILD)/source/done: $(B_BUILD)/source.key
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -s -p1 -d $(@D) < $$patch || exit 1; \
+	done
+	@touch $@
+
+ifeq ($(REVISION),b)
+$(RTL_FILES): $(B_BUILD)/source/done
+$(BUILD)/synth.key: $(B_BUILD)/source/done
+endif
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
 $(BUILD)/synth.key: FORCE
 	$(call key,$(RTL_FILES) flow/synth.tcl $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW), \
 	    YOSYS_VERSION SYNTH_TOP DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD SYNTH_GATE_MIN_FLOPS)
@@ -92,9 +136,17 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
 	    OPENROAD_VERSION DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT DIE_MARGIN SRAM_GAP SRAM_HALO \
 	    APB_ZONE_WIDTH SOUTH_PIN_PITCH WEST_PIN_PITCH TM1_PITCH)
 
+ifeq ($(REVISION),a)
 $(BUILD)/pdn.key: $(BUILD)/floorplan.odb FORCE
 	$(call key,$< flow/pdn.tcl flow/open.tcl, \
 	    OPENROAD_VERSION RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH)
+else
+# Revision B takes outline, pins, SRAMs and grid from revision A's grid database
+$(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
+	$(call key,$(BUILD)/synth.v $(A_BUILD)/pdn.odb flow/eco_start.tcl flow/open.tcl $(SDC_FILES) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
+	    OPENROAD_VERSION DONT_USE_CELLS)
+endif
 
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
 	$(call key,$< flow/place.tcl flow/open.tcl $(SDC_FILES) \
@@ -149,8 +201,16 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
+ifeq ($(REVISION),a)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+else
+$(BUILD)/pdn.odb: $(BUILD)/pdn.key
+	$(call run,eco_start,env START_DB=$(A_BUILD)/pdn.odb $(OPENROAD) flow/eco_start.tcl)
+
+$(A_BUILD)/pdn.odb: FORCE
+	$(MAKE) --no-print-directory REVISION=a pdn
+endif
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run,place,$(OPENROAD) flow/place.tcl)

@@ -17,9 +17,11 @@ port. Thresholds, frame size and status are reached over APB3 on a clock of
 their own.
 
 The block is hardened flat in IHP SG13G2 as one level, ``sifaka_rpe``, with
-seven single-port SRAMs. This document describes revision A. Revision B adds
-angle-gated merging as a patch in the same outline, with the same pins and
-SRAM placement. Every sector field is 0 in revision A.
+seven single-port SRAMs. It comes in two revisions with one outline and one
+pinout. Revision A is the base design, and every sector field is 0 in it.
+Revision B adds angle-gated merging, in which two bar tiles join only if their
+orientations agree (section 11). Sections 1 to 10 describe revision A, and
+section 11 gives what revision B changes.
 
 The ports, the register map and the behaviour at the ports are specified in
 the document *Sifaka-RPE interface*.
@@ -1255,3 +1257,100 @@ budgets of section 5.2 its last tile and close are over at the merger by
 cycle -1 + 20 + 264 = 283, even with 256 open regions. The first tile of the
 new frame therefore finds the merger free with at least 170 cycles to spare,
 whatever the size of the frame before.
+
+11 Revision B
+=============
+
+Revision B gives each tile an orientation sector, lets two bar tiles join only
+if their sectors are neighbours, and reports the sector of each region's first
+tile. Everything not named in this section is as in revision A.
+
+11.1 Orientation sector
+-----------------------
+
+The classifier finds the sector from the scaled tensor a, b and xy of section
+4.5, within the pipeline cycles that it already has. With
+
+.. code-block:: text
+
+   X  = |a - b|                Y  = 2 |xy|
+   c1 = (256 Y >= 51 X)        c2 = (256 Y >= 171 X)
+   c3 = (171 Y >= 256 X)       c4 = (51 Y >= 256 X)
+   m  = c1 + c2 + c3 + c4      (0 to 4)
+
+the sector is given by the signs of a - b and xy, as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Sector
+   * - X = 0 and Y = 0
+     - 0
+   * - a >= b and xy >= 0
+     - m
+   * - a < b and xy >= 0
+     - 8 - m
+   * - a < b and xy < 0
+     - 8 + m
+   * - a >= b and xy < 0
+     - (16 - m) mod 16
+
+Sector k holds the tensors whose angle atan2(2 Sxy, Sxx - Syy) lies within
+about 11.25 degrees of k x 22.5 degrees, so the gradient direction lies within
+about 5.6 degrees of k x 11.25 degrees. The constants 51/256 and 171/256 stand
+for tan 11.25 and tan 33.75 degrees (11.27 and 33.74 degrees). Sector 0 is
+centred on a vertical bar (Sxy = 0, Sxx > Syy), sector 8 on a horizontal one,
+and sectors 4 and 12 on the two diagonals (Sxx = Syy), so common codes lie in
+the middle of a sector. A tensor that lies exactly on a compare takes the
+higher m, and m is 4 when X is 0. The sector of a tile of class none or
+clutter is computed but not used.
+
+11.2 Join rule
+--------------
+
+Two neighbouring tiles of classes k1 and k2 and sectors s1 and s2 join when
+
+.. code-block:: text
+
+   k1 = k2  and  (k1 != bar  or  (s1 - s2) mod 16 is 0, 1 or 15)
+
+so the sectors of two bar tiles may differ by one at most, counted around the
+circle (15 and 0 are neighbours), and matrix tiles join as in revision A,
+whatever their sectors. Rules 1 and 2 of section 4.7 use this test in place of
+the class test, with the sector of ``LABEL[c]`` for the upper neighbour and
+``left_sector`` for the left one. ``left_sector`` is the sector of the tile to
+the left, not of the run's root.
+
+Both tests are made in cycle 0 of the merge loop (section 10.6), beside the
+class tests, and registered as the two join terms. The decision in cycle 3
+gains no logic. The column's ``LABEL`` entry is held in its capture register
+only until the read for the next column, so a test made later would compare
+the wrong tile.
+
+11.3 Labels
+-----------
+
+Labels stay 8 bits wide, because ``PARENT``, ``LABEL`` and ``REGION`` have no
+spare bits for more, so at most 256 regions are open at once. A region holds
+its label from its first tile to the row end after its last row, and a
+region that loses a union holds it to the end of that row. With sector gating
+a texture of bar tiles can open one region per tile. A band of bar tiles whose
+neighbours' sectors differ by two or more (a 0/2 checkerboard, for example)
+holds two labels per tile column, one for the regions of the previous row and
+one for those of the current row, so such a band uses every label at a width
+of 128 tile columns.
+
+When no label is free, the rule of section 4.7 applies unchanged. The tile
+that needs a new label is dropped and counted, its frame becomes incomplete,
+and the list of the frame ends with the incomplete marker. No bar tiles are
+joined whose sectors differ by more than one.
+
+11.4 Identification and outputs
+-------------------------------
+
+The ID register of revision B reads 0x5250_4542 ("RPEB" in ASCII). Bits [3:0]
+of a descriptor and of the ``REGION`` record hold the sector of the region's
+first tile, taken in raster order through every union (section 4.7). The
+ports, the other registers and every timing figure are those of revision A.
