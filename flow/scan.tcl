@@ -161,9 +161,16 @@ proc order_chains {units count} {
         set south [order_half [lrange $members 0 [expr {$half - 1}]] 1]
         set north [order_half [lrange $members $half end] -1]
         set chain [concat $south $north]
-        if {[llength [lindex $chain end]] > 1 && [llength $chain] > 1} {
-            set chain [concat [lrange $chain 0 end-2] [list [lindex $chain end] [lindex $chain end-1]]]
+        # The last single flop moves to the end, behind any synchronizers
+        for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+            if {[llength [lindex $chain $last]] == 1} {
+                break
+            }
         }
+        if {$last < 0} {
+            stage_fail scan "band $band holds only synchronizers"
+        }
+        set chain [concat [lreplace $chain $last $last] [lrange $chain $last $last]]
         lappend chains [concat {*}$chain]
     }
     return $chains
