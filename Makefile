@@ -279,13 +279,17 @@ FORCE:
 
 # check-floorplan reads the newest stage database from placement on, and
 # check-targets and scan-shift read the final views, unless DATABASE, NETLIST
-# or CHAINS names another. Their files go to CHECK_DIR.
+# or CHAINS names another. Their files go to CHECK_DIR. Revision B is held to
+# the outline of revision A's floorplan.
 CHECK_DIR ?= $(BUILD)/checks
+ifeq ($(REVISION),b)
+CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb
+endif
 
 .PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs
 
 check-floorplan:
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 four-state:
 	CHECK_DIR=$(CHECK_DIR) RTL_DIR=$(RTL_DIR) scripts/four_state_sim.sh
@@ -294,7 +298,7 @@ scan-shift:
 	CHECK_DIR=$(CHECK_DIR) scripts/scan_shift_sim.sh
 
 check-targets:
-	CHECK_DIR=$(CHECK_DIR) $(OPENROAD) scripts/check_targets.tcl
+	CHECK_DIR=$(CHECK_DIR) $(CHECK_ENV) $(OPENROAD) scripts/check_targets.tcl
 
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
@@ -303,17 +307,36 @@ check-bad-inputs:
 # Sign-off
 # ============================================================================
 
-# The whole sign-off: the layout to GDS, the signoff command on every check, and
-# the project's own scripts. Every part runs even when an earlier one fails, and
-# the target fails if any did.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-SIGNOFF_OUT   ?= build/signoff/sifaka_rpe
+# The whole sign-off of both revisions: revision A's grid, then both layouts
+# side by side, then the signoff command on every check of each revision and
+# the project's own scripts. Every part runs even when an earlier one fails,
+# and the target fails if any did. Revision B's frozen check reads revision
+# A's final database.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+CONFIG         = $(if $(filter b,$(REVISION)),$(DESIGN)_b,$(DESIGN))
 
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff signoff-revision layouts
+
+layouts:
+	$(MAKE) --no-print-directory REVISION=a pdn
 	@status=0; \
-	signoff run signoff/sifaka_rpe.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory REVISION=a gds > $(A_BUILD)/make_gds.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory REVISION=b gds > build/make_gds_b.log 2>&1 & b=$$!; \
+	wait $$a || { status=1; tail -n 20 $(A_BUILD)/make_gds.log; }; \
+	wait $$b || { status=1; tail -n 20 build/make_gds_b.log; }; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
+	$(MAKE) --no-print-directory REVISION=a signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=b signoff-revision || status=1; \
+	exit $$status
+
+signoff-revision:
+	@status=0; \
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \

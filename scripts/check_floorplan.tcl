@@ -275,7 +275,7 @@ proc check_all {} {
     }
 
     # Databases: the newest stage database unless one is named
-    set build build/$setting(DESIGN)
+    set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$setting(DESIGN)"}]
     if {[info exists ::env(DATABASE)]} {
         set database $::env(DATABASE)
     } else {

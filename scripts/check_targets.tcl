@@ -110,7 +110,7 @@ proc measure {} {
         }
     }
 
-    set build    build/$setting(DESIGN)
+    set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$setting(DESIGN)"}]
     set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
     set freeze   [expr {[info exists ::env(FREEZE_DATABASE)] ? $::env(FREEZE_DATABASE) : "$build/floorplan.odb"}]
     set out      [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$build/checks"}]/targets

@@ -8,9 +8,10 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-netlist=${NETLIST:-build/sifaka_rpe/final.v}
-chains=${CHAINS:-build/sifaka_rpe/reports/scan_chains.txt}
-out=${CHECK_DIR:-build/sifaka_rpe/checks}/scan_shift
+build=${BUILD_DIR:-build/sifaka_rpe}
+netlist=${NETLIST:-$build/final.v}
+chains=${CHAINS:-$build/reports/scan_chains.txt}
+out=${CHECK_DIR:-$build/checks}/scan_shift
 bench=tests/cases/checks/scan_shift_tb.sv
 gate_model=tests/cases/checks/sg13g2_slgcp_1.v
 chain_count=8

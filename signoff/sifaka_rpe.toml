@@ -9,3 +9,39 @@ design  = "designs/sifaka_rpe.json"
 synth = "build/sifaka_rpe/synth.v"
 odb   = "build/sifaka_rpe/final.odb"
 gds   = "build/sifaka_rpe/final.gds"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# One bad input for each own script, which must then fail
+[[fault]]
+name    = "scan_flop_bypassed"
+build   = "tests/cases/checks/break_chain.sh build/sifaka_rpe/final.v build/sifaka_rpe/reports/scan_chains.txt build/sifaka_rpe/broken.v && mv build/sifaka_rpe/broken.v build/sifaka_rpe/final.v"
+command = "make scan-shift"
+says    = "FAIL chain 2"
+needs   = ["build/sifaka_rpe/final.v", "build/sifaka_rpe/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "pslverr_without_reset"
+patch   = "tests/cases/checks/no_pslverr_reset.patch"
+command = "make four-state"
+says    = "FAIL apb_pslverr is x"
+release = true
+
+[[fault]]
+name    = "freeze_outline_from_the_layout"
+build   = "cp build/sifaka_rpe/final.odb build/sifaka_rpe/floorplan.odb"
+command = "make check-targets"
+says    = "FAIL   utilization_freeze"
+needs   = ["build/sifaka_rpe/final.odb", "build/sifaka_rpe/floorplan.odb"]
+release = true
+
+[[fault]]
+name    = "floorplan_broken"
+build   = "DATABASE=build/sifaka_rpe/final.odb BROKEN_DATABASE=build/sifaka_rpe/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl"
+command = "DATABASE=build/sifaka_rpe/broken.odb make check-floorplan"
+says    = "FAIL    sram_HIST"
+needs   = ["build/sifaka_rpe/final.odb"]
+release = true

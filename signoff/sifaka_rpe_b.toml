@@ -21,3 +21,40 @@ gds   = "build/sifaka_rpe_b/final.gds"
 start  = "build/sifaka_rpe/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "both revisions are delivered for one place in the chip, with the same outline and no pin moved"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# One bad input for each own script, which must then fail
+[[fault]]
+name    = "scan_flop_bypassed"
+build   = "tests/cases/checks/break_chain.sh build/sifaka_rpe_b/final.v build/sifaka_rpe_b/reports/scan_chains.txt build/sifaka_rpe_b/broken.v && mv build/sifaka_rpe_b/broken.v build/sifaka_rpe_b/final.v"
+command = "make REVISION=b scan-shift"
+says    = "FAIL chain 2"
+needs   = ["build/sifaka_rpe_b/final.v", "build/sifaka_rpe_b/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "pslverr_without_reset"
+patch   = "tests/cases/checks/no_pslverr_reset.patch"
+build   = "make REVISION=b source"
+command = "make REVISION=b four-state"
+says    = "FAIL apb_pslverr is x"
+release = true
+
+[[fault]]
+name    = "freeze_outline_from_the_layout"
+build   = "cp build/sifaka_rpe_b/final.odb build/sifaka_rpe/floorplan.odb"
+command = "make REVISION=b check-targets"
+says    = "FAIL   utilization_freeze"
+needs   = ["build/sifaka_rpe_b/final.odb", "build/sifaka_rpe/floorplan.odb"]
+release = true
+
+[[fault]]
+name    = "floorplan_broken"
+build   = "DATABASE=build/sifaka_rpe_b/final.odb BROKEN_DATABASE=build/sifaka_rpe_b/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl"
+command = "DATABASE=build/sifaka_rpe_b/broken.odb make REVISION=b check-floorplan"
+says    = "FAIL    sram_HIST"
+needs   = ["build/sifaka_rpe_b/final.odb", "build/sifaka_rpe/floorplan.odb"]
+release = true
