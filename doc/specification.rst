@@ -1278,7 +1278,7 @@ The classifier finds the sector from the scaled tensor a, b and xy of section
    c3 = (171 Y >= 256 X)       c4 = (51 Y >= 256 X)
    m  = c1 + c2 + c3 + c4      (0 to 4)
 
-the sector is given by the signs of a - b and xy, as in the following table.
+the sector is given by the first row of the following table that holds.
 
 .. list-table::
    :header-rows: 1
@@ -1341,6 +1341,12 @@ neighbours' sectors differ by two or more (a 0/2 checkerboard, for example)
 holds two labels per tile column, one for the regions of the previous row and
 one for those of the current row, so such a band uses every label at a width
 of 128 tile columns.
+
+In the run ``model/check_merge.py --exhaustion`` (every tile bar, heights of 2
+to 192 rows, 8 seeds), the 0/2 checkerboard drops its first tile at 129 columns
+at every height. Sectors drawn uniformly at random, tile by tile, drop the
+first tile at 159 to 165 columns in bands of 64 rows or more and at 161 to 182
+columns in bands of 2 to 24 rows.
 
 When no label is free, the rule of section 4.7 applies unchanged. The tile
 that needs a new label is dropped and counted, its frame becomes incomplete,

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import random
 import sys
 from collections import Counter
@@ -11,9 +12,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NAMES, CLASS_NONE,
-                       CODE_CLASSES, RANK_DEPTH, RESET_SET, FrameSet, ModelError, RegionMerger,
-                       TILE, form_list, frame_transfers, front_end, run_stream, score_decode,
-                       score_encode)
+                       CODE_CLASSES, MARK_INCOMPLETE, RANK_DEPTH, RESET_SET, REVISIONS, FrameSet,
+                       ModelError, RegionMerger, TILE, form_list, frame_transfers, front_end,
+                       run_stream, scaled_tensor, score_decode, score_encode, sobel, tile_sum)
 from check_merge import DR1_MAP, check_map
 import numpy as np
 
@@ -282,12 +283,33 @@ def cut(transfers, width, line, x):
 # Case writer
 # ============================================================================
 
+CASE_PURPOSES = {
+    "workload": "Back-to-back scenes for throughput, latency and activity",
+    "labels": "Label reuse, U-shapes, combs, stairs, stale roots and the DR-1 map",
+    "settings": "Threshold and frame-size changes between back-to-back frames",
+    "minwidth": "Minimum-width frames with the most labels a row allows",
+    "worstcase": "256 regions open at the end of a 2048-pixel-wide frame",
+    "ranker": "Bursts of region closes with falling, rising and equal scores",
+    "framing": "Framing errors between good frames, and an empty frame",
+    "random": "Random tile maps and scenes of several sizes and thresholds",
+    "hist": "Tiles with 64 edge pixels in one orientation bin",
+    "b_workload": "The workload scenes, with codes at several angles",
+    "b_labels": "The labels frames, run with sector-gated joins",
+    "b_random": "The random frames, run with sector-gated joins",
+    "b_sectors": "Upper-column sectors, wrap of 15 to 0, steps of 2, matrix sectors, "
+                 "first-tile sector after unions",
+    "b_boundary": "Isolated bar tiles on the 16 sector boundaries and the degenerate tensors",
+    "b_exhaust": "Labels used up by a 128-column 0/2 sector checkerboard, then a normal frame",
+}
+
+
 class Case:
     rank_depth = RANK_DEPTH
 
-    def __init__(self, name, purpose):
+    def __init__(self, name, revision="a"):
         self.name = name
-        self.purpose = purpose
+        self.purpose = CASE_PURPOSES[name]
+        self.revision = revision
         self.transfers = []
         self.frames = []            # (first transfer, count, set, aborted, note)
         self.results = None
@@ -308,7 +330,7 @@ class Case:
 
     def run(self):
         settings = [frame[2] for frame in self.frames]
-        self.results = run_stream(self.transfers, settings, self.rank_depth)
+        self.results = run_stream(self.transfers, settings, self.rank_depth, self.revision)
         if len(self.results) != len(self.frames):
             raise ModelError(f"{self.name}: {len(self.results)} frames started, "
                              f"{len(self.frames)} planned")
@@ -400,8 +422,8 @@ def sized(width, height, **changes):
 # Cases
 # ============================================================================
 
-def case_workload(library):
-    case = Case("workload", "Back-to-back scenes for throughput, latency and activity")
+def case_workload(library, revision="a"):
+    case = Case("workload" if revision == "a" else "b_workload", revision)
     rng = np.random.default_rng(101)
     settings = sized(256, 64)
     layouts = [
@@ -425,8 +447,8 @@ def case_workload(library):
     return case
 
 
-def case_labels(library):
-    case = Case("labels", "Label reuse, U-shapes, combs, stairs, stale roots and the DR-1 map")
+def case_labels(library, revision="a"):
+    case = Case("labels" if revision == "a" else "b_labels", revision)
     notes = []
 
     # DR-1 map
@@ -498,10 +520,13 @@ def case_labels(library):
         result = case.results[number]
         expect_classes(case, result, rows)
         classes = result.front.classes
-        problems, stats, _ = check_map(classes, result.front.scores, 8)
+        sectors = result.front.sectors
+        problems, stats, _ = check_map(classes, result.front.scores, 8, sectors=sectors,
+                                       revision=revision)
         if problems:
             raise ModelError(f"labels frame {number}: merger and flood fill differ: {problems[0]}")
-        wrong, _ = RegionMerger(union_by_label=True).run_frame(classes, result.front.scores)
+        wrong, _ = RegionMerger(union_by_label=True, revision=revision).run_frame(
+            classes, result.front.scores, sectors)
         differs = [entry.descriptor() for entry in wrong] != \
             [entry.descriptor() for entry in result.closed]
         notes.append(f"frame {number}: {stats['reused']} label reuses, "
@@ -510,9 +535,10 @@ def case_labels(library):
         if number in (0, 2, 3) and not differs:
             raise ModelError(f"labels frame {number} does not catch unions by label")
     for number, labels in stale_frames:
-        check_stale_roots(case.results[number], labels)
-    merger = RegionMerger()
-    merger.run_frame(case.results[last_label].front.classes, case.results[last_label].front.scores)
+        check_stale_roots(case.results[number], labels, revision)
+    merger = RegionMerger(revision=revision)
+    front = case.results[last_label].front
+    merger.run_frame(front.classes, front.scores, front.sectors)
     if merger.dropped_tiles != [(1, 120)]:
         raise ModelError(f"labels frame {last_label}: tiles {merger.dropped_tiles} dropped, "
                          f"designed (1, 120)")
@@ -552,8 +578,8 @@ def stale_root_map(library, width_tiles, labels):
 class StaleRootMerger(RegionMerger):
     """Merger that marks one label in use when it is the root at a non-code tile."""
 
-    def __init__(self, label):
-        super().__init__()
+    def __init__(self, label, revision="a"):
+        super().__init__(revision=revision)
         self.stale_label = label
 
     def tile(self, r, c, tile_class, score, sector=0):
@@ -562,7 +588,7 @@ class StaleRootMerger(RegionMerger):
         super().tile(r, c, tile_class, score, sector)
 
 
-def check_stale_roots(result, labels):
+def check_stale_roots(result, labels, revision="a"):
     """Each designed label is in the list, and marking it in use changes the list."""
     number = result.number
     listed = {((word >> 28) & 0xFF, (word >> 12) & 0xFF) for _, word in result.words}
@@ -571,8 +597,9 @@ def check_stale_roots(result, labels):
         if (row, label + 1) not in listed:
             raise ModelError(f"labels frame {number}: the region of label {label} in row {row} "
                              f"is not in the list")
-        merger = StaleRootMerger(label)
-        closed, dropped = merger.run_frame(result.front.classes, result.front.scores)
+        merger = StaleRootMerger(label, revision)
+        closed, dropped = merger.run_frame(result.front.classes, result.front.scores,
+                                           result.front.sectors)
         try:
             words = form_list(number, closed, dropped)
         except ModelError:
@@ -583,7 +610,7 @@ def check_stale_roots(result, labels):
 
 
 def case_settings(library):
-    case = Case("settings", "Threshold and frame-size changes between back-to-back frames")
+    case = Case("settings")
     rng = np.random.default_rng(303)
     base = sized(256, 32)
     image_a = scene(rng, 256, 32, [("bar", (60, 16), 0, 2, 40, 24),
@@ -624,7 +651,7 @@ def front_classes(pixels, settings):
 
 
 def case_minwidth(library):
-    case = Case("minwidth", "Minimum-width frames with the most labels a row allows")
+    case = Case("minwidth")
     tall = RESET_SET.with_size(128, 16)
     short = RESET_SET.with_size(128, 8)
     plan = [
@@ -646,7 +673,7 @@ def case_minwidth(library):
 
 
 def case_worstcase(library):
-    case = Case("worstcase", "256 regions open at the end of a 2048-pixel-wide frame")
+    case = Case("worstcase")
     settings = RESET_SET.with_size(2048, 16)
     rng = random.Random(404)
     row = "".join(rng.choice("BHD") if c % 2 == 0 else "M" for c in range(256))
@@ -664,7 +691,7 @@ def case_worstcase(library):
 
 
 def case_ranker(library):
-    case = Case("ranker", "Bursts of region closes with falling, rising and equal scores")
+    case = Case("ranker")
     bar = library.scores(CLASS_BAR)
     matrix = library.scores(CLASS_MATRIX)
     options = sorted({(score, CLASS_BAR) for score in bar}
@@ -735,7 +762,7 @@ def score_of(upper, lower):
 
 
 def case_framing(library):
-    case = Case("framing", "Framing errors between good frames, and an empty frame")
+    case = Case("framing")
     rng = np.random.default_rng(505)
     settings = RESET_SET.with_size(128, 16)
     width = settings.width
@@ -764,8 +791,8 @@ def case_framing(library):
     return case
 
 
-def case_random(library):
-    case = Case("random", "Random tile maps and scenes of several sizes and thresholds")
+def case_random(library, revision="a"):
+    case = Case("random" if revision == "a" else "b_random", revision)
     rng = np.random.default_rng(606)
     sizes = [(128, 8), (256, 32), (384, 16), (1024, 8), (512, 24), (128, 64), (128, 8)]
     for width, height in sizes:
@@ -784,7 +811,7 @@ def case_random(library):
 
 
 def case_hist(library):
-    case = Case("hist", "Tiles with 64 edge pixels in one orientation bin")
+    case = Case("hist")
 
     # Four patches of 2-pixel-module stripes, one per orientation bin
     width, height = 160, 40
@@ -818,18 +845,599 @@ def case_hist(library):
     return case
 
 
-CASE_BUILDERS = [case_workload, case_labels, case_settings, case_minwidth, case_worstcase,
-                 case_ranker, case_framing, case_random, case_hist]
+# ============================================================================
+# Revision B tiles
+# ============================================================================
+
+def stripe_interior(angle, period, phase, amplitude=None):
+    """6x6 stripes whose gradient points at angle degrees.
+
+    Without an amplitude the stripes take the two levels LOW and HIGH.
+    """
+    ys, xs = np.mgrid[0:6, 0:6]
+    radians = math.radians(angle)
+    along = ((xs - 2.5) * math.cos(radians) + (ys - 2.5) * math.sin(radians)) / period + phase
+    wave = np.cos(2 * math.pi * along)
+    if amplitude is None:
+        return np.where(wave < 0, LOW, HIGH)
+    return np.clip(np.rint(BACKGROUND + amplitude * wave), 0, 255).astype(np.int32)
+
+
+def module_interior(bits):
+    modules = np.array([(bits >> i) & 1 for i in range(9)]).reshape(3, 3)
+    return np.kron(modules, np.ones((2, 2), dtype=np.int32)) * (HIGH - LOW) + LOW
+
+
+def measure_tiles(tiles, settings, place="inside"):
+    """(class, sector, scaled tensor) of each framed tile at one kind of place.
+
+    place is "inside", "left" (tile column 0) or "top" (tile row 0). Framed
+    tiles do not interact, so they are measured side by side in one frame.
+    """
+    count = len(tiles)
+    if place == "left":
+        spots = [(1 + k, 0) for k in range(count)]
+        width_tiles, height_tiles = 2, count + 2
+    elif place == "top":
+        spots = [(0, 1 + k) for k in range(count)]
+        width_tiles, height_tiles = count + 2, 2
+    else:
+        per_row = 64
+        spots = [(1 + k // per_row, 1 + k % per_row) for k in range(count)]
+        width_tiles, height_tiles = per_row + 2, (count + per_row - 1) // per_row + 2
+    pixels = paint([], width_tiles, height_tiles, dict(zip(spots, tiles)))
+    front = front_end(pixels, settings, "b")
+    stats = front.stats
+    return [(int(front.classes[r, c]), int(front.sectors[r, c]),
+             scaled_tensor(int(stats.sxx[r, c]), int(stats.syy[r, c]), int(stats.sxy[r, c])))
+            for r, c in spots]
+
+
+def tensor_angle(tensor):
+    a, b, xy = tensor
+    return math.degrees(math.atan2(2 * xy, a - b)) % 360
+
+
+class SectorLibrary:
+    """Framed bar and matrix tiles of every sector under the reset thresholds."""
+
+    def __init__(self):
+        tiles = []
+        for angle in range(180):
+            for period in (3, 4, 5, 6):
+                for phase in (0.0, 0.25, 0.5, 0.75):
+                    tiles.append(framed(stripe_interior(angle, period, phase)))
+                    tiles.append(framed(stripe_interior(angle, period, phase, 88)))
+        first_module = len(tiles)
+        tiles += [framed(module_interior(bits)) for bits in range(512)]
+        self.tiles = tiles
+
+        inside = measure_tiles(tiles, RESET_SET)
+        self.bars = {sector: [] for sector in range(16)}
+        self.matrices = {sector: [] for sector in range(16)}
+        for index, (tile_class, sector, tensor) in enumerate(inside):
+            if tile_class == CLASS_BAR:
+                off_centre = abs((tensor_angle(tensor) - 22.5 * sector + 180) % 360 - 180)
+                self.bars[sector].append((off_centre, index))
+            elif tile_class == CLASS_MATRIX:
+                self.matrices[sector].append((index < first_module, index))
+        for sector in range(16):
+            self.bars[sector].sort()
+            self.matrices[sector].sort()
+
+        # The band of b_exhaust starts in tile column 0 and tile row 0, where the
+        # frame border clears the gradient of the tile's outer ring.
+        shortlist = [index for sector in range(16) for _, index in self.bars[sector][:24]]
+        left = measure_tiles([tiles[k] for k in shortlist], RESET_SET, "left")
+        top = measure_tiles([tiles[k] for k in shortlist], RESET_SET, "top")
+        self.border_safe = {index for index, at_left, at_top in zip(shortlist, left, top)
+                            if at_left[:2] == at_top[:2] == inside[index][:2]}
+
+    def bar(self, sector):
+        for _, index in self.bars[sector]:
+            if index in self.border_safe:
+                return self.tiles[index]
+        raise ModelError(f"no bar tile of sector {sector} keeps its sector at the frame border")
+
+    def matrix(self, sector):
+        if not self.matrices[sector]:
+            raise ModelError(f"no matrix tile of sector {sector}")
+        return self.tiles[self.matrices[sector][0][1]]
+
+
+SECTOR_LIBRARY = []
+
+
+def sector_library():
+    if not SECTOR_LIBRARY:
+        SECTOR_LIBRARY.append(SectorLibrary())
+    return SECTOR_LIBRARY[0]
+
+
+def token_grid(rows, columns):
+    return [["."] * columns for _ in range(rows)]
+
+
+def sector_scene(grid, library):
+    """Pixels, classes and sectors of a grid of tokens.
+
+    A token is "." for a flat tile, bN for a bar tile of sector N and mN for
+    a matrix tile of sector N.
+    """
+    height_tiles, width_tiles = len(grid), len(grid[0])
+    classes = np.zeros((height_tiles, width_tiles), dtype=np.int32)
+    sectors = np.zeros((height_tiles, width_tiles), dtype=np.int32)
+    patterns = {}
+    for r, row in enumerate(grid):
+        for c, token in enumerate(row):
+            if token == ".":
+                continue
+            sector = int(token[1:])
+            if token[0] == "b":
+                patterns[(r, c)] = library.bar(sector)
+                classes[r, c] = CLASS_BAR
+            else:
+                patterns[(r, c)] = library.matrix(sector)
+                classes[r, c] = CLASS_MATRIX
+            sectors[r, c] = sector
+    return paint([], width_tiles, height_tiles, patterns), classes, sectors
+
+
+def expect_scene(case, result, classes, sectors):
+    """Classes and code-tile sectors as designed, and the merger as the flood fill."""
+    front = result.front
+    if not np.array_equal(front.classes, classes):
+        r, c = np.argwhere(front.classes != classes)[0]
+        raise ModelError(f"{case.name} frame {result.number}: tile ({r}, {c}) is "
+                         f"{CLASS_NAMES[front.classes[r, c]]}, designed "
+                         f"{CLASS_NAMES[classes[r, c]]}")
+    code = np.isin(classes, CODE_CLASSES)
+    wrong = code & (front.sectors != sectors)
+    if wrong.any():
+        r, c = np.argwhere(wrong)[0]
+        raise ModelError(f"{case.name} frame {result.number}: tile ({r}, {c}) has sector "
+                         f"{front.sectors[r, c]}, designed {sectors[r, c]}")
+    problems, _, _ = check_map(front.classes, front.scores, 8, sectors=front.sectors,
+                               revision="b")
+    if problems:
+        raise ModelError(f"{case.name} frame {result.number}: {problems[0]}")
+
+
+def merged_regions(result):
+    merger = RegionMerger(revision="b", keep_tiles=True)
+    closed, _ = merger.run_frame(result.front.classes, result.front.scores, result.front.sectors)
+    if [entry.descriptor() for entry in closed] != [entry.descriptor() for entry in result.closed]:
+        raise ModelError(f"frame {result.number}: a second merger run gives other regions")
+    return closed
+
+
+def region_of(closed, tile):
+    for entry in closed:
+        if tile in entry.region.tiles:
+            return entry
+    raise ModelError(f"tile {tile} is in no region")
+
+
+def last_marker(result):
+    word = result.words[-1][1]
+    return None if word >> 62 else (word >> 59) & 7
+
+
+def listed_sector(result, first_row, left_column):
+    for _, word in result.words:
+        if word >> 62 and ((word >> 28) & 0xFF, (word >> 12) & 0xFF) == (first_row, left_column):
+            return word & 0xF
+    raise ModelError(f"frame {result.number}: no descriptor with first row {first_row} and "
+                     f"left column {left_column}")
+
+
+# ============================================================================
+# Boundary tiles
+# ============================================================================
+
+# Direction (a - b, 2 xy) of the compare between sector k and sector k + 1
+BOUNDARY_RAYS = ((256, 51), (256, 171), (171, 256), (51, 256),
+                 (-51, 256), (-171, 256), (-256, 171), (-256, 51),
+                 (-256, -51), (-256, -171), (-171, -256), (-51, -256),
+                 (51, -256), (171, -256), (256, -171), (256, -51))
+
+BOUNDARY_SET = FrameSet(width_tiles=16, height_tiles=5, edge_thr=1, energy_min=0, edge_min=1,
+                        coh_min=0, par_min=0)
+
+MOVES = [(pixel, step) for pixel in range(36) for step in (1, -1, 2, -2, 4, -4)]
+MOVE_PIXELS = np.array([pixel for pixel, _ in MOVES])
+MOVE_STEPS = np.array([step for _, step in MOVES])
+
+
+def packed_tensors(interiors):
+    """Scaled tensors of framed 6x6 interiors, by the model's gradient and sums."""
+    count = len(interiors)
+    pixels = np.full((3 * TILE, TILE * (count + 2)), BACKGROUND, dtype=np.int32)
+    band = pixels[TILE:2 * TILE].reshape(TILE, count + 2, TILE)
+    band[1:7, 1:count + 1, 1:7] = interiors.reshape(count, 6, 6).transpose(1, 0, 2)
+    gx, gy = sobel(pixels)
+    gx = gx.astype(np.int64)
+    gy = gy.astype(np.int64)
+    sums = [tile_sum(product >> 6, 3, count + 2)[1, 1:-1]
+            for product in (gx * gx, gy * gy, gx * gy)]
+    shift = np.maximum(0, np.frexp((sums[0] + sums[1]).astype(np.float64))[1] - 12)
+    return [total >> shift for total in sums]
+
+
+def search_tile(direction, offset, angle, amplitude, seed):
+    """6x6 interior whose scaled tensor lies at a chosen point.
+
+    The point is t x direction + (0, offset) in (a - b, xy), with t taken
+    from the start, a stripe tile of the given gradient angle. The search
+    moves one pixel at a time, and a move that does not get closer is taken
+    only among the near ones, so that it can leave a local minimum.
+    """
+    rng = random.Random(seed)
+    for _ in range(60):
+        interior = stripe_interior(angle, 4, rng.random(), amplitude).ravel()
+        a, b, xy = (int(value[0]) for value in packed_tensors(interior[None]))
+        norm = direction[0] ** 2 + direction[1] ** 2
+        scale = max(1, round(((a - b) * direction[0] + xy * direction[1]) / norm)) if norm else 0
+        target = (scale * direction[0], scale * direction[1] + offset)
+        distance = abs(a - b - target[0]) + 2 * abs(xy - target[1])
+        stuck = 0
+        for _ in range(400):
+            if distance == 0:
+                return interior.reshape(6, 6), target
+            batch = np.repeat(interior[None], len(MOVES), axis=0)
+            batch[np.arange(len(MOVES)), MOVE_PIXELS] += MOVE_STEPS
+            np.clip(batch, 0, 255, out=batch)
+            a, b, xy = packed_tensors(batch)
+            distances = np.abs(a - b - target[0]) + 2 * np.abs(xy - target[1])
+            best = int(distances.min())
+            if best < distance:
+                stuck = 0
+                choices = np.flatnonzero(distances == best)
+            else:
+                stuck += 1
+                choices = np.flatnonzero(distances <= distance + 2 + stuck // 20)
+                if len(choices) == 0:
+                    choices = np.flatnonzero(distances == best)
+            pick = int(choices[rng.randrange(len(choices))])
+            interior = batch[pick]
+            distance = int(distances[pick])
+    raise ModelError(f"no tile found at {direction} + {offset} from {angle} degrees")
+
+
+def boundary_tiles():
+    """Tiles on and one LSB of xy either side of each sector boundary.
+
+    Each entry is (name, boundary or None, offset of xy from the compare,
+    interior, designed sector). Either-side tiles may lie one LSB from
+    another point of the compare than the tile on it. Even
+    boundaries use a faint stripe, so that the tensor is not scaled, and odd
+    ones a strong stripe, so that it is.
+    """
+    tiles = []
+    for k, (ray_x, ray_y) in enumerate(BOUNDARY_RAYS):
+        step = math.gcd(ray_x, ray_y)
+        unit = (ray_x // step, ray_y // step)
+        if unit[1] % 2:
+            unit = (2 * unit[0], 2 * unit[1])
+        direction = (unit[0], unit[1] // 2)
+        toward_xy = 1 if direction[1] > 0 else -1
+        axis_side = k if k % 8 < 4 else (k + 1) % 16
+        diagonal_side = (k + 1) % 16 if k % 8 < 4 else k
+        angle = math.degrees(math.atan2(ray_y, ray_x)) / 2
+        amplitude = 12 if k % 2 == 0 else 40
+        for offset, place, sector in ((0, "on", diagonal_side),
+                                      (-toward_xy, "below", axis_side),
+                                      (toward_xy, "above", diagonal_side)):
+            interior, _ = search_tile(direction, offset, angle, amplitude, 1000 + 10 * k + offset)
+            tiles.append((f"{k}|{(k + 1) % 16} {place}", k, offset, interior, sector))
+
+    degenerate = [((0, 1), 45, 4, "a = b, xy > 0"), ((0, -1), 135, 12, "a = b, xy < 0"),
+                  ((1, 0), 0, 0, "xy = 0, a > b"), ((-1, 0), 90, 8, "xy = 0, a < b"),
+                  ((0, 0), 20, 0, "a = b, xy = 0")]
+    for number, (direction, angle, sector, name) in enumerate(degenerate):
+        interior, _ = search_tile(direction, 0, angle, 12, 2000 + number)
+        tiles.append((name, None, 0, interior, sector))
+    return tiles
+
+
+def zero_tensor_corner():
+    """Tile (0, 0) with a 4 x 4 step of one grey level in its corner.
+
+    Its gradients stay below 8, so every tensor term rounds to 0, and Gx and
+    Gy never differ in sign. The frame border clears the gradient where the
+    step meets the edge, so the step leaves no term of the wrong sign.
+    """
+    tile = np.full((TILE, TILE), BACKGROUND, dtype=np.uint8)
+    tile[0:4, 0:4] = BACKGROUND + 1
+    return tile
+
+
+# ============================================================================
+# Revision B cases
+# ============================================================================
+
+def case_b_workload(library):
+    case = case_workload(library, "b")
+    case.notes = revision_notes(case)
+    sectors = set()
+    for result in case.results:
+        bar = result.front.classes == CLASS_BAR
+        sectors |= set(result.front.sectors[bar].tolist())
+    if len(sectors) < 10:
+        raise ModelError(f"b_workload: bar tiles take only the sectors {sorted(sectors)}")
+    if not any(gated_split(result) for result in case.results):
+        raise ModelError("b_workload: no frame has a region that sector gating splits")
+    case.notes.append(f"bar tiles take {len(sectors)} of the 16 sectors")
+    return case
+
+
+def case_b_labels(library):
+    case = case_labels(library, "b")
+    case.notes += revision_notes(case)
+    return case
+
+
+def case_b_random(library):
+    case = case_random(library, "b")
+    case.notes = revision_notes(case)
+    if not any(gated_split(result) for result in case.results):
+        raise ModelError("b_random: no frame has a region that sector gating splits")
+    return case
+
+
+def gated_split(result):
+    """Regions that sector gating adds over revision A's merger, on the same tiles."""
+    front = result.front
+    if front is None:
+        return 0
+    ungated, _ = RegionMerger().run_frame(front.classes, front.scores, front.sectors)
+    return len(result.closed) - len(ungated)
+
+
+def revision_notes(case):
+    notes = []
+    for result in case.results:
+        if result.front is None:
+            continue
+        problems, stats, _ = check_map(result.front.classes, result.front.scores, 8,
+                                       sectors=result.front.sectors, revision="b")
+        if problems:
+            raise ModelError(f"{case.name} frame {result.number}: {problems[0]}")
+        notes.append(f"frame {result.number}: {gated_split(result)} regions more than "
+                     f"revision A, {stats['kept_apart']} bar neighbours kept apart by sector")
+    return notes
+
+
+def case_b_sectors(library):
+    case = Case("b_sectors", "b")
+    tiles = sector_library()
+    designs = []
+
+    # Upper-column sectors. (5, 6) must join (4, 6) and not see the sector of
+    # (4, 7). Below the other pairs of upper columns the tile has the sector
+    # of the next column, of the column before, of 0 across the wrap, and
+    # one two away from the tile above.
+    grid = token_grid(8, 32)
+    for r in range(2, 7):
+        grid[r][4] = "b3"
+    for r in range(2, 5):
+        grid[r][5:9] = ["b3", "b3", "b9", "b9"]
+    grid[5][6:9] = ["b3", "b3", "b3"]
+    grid[6][6] = "b3"
+    for column, left, right in ((12, "b12", "b5"), (17, "b6", "b14"), (22, "b8", "b0"),
+                                (27, "b2", "b10")):
+        for r in range(2, 5):
+            grid[r][column:column + 2] = [left, right]
+    for column, below in ((12, "b5"), (18, "b6"), (23, "b15"), (28, "b12")):
+        grid[5][column] = below
+        grid[6][column] = below
+    grid[5][24] = "b14"
+    designs.append((grid, "upper-column sectors"))
+
+    # Wrap and steps of two, left and up, and a matrix code of scattered sectors
+    grid = token_grid(8, 16)
+    pairs = [("b15", "b0"), ("b0", "b14"), ("b7", "b8"), ("b5", "b3"), ("b1", "b15")]
+    for k, (left, right) in enumerate(pairs):
+        grid[1][1 + 3 * k:3 + 3 * k] = [left, right]
+    for k, (upper, lower) in enumerate([("b0", "b15"), ("b14", "b0"), ("b9", "b10"),
+                                        ("b4", "b6")]):
+        grid[3][1 + 2 * k] = upper
+        grid[4][1 + 2 * k] = lower
+    for r in range(3, 7):
+        for c in range(9, 15):
+            grid[r][c] = f"m{(5 * r + 7 * c) % 16}"
+    designs.append((grid, "wrap, steps of two, matrix sectors"))
+
+    # A frame that leaves other sectors in the records of labels 0 to 3
+    grid = token_grid(8, 16)
+    grid[0][1:8:2] = ["b7", "b11", "b13", "b1"]
+    grid[1][1] = "b7"
+    designs.append((grid, "labels 0 to 3 with other sectors"))
+
+    # Regions opened in row 0 at columns 5 and 10 meet in row 3, and the
+    # region opened in row 0 at column 12 meets one opened in row 2 in row 5.
+    # The tile of row 6 takes a label that this frame has already used.
+    grid = token_grid(8, 16)
+    for r in range(0, 3):
+        grid[r][5] = "b3"
+        grid[r][10] = "b6"
+    grid[3][5:11] = ["b3", "b4", "b4", "b5", "b5", "b6"]
+    for r in range(0, 5):
+        grid[r][12] = "b9"
+    for r in range(2, 6):
+        grid[r][11] = "b11"
+    grid[5][12] = "b10"
+    grid[6][2] = "b13"
+    designs.append((grid, "first-tile sector after unions"))
+
+    maps = []
+    for grid, note in designs:
+        pixels, classes, sectors = sector_scene(grid, tiles)
+        maps.append((classes, sectors))
+        case.add_image(pixels, RESET_SET.with_size(TILE * len(grid[0]), TILE * len(grid)), note)
+    case.run()
+    for (classes, sectors), result in zip(maps, case.results):
+        expect_scene(case, result, classes, sectors)
+
+    upper, wrap, _, unions = (merged_regions(result) for result in case.results)
+    checks = [
+        ((5, 6), (4, 6), True), ((5, 7), (4, 7), False), ((5, 12), (4, 12), False),
+        ((5, 18), (4, 18), False), ((5, 23), (4, 23), True), ((5, 28), (4, 28), False),
+    ]
+    for tile, above, joined in checks:
+        if (above in region_of(upper, tile).region.tiles) != joined:
+            raise ModelError(f"b_sectors: tile {tile} {'does not join' if joined else 'joins'} "
+                             f"{above}")
+    if len(upper) != 13:
+        raise ModelError(f"b_sectors frame 0: {len(upper)} regions, designed 13")
+    if len(wrap) != 15 or max(entry.region.count for entry in wrap) != 24:
+        raise ModelError("b_sectors frame 1: the matrix code is not one region of 24 tiles")
+
+    # Descriptors are found by first row and left column
+    for corner, sector in (((0, 5), 3), ((0, 11), 9), ((6, 2), 13)):
+        if listed_sector(case.results[3], *corner) != sector:
+            raise ModelError(f"b_sectors frame 3: region at {corner} listed with sector "
+                             f"{listed_sector(case.results[3], *corner)}, designed {sector}")
+    if len(unions) != 3:
+        raise ModelError(f"b_sectors frame 3: {len(unions)} regions, designed 3")
+    return case
+
+
+def case_b_boundary(library):
+    case = Case("b_boundary", "b")
+    tiles = boundary_tiles()
+    spots = ([(1, c) for c in range(1, 15, 2)] + [(2, c) for c in range(2, 15, 2)]
+             + [(3, c) for c in range(1, 15, 2)])
+    groups = [tiles[12 * k:12 * k + 12] for k in range(4)]
+    groups[0] += tiles[48:50]
+    groups[1] += tiles[50:52]
+    groups[2] += tiles[52:53]
+    plans = []
+    for number, group in enumerate(groups):
+        patterns = {spot: framed(entry[3]) for spot, entry in zip(spots, group)}
+        plan = [(spot, name, boundary, offset, sector)
+                for spot, (name, boundary, offset, _, sector) in zip(spots, group)]
+        if number == 3:
+            patterns[(0, 0)] = zero_tensor_corner()
+            plan.append(((0, 0), "zero tensor", None, 0, 0))
+        case.add_image(paint([], 16, 5, patterns), BOUNDARY_SET,
+                       f"boundaries {4 * number} to {4 * number + 3}")
+        plans.append(plan)
+    case.run()
+
+    notes = []
+    exact = set()
+    for plan, result in zip(plans, case.results):
+        front = result.front
+        stats = front.stats
+        if np.count_nonzero(front.classes) != len(plan) or len(result.closed) != len(plan):
+            raise ModelError(f"b_boundary frame {result.number}: {len(result.closed)} regions, "
+                             f"designed {len(plan)}")
+        for (r, c), name, boundary, offset, sector in plan:
+            sums = (int(stats.sxx[r, c]), int(stats.syy[r, c]), int(stats.sxy[r, c]))
+            a, b, xy = scaled_tensor(*sums)
+            if front.classes[r, c] != CLASS_BAR or front.sectors[r, c] != sector:
+                raise ModelError(f"b_boundary frame {result.number}: tile ({r}, {c}) {name} "
+                                 f"is {CLASS_NAMES[front.classes[r, c]]} of sector "
+                                 f"{front.sectors[r, c]}, designed bar of sector {sector}")
+            if listed_sector(result, r, c) != sector:
+                raise ModelError(f"b_boundary frame {result.number}: tile ({r}, {c}) is listed "
+                                 f"with another sector")
+            if boundary is not None:
+                ray_x, ray_y = BOUNDARY_RAYS[boundary]
+                if ray_x * 2 * (xy - offset) != ray_y * (a - b):
+                    raise ModelError(f"b_boundary: tile {name} is not {offset} LSB of xy from "
+                                     f"its compare")
+                if offset == 0:
+                    exact.add(boundary)
+            if name == "zero tensor" and sums != (0, 0, 0):
+                raise ModelError(f"b_boundary: the corner tile has the sums {sums}")
+            shift = max(0, (sums[0] + sums[1]).bit_length() - 12)
+            notes.append(f"frame {result.number} tile ({r}, {c}) {name}: a {a} b {b} xy {xy}, "
+                         f"shift {shift}, sector {sector}")
+    if exact != set(range(16)):
+        raise ModelError(f"b_boundary: boundaries {sorted(set(range(16)) - exact)} have no tile "
+                         f"on the compare")
+    case.notes = notes
+    return case
+
+
+def case_b_exhaust(library):
+    case = Case("b_exhaust", "b")
+    tiles = sector_library()
+    width_tiles, height_tiles = 144, 4
+    east = [(r, c) for r in (1, 2) for c in range(132, 140)]
+    plans = []
+    for band, note in ((128, "band of 128 columns, code east of it"),
+                       (64, "band of 64 columns, the same code")):
+        grid = token_grid(height_tiles, width_tiles)
+        for r in range(3):
+            for c in range(band):
+                grid[r][c] = f"b{2 * ((r + c) % 2)}"
+        for r, c in east:
+            grid[r][c] = "b0"
+        pixels, classes, sectors = sector_scene(grid, tiles)
+        plans.append((classes, sectors, band))
+        case.add_image(pixels, RESET_SET.with_size(TILE * width_tiles, TILE * height_tiles), note)
+    case.run()
+
+    for (classes, sectors, band), result in zip(plans, case.results):
+        expect_scene(case, result, classes, sectors)
+        merger = RegionMerger(revision="b")
+        merger.run_frame(result.front.classes, result.front.scores, result.front.sectors)
+        last_kind = last_marker(result)
+        if band == 128:
+            if sorted(merger.dropped_tiles) != east:
+                raise ModelError(f"b_exhaust: tiles {merger.dropped_tiles[:4]} dropped, designed "
+                                 f"the east code")
+            if last_kind != MARK_INCOMPLETE or len(result.closed) != 3 * band:
+                raise ModelError("b_exhaust: the exhausted frame is not listed as designed")
+        else:
+            code = [entry for entry in result.closed if entry.region.first_column == 132]
+            if merger.dropped_tiles or last_kind is not None or len(code) != 1 \
+                    or code[0].region.count != len(east):
+                raise ModelError("b_exhaust: the frame after the exhausted one is not normal")
+    return case
+
+
+CASE_BUILDERS = {
+    "a": [case_workload, case_labels, case_settings, case_minwidth, case_worstcase,
+          case_ranker, case_framing, case_random, case_hist],
+    "b": [case_b_workload, case_b_labels, case_b_random, case_b_sectors, case_b_boundary,
+          case_b_exhaust],
+}
 
 
 # ============================================================================
 # README
 # ============================================================================
 
-def readme(cases, rank_depth):
-    command = "model/gen_cases.py"
-    if rank_depth != RANK_DEPTH:
-        command += f" --rank-depth {rank_depth}"
+def case_row(name, directory):
+    """README row of one case, read back from its files."""
+    counts = int((directory / "counts.hex").read_text().split()[0], 16)
+    sizes = []
+    for line in (directory / "settings.hex").read_text().split():
+        settings = FrameSet.unpack(int(line, 16))
+        size = f"{settings.width}x{settings.height}"
+        if size not in sizes:
+            sizes.append(size)
+    return (name, str(counts >> 40), ", ".join(sizes), str((counts >> 16) & 0xFFFFFF),
+            str(counts & 0xFFFF), CASE_PURPOSES[name])
+
+
+def case_table(rows):
+    rows = [("Case", "Frames", "Sizes", "Transfers", "Descriptors", "Content")] + rows
+    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(text.ljust(w) for text, w in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(text.ljust(w) for text, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def readme(tables, rank_depth):
+    option = f" --rank-depth {rank_depth}" if rank_depth != RANK_DEPTH else ""
     lines = [
         "Test cases",
         "==========",
@@ -844,31 +1452,42 @@ def readme(cases, rank_depth):
         "",
         ".. code-block:: sh",
         "",
-        f"   {command}",
+        f"   model/gen_cases.py{option}",
+        f"   model/gen_cases.py --revision b{option}",
         "",
-        "A design with another ``RANK_DEPTH`` needs the cases regenerated with the",
-        "option ``--rank-depth``. The generator uses fixed seeds, so a second run",
-        "rewrites the same bytes.",
+        "The first command writes the revision A cases and the second the revision B",
+        "cases, whose folders are named ``b_*``. Each command writes only its own",
+        "folders and this file, which lists the cases of both revisions. A design with",
+        "another ``RANK_DEPTH`` needs the cases regenerated with the option",
+        "``--rank-depth``. The generator uses fixed seeds, so a second run rewrites the",
+        "same bytes.",
         "",
         "The expected lists assume that every list is taken before the next frame",
         "ends. The generator keeps the ends of consecutive frames at least 400",
         "transfers apart, which covers the close-out bound of 300 cycles and a full",
-        "list. The cases are listed in the following table.",
+        "list. The revision A cases are listed in the following table.",
         "",
     ]
-    rows = [("Case", "Frames", "Sizes", "Transfers", "Descriptors", "Content")]
-    for case in cases:
-        frames, sizes, transfers, descriptors = case.totals
-        rows.append((case.name, str(frames), sizes, str(transfers), str(descriptors),
-                     case.purpose))
-    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
-    rule = "  ".join("=" * w for w in widths)
-    lines.append(rule)
-    lines.append("  ".join(text.ljust(w) for text, w in zip(rows[0], widths)).rstrip())
-    lines.append(rule)
-    for row in rows[1:]:
-        lines.append("  ".join(text.ljust(w) for text, w in zip(row, widths)).rstrip())
-    lines.append(rule)
+    lines += case_table(tables["a"])
+    if tables["b"]:
+        lines += [
+            "",
+            "The revision B cases are run through the model with the orientation sector",
+            "and the sector-gated join of revision B, so each descriptor carries the",
+            "sector of its region's first tile. The generator fails unless every designed",
+            "tile has its intended class and sector and every designed outcome holds. The",
+            "model reruns a case from its files with ``model/rpe_model.py``, which takes",
+            "revision B for the folders named ``b_*``.",
+            "",
+            "In ``b_boundary`` each of the 16 sector boundaries has one tile whose scaled",
+            "tensor lies exactly on its compare and two tiles one LSB of xy either side of",
+            "it. The tiles were found by a search over pixel values. These frames set",
+            "``edge_thr`` to 1, ``energy_min`` to 0, ``edge_min`` to 1, ``coh_min`` to 0",
+            "and ``par_min`` to 0, so that every tile with an edge pixel is bar. The",
+            "revision B cases are listed in the following table.",
+            "",
+        ]
+        lines += case_table(tables["b"])
     return "\n".join(lines) + "\n"
 
 
@@ -879,6 +1498,8 @@ def readme(cases, rank_depth):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--out", type=Path, default=CASES, help="cases folder")
+    parser.add_argument("--revision", choices=REVISIONS, default="a",
+                        help="revision whose cases are written")
     parser.add_argument("--rank-depth", type=int, default=RANK_DEPTH,
                         help="RANK_DEPTH of the design under test")
     parser.add_argument("--verbose", "-v", action="store_true", help="one line per frame")
@@ -888,16 +1509,27 @@ def main(argv=None):
     Case.rank_depth = args.rank_depth
 
     library = ScoreLibrary()
-    cases = []
-    for builder in CASE_BUILDERS:
+    for builder in CASE_BUILDERS[args.revision]:
         case = builder(library)
         case.write(args.out / case.name)
         for line in case.summary(args.verbose):
             print(line)
         for note in getattr(case, "notes", []):
             print(f"  {note}")
-        cases.append(case)
-    (args.out / "README.rst").write_text(readme(cases, args.rank_depth))
+
+    # The other revision's rows come from its folders in the repository
+    tables = {}
+    for revision in REVISIONS:
+        tables[revision] = []
+        root = args.out if revision == args.revision else CASES
+        for name in CASE_PURPOSES:
+            if (name.startswith("b_")) != (revision == "b"):
+                continue
+            if not (root / name / "counts.hex").exists():
+                print(f"README: no case files for {name} in {root}, row left out")
+                continue
+            tables[revision].append(case_row(name, root / name))
+    (args.out / "README.rst").write_text(readme(tables, args.rank_depth))
     return 0
 
 

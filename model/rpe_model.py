@@ -36,10 +36,18 @@ MARK_NAMES = {1: "empty", 2: "aborted", 3: "reset", 4: "lost", 5: "incomplete"}
 RANK_DEPTH = 16
 LABEL_BITS = 8
 TILE = 8
+SECTORS = 16
+REVISIONS = ("a", "b")
 
 
 class ModelError(Exception):
     pass
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ModelError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+    return revision
 
 
 # ============================================================================
@@ -270,14 +278,38 @@ def hist_word(hist):
 # Tile classifier
 # ============================================================================
 
+def scaled_tensor(sxx, syy, sxy):
+    shift = max(0, (sxx + syy).bit_length() - 12)
+    return sxx >> shift, syy >> shift, sxy >> shift
+
+
+def orientation_sector(a, b, xy):
+    x = abs(a - b)
+    y = 2 * abs(xy)
+
+    # Every compare holds for the zero tensor, which would give m = 4
+    if x == 0 and y == 0:
+        return 0
+    m = (int(256 * y >= 51 * x) + int(256 * y >= 171 * x)
+         + int(171 * y >= 256 * x) + int(51 * y >= 256 * x))
+    if a >= b:
+        return m if xy >= 0 else (SECTORS - m) % SECTORS
+    return 8 - m if xy >= 0 else 8 + m
+
+
+def tile_sector(sxx, syy, sxy):
+    return orientation_sector(*scaled_tensor(sxx, syy, sxy))
+
+
+def sectors_join(first, second):
+    return (first - second) % SECTORS in (0, 1, SECTORS - 1)
+
+
 def classify_tile(sxx, syy, sxy, hist, settings):
     """(class, score) of one tile from its sums, as Python integers."""
     total = sxx + syy
     energy = total >> 5
-    shift = max(0, total.bit_length() - 12)
-    a = sxx >> shift
-    b = syy >> shift
-    xy = sxy >> shift
+    a, b, xy = scaled_tensor(sxx, syy, sxy)
     num = (a - b) ** 2 + 4 * xy * xy
     den = (a + b) ** 2
     coherent = 16 * num >= settings.coh_min * den
@@ -310,15 +342,18 @@ class FrontEnd:
     stats: TileStats
     classes: np.ndarray
     scores: np.ndarray
+    sectors: np.ndarray
 
 
-def front_end(pixels, settings):
+def front_end(pixels, settings, revision="a"):
+    check_revision(revision)
     gx, gy = sobel(pixels)
     edge, bins = edge_bins(gx, gy, settings.edge_thr)
     stats = tile_stats(gx, gy, edge, bins)
     rows, columns = stats.sxx.shape
     classes = np.zeros((rows, columns), dtype=np.int32)
     scores = np.zeros((rows, columns), dtype=np.int32)
+    sectors = np.zeros((rows, columns), dtype=np.int32)
     sxx = stats.sxx.tolist()
     syy = stats.syy.tolist()
     sxy = stats.sxy.tolist()
@@ -327,7 +362,9 @@ def front_end(pixels, settings):
         for c in range(columns):
             classes[r, c], scores[r, c] = classify_tile(sxx[r][c], syy[r][c], sxy[r][c],
                                                         hist[r][c], settings)
-    return FrontEnd(gx, gy, edge, bins, stats, classes, scores)
+            if revision == "b":
+                sectors[r, c] = tile_sector(sxx[r][c], syy[r][c], sxy[r][c])
+    return FrontEnd(gx, gy, edge, bins, stats, classes, scores, sectors)
 
 
 # ============================================================================
@@ -425,12 +462,16 @@ class RegionMerger:
 
     union_by_label picks the union survivor by label value alone. It exists
     to show the region split that this ordering causes once labels are reused.
+    root_sector_left gates the left join with the sector of the run's first
+    tile instead of the tile to the left, to show that the checks catch it.
     """
 
     def __init__(self, label_bits=LABEL_BITS, union_by_label=False, keep_tiles=False,
-                 trace=None):
+                 trace=None, revision="a", root_sector_left=False):
         self.label_count = 1 << label_bits
         self.union_by_label = union_by_label
+        self.revision = check_revision(revision)
+        self.root_sector_left = root_sector_left
         self.keep_tiles = keep_tiles
         self.trace = trace
         self.label_row = [LabelEntry() for _ in range(256)]
@@ -467,6 +508,13 @@ class RegionMerger:
     # One tile
     # ------------------------------------------------------------------------
 
+    def joins(self, tile_class, sector, other_class, other_sector):
+        if other_class != tile_class:
+            return False
+        if self.revision == "a" or tile_class != CLASS_BAR:
+            return True
+        return sectors_join(sector, other_sector)
+
     def tile(self, r, c, tile_class, score, sector=0):
         if c == 0:
             self.left_valid = False
@@ -476,14 +524,19 @@ class RegionMerger:
             return
 
         upper = self.label_row[c]
-        join_up = r > 0 and upper.label_class == tile_class
+        join_up = r > 0 and self.joins(tile_class, sector, upper.label_class, upper.sector)
         if join_up:
             upper_root, upper_open = self.parent[upper.label]
             self.log(f"row {r} col {c}: read PARENT[{upper.label}] = {upper_root}")
             if self.parent[upper_root][0] != upper_root:
                 self.fault("read", f"row {r} col {c}: PARENT[{upper.label}] = {upper_root} "
                            f"is not a root (PARENT[{upper_root}] = {self.parent[upper_root][0]})")
-        join_left = self.left_valid and self.left_class == tile_class
+        join_left = False
+        if self.left_valid:
+            left_sector = self.left_sector
+            if self.root_sector_left:
+                left_sector = self.region[self.left_root].sector
+            join_left = self.joins(tile_class, sector, self.left_class, left_sector)
 
         left_lost = False
         if not join_up and not join_left:
@@ -593,16 +646,20 @@ class RegionMerger:
     # Whole frame
     # ------------------------------------------------------------------------
 
-    def run_frame(self, classes, scores):
+    def run_frame(self, classes, scores, sectors=None):
         """Regions closed by one frame, in order, and the dropped-tile flag."""
         rows, columns = classes.shape
         self.start_frame(columns, rows)
         first_event = len(self.events)
         class_rows = classes.tolist()
         score_rows = scores.tolist()
+        if sectors is None:
+            sector_rows = [[0] * columns for _ in range(rows)]
+        else:
+            sector_rows = sectors.tolist()
         for r in range(rows):
             for c in range(columns):
-                self.tile(r, c, class_rows[r][c], score_rows[r][c])
+                self.tile(r, c, class_rows[r][c], score_rows[r][c], sector_rows[r][c])
             if r < rows - 1:
                 self.row_end(r)
         self.frame_end()
@@ -738,7 +795,7 @@ def describe_word(word):
         return f"marker {MARK_NAMES.get(kind, kind)} frame {word & 0xFFFF}"
     return (f"{CLASS_NAMES[kind_class]} score {(word >> 46) & 0xFFFF:#06x} "
             f"count {(word >> 36) & 0x3FF} rows {(word >> 28) & 0xFF}..{(word >> 20) & 0xFF} "
-            f"columns {(word >> 12) & 0xFF}..{(word >> 4) & 0xFF}")
+            f"columns {(word >> 12) & 0xFF}..{(word >> 4) & 0xFF} sector {word & 0xF}")
 
 
 # ============================================================================
@@ -758,9 +815,9 @@ class FrameResult:
     words: list = field(default_factory=list)
 
 
-def run_stream(transfers, settings, rank_depth=RANK_DEPTH):
+def run_stream(transfers, settings, rank_depth=RANK_DEPTH, revision="a"):
     """Lists of every frame of a stream, the DMA taking each list in time."""
-    merger = RegionMerger()
+    merger = RegionMerger(revision=revision)
     stage = ListStage(rank_depth)
     stage.taken()
     results = []
@@ -772,9 +829,10 @@ def run_stream(transfers, settings, rank_depth=RANK_DEPTH):
         if frame.aborted:
             merger.abort()
         else:
-            result.front = front_end(frame.pixels, frame.settings)
+            result.front = front_end(frame.pixels, frame.settings, revision)
             result.closed, result.tile_dropped = merger.run_frame(result.front.classes,
-                                                                  result.front.scores)
+                                                                  result.front.scores,
+                                                                  result.front.sectors)
         if merger.faults:
             raise ModelError("merger invariant: " + merger.faults[0][1])
 
@@ -803,14 +861,14 @@ def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
 
 
-def check_case(directory, rank_depth=RANK_DEPTH):
+def check_case(directory, rank_depth=RANK_DEPTH, revision="a"):
     """Rerun a case from its stream and settings files against its lists."""
     directory = Path(directory)
     transfers = [((w >> 17) & 1, (w >> 16) & 1, w & 0xFFFF)
                  for w in read_hex(directory / "frames.hex")]
     settings = [FrameSet.unpack(w) for w in read_hex(directory / "settings.hex")]
     expect = read_hex(directory / "expect.hex")
-    results = run_stream(transfers, settings, rank_depth)
+    results = run_stream(transfers, settings, rank_depth, revision)
     words = [(tlast << 64) | word for result in results for tlast, word in result.words]
     problems = []
     if len(results) != len(settings):
@@ -831,12 +889,18 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Rerun test cases through the model.")
     parser.add_argument("cases", nargs="+", help="case directories")
     parser.add_argument("--rank-depth", type=int, default=RANK_DEPTH)
+    parser.add_argument("--revision", choices=REVISIONS,
+                        help="revision of every case (by default b for folders named b_*, "
+                             "else a)")
     args = parser.parse_args(argv)
     failed = 0
     for case in args.cases:
-        frames, descriptors, problems = check_case(case, args.rank_depth)
+        revision = args.revision
+        if revision is None:
+            revision = "b" if Path(case).name.startswith("b_") else "a"
+        frames, descriptors, problems = check_case(case, args.rank_depth, revision)
         status = "FAIL" if problems else "ok"
-        print(f"{case}: {frames} frames, {descriptors} descriptors, {status}")
+        print(f"{case}: revision {revision}, {frames} frames, {descriptors} descriptors, {status}")
         for problem in problems:
             print(f"  {problem}")
         failed += bool(problems)

@@ -5,6 +5,8 @@
 
 import contextlib
 import io
+import math
+import random
 import sys
 import traceback
 from pathlib import Path
@@ -15,8 +17,8 @@ from rpe_model import (RANK_DEPTH, CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS
                        MARK_EMPTY, MARK_INCOMPLETE, MARK_RESET, RESET_SET, ClosedRegion,
                        FrameSet, ListStage, Region, RegionMerger, aborted_list, classify_tile,
                        edge_bins, form_list, frame_transfers, front_end, hist_word, lost_list,
-                       marker, reset_list, score_decode, score_encode, sobel, split_stream,
-                       tensor_word, tile_stats)
+                       marker, orientation_sector, reset_list, score_decode, score_encode, sobel,
+                       split_stream, tensor_word, tile_sector, tile_stats)
 import numpy as np
 
 
@@ -115,6 +117,184 @@ def test_painted_tiles():
 
 
 # ============================================================================
+# Orientation sector
+# ============================================================================
+
+# Direction (a - b, 2 xy) of the boundary between sector k and sector k + 1,
+# counter-clockwise from the sector 0|15 side of the positive axis
+BOUNDARY_RAYS = ((256, 51), (256, 171), (171, 256), (51, 256),
+                 (-51, 256), (-171, 256), (-256, 171), (-256, 51),
+                 (-256, -51), (-256, -171), (-171, -256), (-51, -256),
+                 (51, -256), (171, -256), (256, -171), (256, -51))
+
+A_MAX = 4095
+XY_MIN, XY_MAX = -4096, 4095
+
+
+def cross(first, second):
+    return first[0] * second[1] - first[1] * second[0]
+
+
+def reference_sector(a, b, xy):
+    """Sector by wedges between boundary rays, from exact integer cross products.
+
+    A tensor on a ray goes to the side nearer a diagonal (sector 4 or 12).
+    """
+    v = (a - b, 2 * xy)
+    if v == (0, 0):
+        return 0
+    for k, ray in enumerate(BOUNDARY_RAYS):
+        if cross(ray, v) == 0 and ray[0] * v[0] + ray[1] * v[1] > 0:
+            return (k + 1) % 16 if k % 8 < 4 else k
+    for k in range(16):
+        if cross(BOUNDARY_RAYS[k - 1], v) > 0 and cross(v, BOUNDARY_RAYS[k]) > 0:
+            return k
+    raise AssertionError(f"no wedge holds {v}")
+
+
+def tensors_of(vx, xy):
+    """Tensors (a, b, xy) with a - b = vx, within 12-bit a and b."""
+    bases = {0, 1, 777, A_MAX - abs(vx)}
+    return [(base + vx, base, xy) if vx >= 0 else (base, base - vx, xy)
+            for base in sorted(bases) if 0 <= base <= A_MAX - abs(vx)]
+
+
+def in_range(a, b, xy):
+    return 0 <= a <= A_MAX and 0 <= b <= A_MAX and XY_MIN <= xy <= XY_MAX
+
+
+def test_sector_boundaries():
+    for k, ray in enumerate(BOUNDARY_RAYS):
+        step = math.gcd(*ray)
+        unit = (ray[0] // step, ray[1] // step)
+        exact = 0
+        sides = set()
+        for t in range(1, 64):
+            vx, vy = t * unit[0], t * unit[1]
+            if vy % 2 or abs(vx) > A_MAX or not XY_MIN <= vy // 2 <= XY_MAX:
+                continue
+            for a, b, xy in tensors_of(vx, vy // 2):
+                got = orientation_sector(a, b, xy)
+                assert got == reference_sector(a, b, xy) == [(k + 1) % 16, k][k % 8 >= 4], \
+                    (k, a, b, xy, got)
+                exact += 1
+                for da, db, dxy in ((1, 0, 0), (-1, 0, 0), (0, 1, 0), (0, -1, 0),
+                                    (0, 0, 1), (0, 0, -1)):
+                    near = (a + da, b + db, xy + dxy)
+                    if not in_range(*near):
+                        continue
+                    got = orientation_sector(*near)
+                    assert got == reference_sector(*near), (k, near, got)
+                    assert got in (k, (k + 1) % 16), (k, near, got)
+                    sides.add(got)
+        assert exact > 0, f"boundary {k}|{(k + 1) % 16} has no tensor exactly on its compare"
+        assert sides == {k, (k + 1) % 16}, (k, sides)
+
+
+def test_sector_degenerate():
+    cases = [
+        ((0, 0, 0), 0),
+        ((1000, 1000, 0), 0),
+        ((A_MAX, A_MAX, 0), 0),
+        ((500, 500, 1), 4),
+        ((500, 500, 300), 4),
+        ((0, 0, XY_MAX), 4),
+        ((500, 500, -1), 12),
+        ((0, 0, XY_MIN), 12),
+        ((501, 500, 0), 0),
+        ((A_MAX, 0, 0), 0),
+        ((500, 501, 0), 8),
+        ((0, A_MAX, 0), 8),
+        ((A_MAX, 0, XY_MAX), 3),
+        ((A_MAX, 0, XY_MIN), 13),
+        ((0, A_MAX, XY_MAX), 5),
+        ((0, A_MAX, XY_MIN), 11),
+        ((A_MAX, 0, 1), 0),
+        ((0, A_MAX, -1), 8),
+        ((A_MAX, A_MAX - 1, XY_MIN), 12),
+        ((1, 0, -1), 13),
+    ]
+    for tensor, want in cases:
+        got = orientation_sector(*tensor)
+        assert got == want == reference_sector(*tensor), (tensor, got, want)
+
+
+def test_sector_extremes():
+    values = (0, 1, 2, 2047, 2048, A_MAX - 1, A_MAX)
+    xys = (XY_MIN, XY_MIN + 1, -2048, -1, 0, 1, 2047, XY_MAX - 1, XY_MAX)
+    for a in values:
+        for b in values:
+            for xy in xys:
+                assert orientation_sector(a, b, xy) == reference_sector(a, b, xy), (a, b, xy)
+
+
+def test_sector_random():
+    rng = random.Random(11)
+    by_angle = 0
+    for _ in range(40000):
+        a = rng.randint(0, A_MAX)
+        b = rng.randint(0, A_MAX)
+        xy = rng.randint(XY_MIN, XY_MAX)
+        if rng.random() < 0.5:
+            # Small tensors, where the integer grid is coarse
+            a, b, xy = a % 40, b % 40, xy % 41 - 20
+        got = orientation_sector(a, b, xy)
+        assert got == reference_sector(a, b, xy), (a, b, xy, got)
+
+        # Away from the boundaries the sector is the nearest multiple of 22.5 degrees
+        if (a, b, xy) == (a, a, 0):
+            continue
+        angle = math.degrees(math.atan2(2 * xy, a - b)) % 360
+        if abs((angle - 11.25) % 22.5 - 11.25) < 11.1:
+            assert got == round(angle / 22.5) % 16, (a, b, xy, angle, got)
+            by_angle += 1
+    assert by_angle > 10000
+
+
+def test_sector_circle():
+    """Walk a square around the origin counter-clockwise, one LSB a step."""
+    side = 4000
+    path = [(side, y) for y in range(-side, side, 2)]
+    path += [(x, side) for x in range(side, -side, -1)]
+    path += [(-side, y) for y in range(side, -side, -2)]
+    path += [(x, -side) for x in range(-side, side + 1)]
+    sectors = [orientation_sector(max(vx, 0), max(-vx, 0), vy // 2) for vx, vy in path]
+    turns = 0
+    order = [sectors[0]]
+    for before, after in zip(sectors, sectors[1:]):
+        step = (after - before) % 16
+        assert step in (0, 1), f"sector steps from {before} to {after}"
+        if step:
+            turns += 1
+            order.append(after)
+    assert turns == 16, turns
+    assert order == [(14 + k) % 16 for k in range(17)], order
+    assert orientation_sector(side, 0, -1) == 0 and orientation_sector(side, 0, -400) == 15
+
+
+def test_tile_sector_scaling():
+    assert tile_sector(0, 0, 0) == 0
+    assert tile_sector(4095, 0, 0) == 0 and tile_sector(0, 4095, 0) == 8
+    assert tile_sector(512, 0, 51) == 1 and tile_sector(512, 0, 50) == 0
+    # Shifted by one, -101 rounds to -51 and lands on the compare
+    assert tile_sector(4096, 3072, -101) == 15 and orientation_sector(4096, 3072, -101) == 0
+    assert tile_sector(1 << 19, 1 << 19, -(1 << 18)) == 12
+
+
+def test_front_end_sectors():
+    settings = RESET_SET.with_size(128, 24)
+    ys, xs = np.mgrid[0:24, 0:128]
+    pixels = np.full((24, 128), 128, dtype=np.uint8)
+    pixels[:, 0:24] = np.where((xs[:, 0:24] // 2) % 2 == 1, 216, 40)
+    pixels[:, 32:56] = np.where((ys[:, 32:56] // 2) % 2 == 1, 216, 40)
+    pixels[:, 64:88] = np.where(((xs + ys)[:, 64:88] // 2) % 2 == 1, 216, 40)
+    pixels[:, 96:120] = np.where(((xs - ys)[:, 96:120] // 2) % 2 == 1, 216, 40)
+    front = front_end(pixels, settings, "b")
+    assert front.sectors[1, [1, 5, 9, 13]].tolist() == [0, 8, 4, 12], front.sectors[1]
+    assert not front_end(pixels, settings).sectors.any()
+
+
+# ============================================================================
 # Pixel input
 # ============================================================================
 
@@ -172,6 +352,45 @@ def test_check_merge():
         bad = check_merge.main(["--maps", "150", "--union-by-label"])
     assert good == 0, "check_merge fails with unions by older root"
     assert bad != 0, "check_merge passes with unions by label value"
+
+
+def merge_sectors(rows, sectors, revision="b", **options):
+    classes = check_merge.parse_map(rows)
+    merger = RegionMerger(keep_tiles=True, revision=revision, **options)
+    closed, dropped = merger.run_frame(classes, np.ones_like(classes), np.array(sectors))
+    assert not dropped and not merger.faults
+    return sorted((sorted(entry.region.tiles), entry.region.sector) for entry in closed)
+
+
+def test_sector_join():
+    # Column 6 of row 5 reads the sector of column 6 above, not of column 7
+    rows = ["..BB", ".BBB", "..BM"]
+    sectors = [[0, 0, 3, 9], [0, 3, 3, 9], [0, 0, 3, 0]]
+    got = merge_sectors(rows, sectors)
+    assert got == [([(0, 2), (1, 1), (1, 2), (2, 2)], 3), ([(0, 3), (1, 3)], 9),
+                   ([(2, 3)], 0)], got
+
+    # 15 and 0 join, sectors two apart do not, matrix tiles ignore sectors
+    rows = ["BB.MM", "BB.MM"]
+    sectors = [[15, 0, 0, 3, 9], [13, 1, 0, 14, 6]]
+    got = merge_sectors(rows, sectors)
+    assert got == [([(0, 0), (0, 1), (1, 1)], 15), ([(0, 3), (0, 4), (1, 3), (1, 4)], 3),
+                   ([(1, 0)], 13)], got
+    assert len(merge_sectors(rows, sectors, revision="a")) == 2
+
+    # The left test uses the tile to the left, not the run's first tile
+    rows = ["BBBB"]
+    sectors = [[0, 1, 2, 3]]
+    assert len(merge_sectors(rows, sectors)) == 1
+    assert len(merge_sectors(rows, sectors, root_sector_left=True)) == 2
+
+
+def test_check_merge_revision_b():
+    with contextlib.redirect_stdout(io.StringIO()):
+        good = check_merge.main(["--maps", "150", "--revision", "b"])
+        bad = check_merge.main(["--maps", "150", "--revision", "b", "--root-sector-left"])
+    assert good == 0, "check_merge fails on revision B maps"
+    assert bad != 0, "check_merge passes a left join gated by the run's first tile"
 
 
 # ============================================================================
@@ -235,8 +454,11 @@ def test_list_stage_sequence():
 # ============================================================================
 
 TESTS = [test_settings_pack, test_score_code, test_sobel_by_hand, test_tile_sums_round_down,
-         test_classify_by_hand, test_painted_tiles, test_framing, test_merger_shapes,
-         test_label_exhaustion, test_check_merge, test_list_stage, test_list_stage_sequence]
+         test_classify_by_hand, test_painted_tiles, test_sector_boundaries,
+         test_sector_degenerate, test_sector_extremes, test_sector_random, test_sector_circle,
+         test_tile_sector_scaling, test_front_end_sectors, test_framing, test_merger_shapes,
+         test_label_exhaustion, test_check_merge, test_sector_join, test_check_merge_revision_b,
+         test_list_stage, test_list_stage_sequence]
 
 
 def main():
