@@ -3,10 +3,15 @@ Sifaka-RPE design review
 ========================
 
 The plan was reviewed by working concrete cases through it step by step, with
-reviewers who had no part in it, once before design work (DR-1 to DR-13) and
-again later for six cases (DR-14 to DR-19), and the findings are listed in the
-following table. Sections cited are those of the document *Sifaka-RPE
-specification*, and the runs are the testbench's runs by name.
+reviewers who had no part in it, once before design work (DR-1 to DR-13),
+again later for six cases (DR-14 to DR-19), and once more for the change of
+revision B (RB-1 to RB-6, section 2). The findings are listed in the following
+tables. Sections cited are those of the document *Sifaka-RPE specification*,
+and the runs are the testbench's runs by name.
+
+1 Revision A
+============
+
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +92,8 @@ specification*, and the runs are the testbench's runs by name.
        tiles at columns 5 and 10 of row 0, the survivor reports column 10.
      - The record keeps the first-tile column, and a merged record takes the
        first tile in raster order with its sector (section 4.7).
-     - labels and ranker in revision A, where the rule orders equal scores.
-       The sector itself is left to the testbench of revision B.
+     - labels and ranker in revision A, where the rule orders equal scores,
+       and b_sectors in revision B (RB-6).
    * - DR-9
      - minor
      - Settings written one register at a time can straddle a start of
@@ -170,3 +175,78 @@ specification*, and the runs are the testbench's runs by name.
        behaviour at each reset is defined in the document *Sifaka-RPE
        interface*, sections 4 and 7.
      - registers, resets
+
+2 Revision B
+============
+
+Angle-gated merging changes the merge loop, so its change was reviewed in the
+same way against the requirements, the specification and the RTL of revision
+A. The cases are listed in the following table. Each was run on revision B,
+and the runs are those of revision B's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - RB-1
+     - serious
+     - A sector test in the merger's decision cycle sees the LABEL capture
+       register after the next column's read has replaced it. Row 4 has
+       column 6 bar at sector 3 and column 7 bar at sector 9, row 5 has
+       column 5 none and column 6 bar at sector 3. The test compares 3 with
+       9, and the code leaves as two regions.
+     - Fixed. Both sector tests are made in cycle 0 beside the class tests,
+       where the column's LABEL entry and the left sector are registered, and
+       folded into the two join terms (sections 11.2 and 10.6).
+     - b_sectors
+   * - RB-2
+     - serious
+     - Sector gating breaks the 256-label bound. A 0/2 checkerboard of bar
+       tiles over columns 0 to 127 joins nowhere and takes every label, so a
+       code further east gets none.
+     - Fixed in the specification. Labels stay 8 bits, because the SRAM words
+       have no spare bits, and the join rule is kept. The label budget, the
+       widths at which labels run out and what the block then does (drop,
+       count, incomplete marker) are stated in section 11.3.
+     - model/check_merge.py --revision b, b_exhaust
+   * - RB-3
+     - minor
+     - A sector test on matrix tiles splits 2D codes, whose tiles have
+       scattered sectors, into one-tile regions.
+     - Fixed. The rule is stated once (class matches, and the class is not
+       bar or the sectors are within one) in section 11.2, and the model and
+       the RTL use that expression.
+     - b_sectors
+   * - RB-4
+     - minor
+     - The sector's zero point, tie rule and zero tensor were undefined, and
+       common codes lie on boundaries, where an angle model and a compare
+       chain differ.
+     - Fixed. Section 11.1 gives the exact integer compares, the tie rule and
+       the zero tensor, with sector 0 centred on a vertical bar, so axis and
+       diagonal codes lie mid-sector.
+     - model/test_model.py, b_boundary (a tile exactly on each of the 16
+       boundaries)
+   * - RB-5
+     - minor
+     - The ID register reads the same in both revisions, so software cannot
+       tell them apart.
+     - Fixed. Revision B's ID reads 0x5250_4542 (section 11.4 and the
+       document *Sifaka-RPE interface*).
+     - registers
+   * - RB-6
+     - minor
+     - DR-8 with reused labels: two regions opened in one row, the later one
+       surviving the union, must report the sector of the earlier first tile.
+     - Already handled by DR-8's rule. The case as stated cannot arise,
+       because labels within a row are given out in increasing order, so of
+       two regions opened in one row the earlier one has the smaller key and
+       survives. Unions with the left and with the upper region surviving,
+       over labels reused from the frame before with other sectors, are
+       tested instead.
+     - b_sectors

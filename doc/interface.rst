@@ -397,12 +397,14 @@ The fields of every register are given below, one table for each register.
 5.3.1 ID (0x000)
 ~~~~~~~~~~~~~~~~
 
-ID identifies the block, with the field of the following table.
+ID identifies the block and its revision, with the field of the following
+table. Revision A reads 0x5250_4541 ("RPEA" in ASCII) and revision B reads
+0x5250_4542 ("RPEB").
 
 ===== ====== ====== =========== ==========================
 Bits  Field  Access Reset       Meaning
 ===== ====== ====== =========== ==========================
-31:0  id     RO     0x5250_4541 "RPEA" in ASCII
+31:0  id     RO     see above   Block and revision
 ===== ====== ====== =========== ==========================
 
 5.3.2 FRAME_SIZE (0x010)
