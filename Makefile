@@ -182,6 +182,16 @@ $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
 	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
 
+# Revision B repairs its routed database a second time, on the first round's
+# extraction, because the first round's estimates of its new nets missed
+ifeq ($(REVISION),b)
+$(BUILD)/eco.key: $(BUILD)/repair.odb FORCE
+	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
+	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
+endif
+
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
 	$(call key,$< flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP), \
 	    KLAYOUT_VERSION)
@@ -228,8 +238,16 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # The final database, its netlist and its DEF come from one run
+ifeq ($(REVISION),a)
 $(BUILD)/final.odb: $(BUILD)/finish.key
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+else
+$(BUILD)/repair.odb: $(BUILD)/finish.key
+	$(call run,finish,env FINISH_TO=repair $(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco.key
+	$(call run,eco,env FINISH_FROM=repair FINISH_TO=final FINISH_STAGE=eco $(OPENROAD) flow/finish.tcl)
+endif
 
 $(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb
 
@@ -257,6 +275,15 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
 	cp $(BUILD)/final.spef $@
 	cp $(BUILD)/final_slow.spef $(VIEWS)/$(DESIGN)_slow.spef
 	cp $(BUILD)/final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
+
+# Each timing model against the block at its corner, port by port. The tables
+# go to compare_<corner>.txt in the views. COMPARE_LIMIT_PS, when set, fails
+# the run on any larger difference.
+COMPARE_LIMIT_PS ?=
+
+.PHONY: compare-models
+compare-models: views
+	COMPARE_CORNERS="$(VIEW_CORNERS)" COMPARE_LIMIT_PS=$(COMPARE_LIMIT_PS) scripts/compare_models.sh
 
 # One unit on its own, for its cell count
 synth-unit:

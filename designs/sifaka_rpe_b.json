@@ -58,13 +58,13 @@
     "plusargs": [
       "+test=workload",
       "+test=labels",
-      "+test=settings",
-      "+test=minwidth",
-      "+test=worstcase",
-      "+test=ranker",
-      "+test=framing",
       "+test=random",
-      "+test=hist",
+      "+test=sectors",
+      "+test=boundary",
+      "+test=exhaust",
+      "+test=minwidth +then=hist",
+      "+test=worstcase",
+      "+test=ranker +then=framing",
       "+test=resets",
       "+test=backpressure",
       "+test=registers"

@@ -93,7 +93,7 @@ and the runs are the testbench's runs by name.
      - The record keeps the first-tile column, and a merged record takes the
        first tile in raster order with its sector (section 4.7).
      - labels and ranker in revision A, where the rule orders equal scores,
-       and b_sectors in revision B (RB-6).
+       and sectors in revision B (RB-6).
    * - DR-9
      - minor
      - Settings written one register at a time can straddle a start of
@@ -203,7 +203,7 @@ and the runs are those of revision B's testbench.
      - Fixed. Both sector tests are made in cycle 0 beside the class tests,
        where the column's LABEL entry and the left sector are registered, and
        folded into the two join terms (sections 11.2 and 10.6).
-     - b_sectors
+     - sectors
    * - RB-2
      - serious
      - Sector gating breaks the 256-label bound. A 0/2 checkerboard of bar
@@ -213,7 +213,7 @@ and the runs are those of revision B's testbench.
        have no spare bits, and the join rule is kept. The label budget, the
        widths at which labels run out and what the block then does (drop,
        count, incomplete marker) are stated in section 11.3.
-     - model/check_merge.py --revision b, b_exhaust
+     - model/check_merge.py --revision b, exhaust
    * - RB-3
      - minor
      - A sector test on matrix tiles splits 2D codes, whose tiles have
@@ -221,7 +221,7 @@ and the runs are those of revision B's testbench.
      - Fixed. The rule is stated once (class matches, and the class is not
        bar or the sectors are within one) in section 11.2, and the model and
        the RTL use that expression.
-     - b_sectors
+     - sectors
    * - RB-4
      - minor
      - The sector's zero point, tie rule and zero tensor were undefined, and
@@ -230,7 +230,7 @@ and the runs are those of revision B's testbench.
      - Fixed. Section 11.1 gives the exact integer compares, the tie rule and
        the zero tensor, with sector 0 centred on a vertical bar, so axis and
        diagonal codes lie mid-sector.
-     - model/test_model.py, b_boundary (a tile exactly on each of the 16
+     - model/test_model.py, boundary (a tile exactly on each of the 16
        boundaries)
    * - RB-5
      - minor
@@ -249,4 +249,4 @@ and the runs are those of revision B's testbench.
        survives. Unions with the left and with the upper region surviving,
        over labels reused from the frame before with other sectors, are
        tested instead.
-     - b_sectors
+     - sectors

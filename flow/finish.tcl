@@ -4,9 +4,15 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build/route.odb
+# The stage repairs the routed database FINISH_FROM and writes FINISH_TO.
+# Revision B runs it a second time, as stage eco, on its own output.
+set from  [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
+set to    [expr {[info exists ::env(FINISH_TO)] ? $::env(FINISH_TO) : "final"}]
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "finish"}]
+
+read_db $build/$from.odb
 set ::clock_tree_built 1
-read_flow_sdc finish
+read_flow_sdc $stage
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -22,8 +28,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # estimates before routing miss by tens of picoseconds at both corners and by
 # far more on long nets with weak drivers. Placed cells are locked around the
 # legaliser, so only new and resized cells move.
-read_corner_parasitics finish $build/route.spef
-set before_eco [timing_summary finish_pre_eco]
+read_corner_parasitics $stage $build/$from.spef
+set before_eco [timing_summary ${stage}_pre_eco]
+
+# Fill from an earlier round makes way for new and resized cells
+remove_fillers
 
 set masters [dict create]
 set locked  {}
@@ -82,22 +91,22 @@ global_connect
 global_route -end_incremental
 
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-file delete $reports/finish_drc.rpt
+file delete $reports/${stage}_drc.rpt
 if {$changed} {
-    detailed_route -output_drc $reports/finish_drc.rpt {*}$route_options
+    detailed_route -output_drc $reports/${stage}_drc.rpt {*}$route_options
 }
 
-set antenna_nets [check_antennas -report_file $reports/finish_antennas.txt]
+set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]
 if {$antenna_nets} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
     global_connect
-    detailed_route -output_drc $reports/finish_drc.rpt {*}$route_options
-    set antenna_nets [check_antennas -report_file $reports/finish_antennas.txt]
+    detailed_route -output_drc $reports/${stage}_drc.rpt {*}$route_options
+    set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]
 }
 
 set violations 0
-if {[file exists $reports/finish_drc.rpt]} {
-    set file [open $reports/finish_drc.rpt]
+if {[file exists $reports/${stage}_drc.rpt]} {
+    set file [open $reports/${stage}_drc.rpt]
     foreach line [split [read $file] "\n"] {
         if {[string match "violation type:*" [string trim $line]]} {
             incr violations
@@ -106,7 +115,7 @@ if {[file exists $reports/finish_drc.rpt]} {
     close $file
 }
 if {$violations} {
-    stage_fail finish "$violations router violations after the routed repair"
+    stage_fail $stage "$violations router violations after the routed repair"
 }
 
 # ----------------------------------------------------------------------------
@@ -122,12 +131,12 @@ global_connect
 # ----------------------------------------------------------------------------
 
 if {[catch {check_placement -verbose} message]} {
-    stage_fail finish "check_placement: $message"
+    stage_fail $stage "check_placement: $message"
 }
-check_macros finish
-check_supplies finish
+check_macros $stage
+check_supplies $stage
 if {$antenna_nets} {
-    stage_fail finish "$antenna_nets nets over the antenna rule"
+    stage_fail $stage "$antenna_nets nets over the antenna rule"
 }
 
 # ----------------------------------------------------------------------------
@@ -135,10 +144,10 @@ if {$antenna_nets} {
 # ----------------------------------------------------------------------------
 
 # The database and the DEF are written ahead of extraction, which drops the
-# router's patches. The database becomes final.odb once the reports are done.
-write_def $build/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
-write_db $build/final.odb.tmp
+# router's patches. The database is renamed once the reports are done.
+write_def $build/$to.def
+write_verilog -remove_cells $::env(FILL_CELLS) $build/$to.v
+write_db $build/$to.odb.tmp
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -148,11 +157,11 @@ write_db $build/final.odb.tmp
 # session, so its SPEF is read back for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
-read_corner_parasitics finish $build/final.spef
-check_sram_outputs finish
+write_spef $build/$to.spef
+read_corner_parasitics $stage $build/$to.spef
+check_sram_outputs $stage
 
-set report [open $reports/finish.txt w]
+set report [open $reports/$stage.txt w]
 puts $report [format "Changed cells %8d" $changed]
 puts $report [format "Rerouted nets %8d" [dict size $touched]]
 puts $report [format "Router DRC    %8d" $violations]
@@ -162,11 +171,11 @@ puts $report "Before the routed repair"
 puts $report [join $before_eco "\n"]
 puts $report ""
 puts $report "Final"
-puts $report [join [timing_summary finish] "\n"]
+puts $report [join [timing_summary $stage] "\n"]
 close $report
 
 set die [$block getDieArea]
 save_image -resolution [expr {[$die dx] / double($dbu) / 2000}] \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/$to.png
 
-file rename -force $build/final.odb.tmp $build/final.odb
+file rename -force $build/$to.odb.tmp $build/$to.odb
