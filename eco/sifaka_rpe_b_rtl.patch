@@ -109,39 +109,70 @@
      end
    end
  
-@@ -379,6 +385,39 @@
+@@ -379,6 +385,70 @@
    assign coherent = (coh_num >= coh_excess);
  
    // ==========================================================================
-+  // Cycle 4: orientation sector
++  // Cycles 3 and 4: orientation sector
 +  // ==========================================================================
 +
 +  // X = |a - b| and Y = 2 |xy|. The compares stand for tan 11.25 and
 +  // tan 33.75 degrees, and a tensor on a compare takes the higher step.
 +  logic [20:0] sector_x;
 +  logic [20:0] sector_y;
-+  logic [2:0]  sector_step;
-+  logic [3:0]  sector;
++  logic [3:0]  compare;
 +
 +  assign sector_x = 21'(diff_wait);
 +  assign sector_y = {8'd0, xy_wait, 1'b0};
++  assign compare  = {(sector_y * 21'd51) >= (sector_x * 21'd256),
++                     (sector_y * 21'd171) >= (sector_x * 21'd256),
++                     (sector_y * 21'd256) >= (sector_x * 21'd171),
++                     (sector_y * 21'd256) >= (sector_x * 21'd51)};
 +
-+  assign sector_step = 3'((sector_y * 21'd256) >= (sector_x * 21'd51))
-+                     + 3'((sector_y * 21'd256) >= (sector_x * 21'd171))
-+                     + 3'((sector_y * 21'd171) >= (sector_x * 21'd256))
-+                     + 3'((sector_y * 21'd51) >= (sector_x * 21'd256));
++  logic       compare_clk;
++  logic [3:0] sector_compare;
++  logic       sector_zero;
++  logic       sector_xy_negative;
++  logic       sector_diff_negative;
++
++  rpe_clock_gate u_compare_gate (
++    .clk         (clk),
++    .enable      (stage_valid[3]),
++    .test_enable (scan_en),
++    .gated_clk   (compare_clk)
++  );
++
++  always_ff @(posedge compare_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sector_compare       <= '0;
++      sector_zero          <= 1'b0;
++      sector_xy_negative   <= 1'b0;
++      sector_diff_negative <= 1'b0;
++    end else begin
++      sector_compare       <= compare;
++      sector_zero          <= (diff_wait == 12'd0) && (xy_wait == 12'd0);
++      sector_xy_negative   <= xy_negative;
++      sector_diff_negative <= diff_negative;
++    end
++  end
++
++  logic [3:0] sector_step;
++  logic [3:0] sector;
++
++  assign sector_step = 4'(sector_compare[0]) + 4'(sector_compare[1])
++                     + 4'(sector_compare[2]) + 4'(sector_compare[3]);
 +
 +  always_comb begin
-+    if (diff_wait == 12'd0 && xy_wait == 12'd0) begin
++    if (sector_zero) begin
 +      sector = 4'd0;
-+    end else if (!diff_negative && !xy_negative) begin
-+      sector = 4'(sector_step);
-+    end else if (diff_negative && !xy_negative) begin
-+      sector = 4'd8 - 4'(sector_step);
-+    end else if (diff_negative && xy_negative) begin
-+      sector = 4'd8 + 4'(sector_step);
++    end else if (!sector_diff_negative && !sector_xy_negative) begin
++      sector = sector_step;
++    end else if (sector_diff_negative && !sector_xy_negative) begin
++      sector = 4'd8 - sector_step;
++    end else if (sector_diff_negative && sector_xy_negative) begin
++      sector = 4'd8 + sector_step;
 +    end else begin
-+      sector = 4'd0 - 4'(sector_step);
++      sector = 4'd0 - sector_step;
 +    end
 +  end
 +
@@ -149,7 +180,7 @@
    // Cycle 4: threshold tests and scores
    // ==========================================================================
  
-@@ -408,6 +447,7 @@
+@@ -408,6 +478,7 @@
    logic        test_mat_ok;
    logic [15:0] test_bar_score;
    logic [15:0] test_mat_score;
@@ -157,7 +188,7 @@
    logic [7:0]  test_row;
    logic [7:0]  test_col;
    logic        test_row_end;
-@@ -427,6 +467,7 @@
+@@ -427,6 +498,7 @@
        test_mat_ok    <= 1'b0;
        test_bar_score <= '0;
        test_mat_score <= '0;
@@ -165,7 +196,7 @@
        test_row       <= '0;
        test_col       <= '0;
        test_row_end   <= 1'b0;
-@@ -437,6 +478,7 @@
+@@ -437,6 +509,7 @@
        test_mat_ok    <= mat_ok;
        test_bar_score <= bar_score;
        test_mat_score <= mat_score;
@@ -173,7 +204,7 @@
        test_row       <= first_row;
        test_col       <= first_col;
        test_row_end   <= first_row_end;
-@@ -482,6 +524,7 @@
+@@ -482,6 +555,7 @@
        tile_col       <= '0;
        tile_class     <= CLASS_NONE;
        tile_score     <= '0;
@@ -181,7 +212,7 @@
        tile_row_end   <= 1'b0;
        tile_frame_end <= 1'b0;
      end else begin
-@@ -489,6 +532,7 @@
+@@ -489,6 +563,7 @@
        tile_col       <= test_col;
        tile_class     <= class_next;
        tile_score     <= score_next;
@@ -189,7 +220,7 @@
        tile_row_end   <= test_row_end;
        tile_frame_end <= test_frame_end;
      end
-@@ -504,6 +548,4 @@
+@@ -504,6 +579,4 @@
      end
    end
  
