@@ -50,7 +50,53 @@ if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
 }
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+set constraints constraints/${design}_$mode.sdc
+
+# The timing models are written with no driving cell on the clock ports,
+# because write_timing_model folds that cell's delay into every arc and the
+# chip's own constraints drive the macro's clock pins once more. The signed-off
+# file is read from a copy of constraints/ with its one driving cell line
+# narrowed to the data inputs, so that the crossings file it sources is found.
+if {$corner ne ""} {
+    set stream [open $constraints]
+    set text [read $stream]
+    close $stream
+    set drive {^(set_driving_cell\s[^\n]*)\[all_inputs\]([ \t]*)$}
+    if {[regexp -all -line -- $drive $text] != 1} {
+        utl::error FLW 21 "views: $constraints has no single set_driving_cell line on \[all_inputs\]"
+    }
+    regsub -line -- $drive $text {\1[all_inputs -no_clocks]\2} text
+    set scratch $views/constraints_$corner
+    file delete -force $scratch
+    file mkdir $scratch
+    foreach file [glob constraints/*.sdc] {
+        file copy $file $scratch
+    }
+    set constraints $scratch/[file tail $constraints]
+    set stream [open $constraints w]
+    puts -nonewline $stream $text
+    close $stream
+}
+read_sdc $constraints
+
+if {$corner ne ""} {
+    file delete -force $scratch
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        lappend data_inputs [get_full_name $port]
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] in $data_inputs} {
+                utl::error FLW 22 "views: clock port [get_full_name $source] would keep its driving cell"
+            }
+        }
+    }
+
+    # The chip's constraints load the outputs, so the model adds no load of
+    # its own to the output arcs
+    set_load 0 [all_outputs]
+}
 
 if {$corner eq ""} {
     write_sdc -no_timestamp $views/${design}_$mode.sdc
