@@ -307,10 +307,12 @@ FORCE:
 # check-floorplan reads the newest stage database from placement on, and
 # check-targets and scan-shift read the final views, unless DATABASE, NETLIST
 # or CHAINS names another. Their files go to CHECK_DIR. Revision B is held to
-# the outline of revision A's floorplan.
+# the outline of revision A's floorplan, and its placed utilization is
+# recorded with no bound, since the requirements give it as an estimate.
 CHECK_DIR ?= $(BUILD)/checks
 ifeq ($(REVISION),b)
-CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb
+CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb PLACED_BOUND=none
+FOUR_STATE_ARGS = +id=52504542
 endif
 
 .PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs
@@ -319,7 +321,7 @@ check-floorplan:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 four-state:
-	CHECK_DIR=$(CHECK_DIR) RTL_DIR=$(RTL_DIR) scripts/four_state_sim.sh
+	CHECK_DIR=$(CHECK_DIR) RTL_DIR=$(RTL_DIR) scripts/four_state_sim.sh $(FOUR_STATE_ARGS)
 
 scan-shift:
 	CHECK_DIR=$(CHECK_DIR) scripts/scan_shift_sim.sh

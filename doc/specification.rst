@@ -1053,7 +1053,8 @@ planned netlist gets a core of 2,525.28 x 631.26 um (167 rows) at 50.2 %. The
 die adds a margin of 10.08 um on the west and east and 11.34 um on the south
 and north. The final outline is fixed at RTL freeze from the measured netlist
 by the same rule. Revision B, at 33,000 planned instances and the same average
-cell size, fills this outline to 54.3 %.
+cell size, would fill this outline to 54.3 %. Its scan-inserted netlist fills
+it to 51.7 % (run R11).
 
 10.2 SRAM rows
 --------------

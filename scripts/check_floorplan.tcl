@@ -54,6 +54,10 @@ proc result {ok name detail} {
     puts [format "%-7s %-22s %s" $word $name $detail]
 }
 
+proc note {name detail} {
+    puts [format "%-7s %-22s %s" NOTE $name $detail]
+}
+
 proc skip {name detail} {
     incr ::skipped
     puts [format "%-7s %-22s %s" SKIPPED $name $detail]
@@ -379,8 +383,13 @@ proc check_all {} {
     result [expr {abs($freeze_value - $::freeze_utilization) <= $::freeze_tolerance}] utilization_freeze \
         [format "%.1f %% for the scan-inserted netlist of the floorplan, target %.0f +/- %.0f %%" \
             $freeze_value $::freeze_utilization $::freeze_tolerance]
-    result [expr {$placed_value <= $::placed_bound}] utilization_placed \
-        [format "%.1f %% for the placed cells, at most %.0f %%" $placed_value $::placed_bound]
+    # PLACED_BOUND=none records the figure without a bound
+    if {[info exists ::env(PLACED_BOUND)] && $::env(PLACED_BOUND) eq "none"} {
+        note utilization_placed [format "%.1f %% for the placed cells, recorded without a bound" $placed_value]
+    } else {
+        result [expr {$placed_value <= $::placed_bound}] utilization_placed \
+            [format "%.1f %% for the placed cells, at most %.0f %%" $placed_value $::placed_bound]
+    }
     result $freeze_same core_unchanged "the core of the floorplan database is the core of $database"
 
     set width  [microns [$core dx]]

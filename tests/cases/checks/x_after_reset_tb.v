@@ -17,7 +17,6 @@ module x_after_reset_tb;
   localparam [11:0] REG_ID       = 12'h000;
   localparam [11:0] REG_EDGE_THR = 12'h014;
   localparam [11:0] REG_STATUS   = 12'h040;
-  localparam [31:0] ID_VALUE     = 32'h5250_4541;
 
   // ==========================================================================
   // Design
@@ -215,10 +214,14 @@ module x_after_reset_tb;
 
   reg [31:0] ignored_data;
   reg        ignored_error;
+  reg [31:0] id_value;
 
+  // +id=HEX gives the revision's ID, RPEA unless named
   initial begin
     if (!$value$plusargs("skip_reset=%s", skip_reset))
       skip_reset = "none";
+    if (!$value$plusargs("id=%h", id_value))
+      id_value = 32'h5250_4541;
 
     // Both resets
     fork
@@ -232,7 +235,7 @@ module x_after_reset_tb;
 
     // A small APB access
     phase = "APB access";
-    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_ID, id_value);
     apb_access(REG_EDGE_THR, 1'b1, 32'd100, ignored_data, ignored_error);
     expect_read(REG_EDGE_THR, 32'd100);
     apb_access(REG_STATUS, 1'b0, 32'd0, ignored_data, ignored_error);
