@@ -231,7 +231,8 @@ and the runs are those of revision B's testbench.
        the zero tensor, with sector 0 centred on a vertical bar, so axis and
        diagonal codes lie mid-sector.
      - model/test_model.py, boundary (a tile exactly on each of the 16
-       boundaries)
+       boundaries, and tile pairs one step either side of each compare at
+       several magnitudes)
    * - RB-5
      - minor
      - The ID register reads the same in both revisions, so software cannot

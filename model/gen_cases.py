@@ -298,7 +298,8 @@ CASE_PURPOSES = {
     "b_random": "The random frames, run with sector-gated joins",
     "b_sectors": "Upper-column sectors, wrap of 15 to 0, steps of 2, matrix sectors, "
                  "first-tile sector after unions",
-    "b_boundary": "Isolated bar tiles on the 16 sector boundaries and the degenerate tensors",
+    "b_boundary": "Isolated bar tiles on the 16 sector boundaries, degenerate tensors, "
+                  "pairs across each compare",
     "b_exhaust": "Labels used up by a 128-column 0/2 sector checkerboard, then a normal frame",
 }
 
@@ -1068,9 +1069,7 @@ def search_tile(direction, offset, angle, amplitude, seed):
     """6x6 interior whose scaled tensor lies at a chosen point.
 
     The point is t x direction + (0, offset) in (a - b, xy), with t taken
-    from the start, a stripe tile of the given gradient angle. The search
-    moves one pixel at a time, and a move that does not get closer is taken
-    only among the near ones, so that it can leave a local minimum.
+    from the start, a stripe tile of the given gradient angle.
     """
     rng = random.Random(seed)
     for _ in range(60):
@@ -1079,29 +1078,43 @@ def search_tile(direction, offset, angle, amplitude, seed):
         norm = direction[0] ** 2 + direction[1] ** 2
         scale = max(1, round(((a - b) * direction[0] + xy * direction[1]) / norm)) if norm else 0
         target = (scale * direction[0], scale * direction[1] + offset)
-        distance = abs(a - b - target[0]) + 2 * abs(xy - target[1])
-        stuck = 0
-        for _ in range(400):
-            if distance == 0:
-                return interior.reshape(6, 6), target
-            batch = np.repeat(interior[None], len(MOVES), axis=0)
-            batch[np.arange(len(MOVES)), MOVE_PIXELS] += MOVE_STEPS
-            np.clip(batch, 0, 255, out=batch)
-            a, b, xy = packed_tensors(batch)
-            distances = np.abs(a - b - target[0]) + 2 * np.abs(xy - target[1])
-            best = int(distances.min())
-            if best < distance:
-                stuck = 0
-                choices = np.flatnonzero(distances == best)
-            else:
-                stuck += 1
-                choices = np.flatnonzero(distances <= distance + 2 + stuck // 20)
-                if len(choices) == 0:
-                    choices = np.flatnonzero(distances == best)
-            pick = int(choices[rng.randrange(len(choices))])
-            interior = batch[pick]
-            distance = int(distances[pick])
+        found = descend(interior, target, rng)
+        if found is not None:
+            return found, target
     raise ModelError(f"no tile found at {direction} + {offset} from {angle} degrees")
+
+
+def descend(interior, target, rng):
+    """Interior moved onto target (a - b, xy), or None if 400 moves miss it.
+
+    Each move changes one pixel, and a move that does not get closer is
+    taken only among the near ones, so that the search can leave a local
+    minimum.
+    """
+    a, b, xy = (int(value[0]) for value in packed_tensors(interior[None]))
+    distance = abs(a - b - target[0]) + 2 * abs(xy - target[1])
+    stuck = 0
+    for _ in range(400):
+        if distance == 0:
+            return interior.reshape(6, 6)
+        batch = np.repeat(interior[None], len(MOVES), axis=0)
+        batch[np.arange(len(MOVES)), MOVE_PIXELS] += MOVE_STEPS
+        np.clip(batch, 0, 255, out=batch)
+        a, b, xy = packed_tensors(batch)
+        distances = np.abs(a - b - target[0]) + 2 * np.abs(xy - target[1])
+        best = int(distances.min())
+        if best < distance:
+            stuck = 0
+            choices = np.flatnonzero(distances == best)
+        else:
+            stuck += 1
+            choices = np.flatnonzero(distances <= distance + 2 + stuck // 20)
+            if len(choices) == 0:
+                choices = np.flatnonzero(distances == best)
+        pick = int(choices[rng.randrange(len(choices))])
+        interior = batch[pick]
+        distance = int(distances[pick])
+    return None
 
 
 def boundary_tiles():
@@ -1150,6 +1163,137 @@ def zero_tensor_corner():
     tile = np.full((TILE, TILE), BACKGROUND, dtype=np.uint8)
     tile[0:4, 0:4] = BACKGROUND + 1
     return tile
+
+
+# ============================================================================
+# Compare pairs
+# ============================================================================
+
+# (p, q) of the compares c1 to c4, each of which holds when p Y >= q X
+COMPARES = ((256, 51), (256, 171), (171, 256), (51, 256))
+
+# Pairs stay well inside the disc of radius a + b < 4096 that a tile can
+# reach, where the search finds every point quickly.
+PAIR_RADIUS = 3000
+
+FAULTS = ("inverted", "stuck at 0", "stuck at 1")
+
+
+def compare_faults():
+    """Faults of one bit of X or Y at the input of one compare.
+
+    Y bit 0 is tied to 0 and is left out. So is Y bit 12 stuck at 0, which
+    no tile can show because |xy| stays below (a + b) / 2 < 2048.
+    """
+    faults = []
+    for compare in range(4):
+        for operand, bits in (("X", range(12)), ("Y", range(1, 13))):
+            for bit in bits:
+                for fault in FAULTS:
+                    if (operand, bit, fault) != ("Y", 12, "stuck at 0"):
+                        faults.append((compare, operand, bit, fault))
+    return faults
+
+
+def fault_shown(fault, x, y):
+    """Whether a fault changes its compare at the points (x, y)."""
+    compare, operand, bit, kind = fault
+    p, q = COMPARES[compare]
+    mask = 1 << bit
+    values = {"X": x, "Y": y}
+    value = values[operand]
+    values[operand] = {"inverted": value ^ mask, "stuck at 0": value & ~mask,
+                       "stuck at 1": value | mask}[kind]
+    return (p * values["Y"] >= q * values["X"]) != (p * y >= q * x)
+
+
+def compare_pairs(compare):
+    """(inside, outside) points (X, Y) next to each other across one compare.
+
+    A pair steps X by 1 or Y by 2, whichever moves p Y - q X less, so the
+    inside point holds the compare by less than q and 2 p, and the outside
+    point misses it by no more. A fault that raises X or lowers Y then
+    moves the inside point out, and one that lowers X or raises Y moves the
+    outside point in.
+    """
+    p, q = COMPARES[compare]
+    pairs = []
+    if q < 2 * p:
+        for y in range(2, PAIR_RADIUS, 2):
+            x = p * y // q
+            pairs.append(((x, y), (x + 1, y)))
+    else:
+        for x in range(1, PAIR_RADIUS):
+            y = -(-q * x // p)
+            y += y % 2
+            pairs.append(((x, y), (x, y - 2)))
+    return [pair for pair in pairs if max(math.hypot(*point) for point in pair) <= PAIR_RADIUS]
+
+
+def picked_pairs():
+    """Pairs picked, most new faults first, until every fault moves a point.
+
+    A point of one compare's pair can show a fault of another compare, so
+    the pairs of all four compares are picked from one pool.
+    """
+    faults = compare_faults()
+    pool = [(compare, pair) for compare in range(4) for pair in compare_pairs(compare)]
+    x = np.array([[inside[0], outside[0]] for _, (inside, outside) in pool])
+    y = np.array([[inside[1], outside[1]] for _, (inside, outside) in pool])
+    shown = np.array([fault_shown(fault, x, y).any(axis=1) for fault in faults])
+    waiting = np.ones(len(faults), dtype=bool)
+    picked = []
+    while waiting.any():
+        gains = shown[waiting].sum(axis=0)
+        best = int(gains.argmax())
+        if gains[best] == 0:
+            fault = faults[int(np.flatnonzero(waiting)[0])]
+            raise ModelError(f"no compare pair shows c{fault[0] + 1} {fault[1]} bit {fault[2]} "
+                             f"{fault[3]}")
+        picked.append(pool[best])
+        waiting &= ~shown[:, best]
+    return sorted(picked)
+
+
+def search_point(target, seed):
+    """6x6 interior whose scaled tensor is exactly target (a - b, xy).
+
+    Each start is a stripe tile of the target's gradient angle, with the
+    amplitude whose tensor lies nearest the target's distance from 0.
+    """
+    rng = random.Random(seed)
+    angle = math.degrees(math.atan2(2 * target[1], target[0])) / 2
+    radius = math.hypot(target[0], 2 * target[1])
+    for _ in range(60):
+        phase = rng.random()
+        starts = np.stack([stripe_interior(angle, 4, phase, amplitude).ravel()
+                           for amplitude in range(1, 100)])
+        a, b, xy = packed_tensors(starts)
+        nearest = int(np.abs(np.hypot(a - b, 2 * xy) - radius).argmin())
+        found = descend(starts[nearest], target, rng)
+        if found is not None:
+            return found
+    raise ModelError(f"no tile found at {target}")
+
+
+def pair_tiles():
+    """Tiles of the picked pairs, turned into all four quadrants.
+
+    Each entry is (name, target (a - b, xy), interior, designed sector). Pair
+    n has its inside tile in quadrant n mod 4 and its outside tile in the
+    next one. The compares are nested, so the inside point of compare k has
+    m = k and the outside point m = k - 1.
+    """
+    tiles = []
+    for number, (compare, (inside, outside)) in enumerate(picked_pairs()):
+        for side, (x, y), m in (("inside", inside, compare + 1), ("outside", outside, compare)):
+            quadrant = (number + (side == "outside")) % 4
+            sign_x, sign_y = ((1, 1), (-1, 1), (-1, -1), (1, -1))[quadrant]
+            sector = (m, 8 - m, 8 + m, (16 - m) % 16)[quadrant]
+            target = (sign_x * x, sign_y * y // 2)
+            interior = search_point(target, 3000 + len(tiles))
+            tiles.append((f"c{compare + 1} {side}", target, interior, sector))
+    return tiles
 
 
 # ============================================================================
@@ -1315,13 +1459,26 @@ def case_b_boundary(library):
     plans = []
     for number, group in enumerate(groups):
         patterns = {spot: framed(entry[3]) for spot, entry in zip(spots, group)}
-        plan = [(spot, name, boundary, offset, sector)
+        plan = [(spot, name, boundary, offset, None, sector)
                 for spot, (name, boundary, offset, _, sector) in zip(spots, group)]
         if number == 3:
             patterns[(0, 0)] = zero_tensor_corner()
-            plan.append(((0, 0), "zero tensor", None, 0, 0))
+            plan.append(((0, 0), "zero tensor", None, 0, None, 0))
         case.add_image(paint([], 16, 5, patterns), BOUNDARY_SET,
                        f"boundaries {4 * number} to {4 * number + 3}")
+        plans.append(plan)
+
+    # Compare pairs, spread evenly over frames of at most 16 regions
+    pairs = pair_tiles()
+    parts = -(-len(pairs) // 16)
+    size = -(-len(pairs) // parts)
+    for number in range(parts):
+        group = pairs[size * number:size * number + size]
+        patterns = {spot: framed(entry[2]) for spot, entry in zip(spots, group)}
+        plan = [(spot, name, None, 0, target, sector)
+                for spot, (name, target, _, sector) in zip(spots, group)]
+        case.add_image(paint([], 16, 5, patterns), BOUNDARY_SET,
+                       f"compare pairs, part {number + 1} of {parts}")
         plans.append(plan)
     case.run()
 
@@ -1333,7 +1490,7 @@ def case_b_boundary(library):
         if np.count_nonzero(front.classes) != len(plan) or len(result.closed) != len(plan):
             raise ModelError(f"b_boundary frame {result.number}: {len(result.closed)} regions, "
                              f"designed {len(plan)}")
-        for (r, c), name, boundary, offset, sector in plan:
+        for (r, c), name, boundary, offset, target, sector in plan:
             sums = (int(stats.sxx[r, c]), int(stats.syy[r, c]), int(stats.sxy[r, c]))
             a, b, xy = scaled_tensor(*sums)
             if front.classes[r, c] != CLASS_BAR or front.sectors[r, c] != sector:
@@ -1350,6 +1507,9 @@ def case_b_boundary(library):
                                      f"its compare")
                 if offset == 0:
                     exact.add(boundary)
+            if target is not None and (a - b, xy) != target:
+                raise ModelError(f"b_boundary: tile {name} has (a - b, xy) = ({a - b}, {xy}), "
+                                 f"designed {target}")
             if name == "zero tensor" and sums != (0, 0, 0):
                 raise ModelError(f"b_boundary: the corner tile has the sums {sums}")
             shift = max(0, (sums[0] + sums[1]).bit_length() - 12)
@@ -1481,7 +1641,12 @@ def readme(tables, rank_depth):
             "",
             "In ``b_boundary`` each of the 16 sector boundaries has one tile whose scaled",
             "tensor lies exactly on its compare and two tiles one LSB of xy either side of",
-            "it. The tiles were found by a search over pixel values. These frames set",
+            "it. Two more frames hold pairs of tiles across the four compares of the",
+            "sector, each with one tile just inside a compare and one just outside it.",
+            "The pairs are picked until every fault of one bit of X or Y at the input of",
+            "a compare (inverted, stuck at 0 or stuck at 1) moves at least one tile to",
+            "another sector. Only Y bit 12 stuck at 0 is left out, because no tile can",
+            "show it. The tiles were found by a search over pixel values. These frames set",
             "``edge_thr`` to 1, ``energy_min`` to 0, ``edge_min`` to 1, ``coh_min`` to 0",
             "and ``par_min`` to 0, so that every tile with an edge pixel is bar. The",
             "revision B cases are listed in the following table.",
