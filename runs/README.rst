@@ -2,8 +2,9 @@
 Sifaka-RPE implementation runs
 ==========================
 
-Each row is one run of the flow on revision A. Figures come from the stage reports
-under ``build/sifaka_rpe/reports/`` of that run. Timing is at the slow corner
+Each row is one run of the flow. Figures come from the stage reports under
+``build/sifaka_rpe/reports/`` (revision A) or ``build/sifaka_rpe_b/reports/``
+(revision B) of that run. Timing is at the slow corner
 (1.08 V, 125 C) with the specification's uncertainty and 5 % derates, hold at the fast
 corner. A dash means the stage was not reached.
 
@@ -20,11 +21,27 @@ corner. A dash means the stage was not reached.
    R06  3fcd199    GDS         31,508   +0.195       0.000      -0.023    0         866    626,680      r04_first_full_pass.rst
    R07  0272c1d    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
    R08  650ffb6    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
+   R13  eeab2ed    GDS         31,508   +0.075       0.000      +0.061    0         0      634,323      r07_release.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+.. table:: Runs of revision B
+
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)   Record
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   R09  abad0f6    scan        32,616   --           --         --        --        --     --           r06_revision_b.rst
+   R10  abad0f6    global rt.  32,616   -0.023       --         --        --        --     --           r06_revision_b.rst
+   R11  650a5b7    GDS         32,626   +0.057       0.000      +0.071    0         --     641,822      r06_revision_b.rst
+   R12  650a5b7    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r06_revision_b.rst
+   R13  eeab2ed    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r07_release.rst
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+R10's WNS is the tree stage's repair result, and the run stopped in global routing.
+R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
 
 Cells count every instance of the netlist at that stage, buffers and ties included,
 with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis rows) or
 the placed standard-cell area without them (placement rows).
 
-The timing of R06 to R08 is the signoff command's, on its own extraction. Their DRC
+The timing of R06 to R08 and R13 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.
