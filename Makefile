@@ -337,8 +337,8 @@ check-bad-inputs:
 # ============================================================================
 
 # The whole sign-off of both revisions: revision A's grid, then both layouts
-# side by side, then the signoff command on every check of each revision and
-# the project's own scripts. Every part runs even when an earlier one fails,
+# side by side, then, again side by side, the signoff command on every check
+# of each revision and the project's own scripts. Every part runs even when an earlier one fails,
 # and the target fails if any did. Revision B's frozen check reads revision
 # A's final database.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
@@ -359,8 +359,11 @@ layouts:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
-	$(MAKE) --no-print-directory REVISION=a signoff-revision || status=1; \
-	$(MAKE) --no-print-directory REVISION=b signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=a signoff-revision > build/signoff_a.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory REVISION=b signoff-revision > build/signoff_b.log 2>&1 & b=$$!; \
+	wait $$a || status=1; \
+	wait $$b || status=1; \
+	cat build/signoff_a.log build/signoff_b.log; \
 	exit $$status
 
 signoff-revision:
