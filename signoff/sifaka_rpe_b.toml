@@ -58,3 +58,15 @@ command = "DATABASE=build/sifaka_rpe_b/broken.odb make REVISION=b check-floorpla
 says    = "FAIL    sram_HIST"
 needs   = ["build/sifaka_rpe_b/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
+
+# ----------------------------------------------------------------------------
+# Goals of revision B
+# ----------------------------------------------------------------------------
+
+# The requirements give revision B's size (about 33,000 instances at about
+# 55 % utilization) as an estimate, so these are recorded without bounds
+[[goal]]
+figure = "synth_cells"
+
+[[goal]]
+figure = "utilisation_pct"
