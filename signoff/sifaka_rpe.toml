@@ -40,8 +40,8 @@ release = true
 
 [[fault]]
 name    = "floorplan_broken"
-build   = "DATABASE=build/sifaka_rpe/final.odb BROKEN_DATABASE=build/sifaka_rpe/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl"
-command = "DATABASE=build/sifaka_rpe/broken.odb make check-floorplan"
+build   = "DATABASE=build/sifaka_rpe/final.odb BROKEN_DATABASE=build/sifaka_rpe/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl && mv build/sifaka_rpe/broken.odb build/sifaka_rpe/final.odb"
+command = "DATABASE=build/sifaka_rpe/final.odb make check-floorplan"
 says    = "FAIL    sram_HIST"
 needs   = ["build/sifaka_rpe/final.odb"]
 release = true

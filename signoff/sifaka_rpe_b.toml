@@ -53,8 +53,8 @@ release = true
 
 [[fault]]
 name    = "floorplan_broken"
-build   = "DATABASE=build/sifaka_rpe_b/final.odb BROKEN_DATABASE=build/sifaka_rpe_b/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl"
-command = "DATABASE=build/sifaka_rpe_b/broken.odb make REVISION=b check-floorplan"
+build   = "DATABASE=build/sifaka_rpe_b/final.odb BROKEN_DATABASE=build/sifaka_rpe_b/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl && mv build/sifaka_rpe_b/broken.odb build/sifaka_rpe_b/final.odb"
+command = "DATABASE=build/sifaka_rpe_b/final.odb make REVISION=b check-floorplan"
 says    = "FAIL    sram_HIST"
 needs   = ["build/sifaka_rpe_b/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
