@@ -22,6 +22,7 @@ corner. A dash means the stage was not reached.
    R07  0272c1d    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
    R08  650ffb6    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
    R13  eeab2ed    GDS         31,508   +0.075       0.000      +0.061    0         0      634,323      r07_release.rst
+   R14  d76e6b3    GDS         31,508   +0.075       0.000      +0.061    0         0      634,323      r07_release.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -34,6 +35,7 @@ corner. A dash means the stage was not reached.
    R11  650a5b7    GDS         32,626   +0.057       0.000      +0.071    0         --     641,822      r06_revision_b.rst
    R12  650a5b7    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r06_revision_b.rst
    R13  eeab2ed    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r07_release.rst
+   R14  d76e6b3    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r07_release.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
@@ -43,5 +45,5 @@ Cells count every instance of the netlist at that stage, buffers and ties includ
 with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis rows) or
 the placed standard-cell area without them (placement rows).
 
-The timing of R06 to R08 and R13 is the signoff command's, on its own extraction. Their DRC
+The timing of R06 to R08, R13 and R14 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.

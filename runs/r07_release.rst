@@ -78,3 +78,56 @@ to 36 ps. The integration notes ask the chip to keep these differences as
 margin. Seven APB inputs that the register block does not decode have no
 path in either. No limit is set on the differences, so the comparison is a
 record and not a pass or fail check.
+
+R14: the release run from a fresh clone
+=======================================
+
+R14 cloned the repository next to the locked limits at commit dac101a and ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with an empty build
+folder. Revision A's grid came first, then both layouts side by side (70
+minutes for the whole run), then the sign-off of each revision. Every stage
+repeated the working checkout's results: revision A's final DEF had the same
+SHA-256 as R13's, and revision B's routed repairs reported the same slack to
+the picosecond (+0.057 ns setup, +0.071 ns hold). The record check compared
+both revisions' figures with runs/signoff.csv and passed (17 of 17 items for
+revision B).
+
+Every check passed but one fault entry in each configuration. The release
+bars plant one bad input for each own script, and the floorplan fault named a
+database that only the fault makes, so its command failed on the clean copy
+too::
+
+   ERROR faults       3 of 4 items passed, 79 s
+           error floorplan_broken: the command fails without the fault: FAIL    error    missing build/sifaka_rpe/broken.odb
+
+The fault now replaces the final database with the broken one, and the
+command checks the final database. The same clone was brought to commit
+d76e6b3, which changes only those two entries, and ``make signoff`` ran again
+with the same flags. Its layout stages found every input unchanged, so the
+run repeated the sign-off alone.
+
+The second run gave SIGNOFF PASS for both configurations with the release
+bars, in 14 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  faults       4 of 4 items passed, 102 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS sifaka_rpe: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  frozen       4 of 4 items passed, 209 s
+   PASS  faults       4 of 4 items passed, 101 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS sifaka_rpe_b: 32 passed; not applicable: rebuilt, levels
+
+Each fault entry planted one bad input for one own script and saw it fail:
+a scan flop bypassed in the final netlist (scan shift), ``apb_pslverr``
+without its reset (four-state run), the final layout in place of the
+freeze database (target check), and a broken floorplan (floorplan and scan
+check). The own scripts passed on both revisions in the same run: scan shift
+9 of 9, four-state 4 of 4, target check 2 of 2, floorplan and scan check 35
+of 35 (revision A) and 34 of 34 (revision B). The figures equal R13's.
+
+The release notes of the signoff command say that the kit's extra DRC rules
+were not run, because the design has over 10,000 cells. Metal density and
+the inside of the SRAMs were not checked, as in R13.
