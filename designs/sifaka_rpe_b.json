@@ -8,12 +8,14 @@
     "build/sifaka_rpe_b/source/rtl/rpe_sram_256x64.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_sram_256x32.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_sram_256x16.sv",
+    "build/sifaka_rpe_b/source/rtl/rpe_id_value.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_apb_regs.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_cdc.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_pixel_in.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_gradient.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_tile_accum.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_tile_class.sv",
+    "build/sifaka_rpe_b/source/rtl/rpe_sector_near.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_region_merge.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_ranker.sv",
     "build/sifaka_rpe_b/source/rtl/rpe_cand_out.sv",
@@ -58,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=labels",
-      "+test=random",
+      "+test=random +then=settings",
       "+test=sectors",
       "+test=boundary",
       "+test=exhaust",

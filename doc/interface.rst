@@ -398,8 +398,8 @@ The fields of every register are given below, one table for each register.
 ~~~~~~~~~~~~~~~~
 
 ID identifies the block and its revision, with the field of the following
-table. Revision A reads 0x5250_4541 ("RPEA" in ASCII) and revision B reads
-0x5250_4542 ("RPEB").
+table. Revision A reads 0x5250_4541 ("RPEA" in ASCII), revision B reads
+0x5250_4542 ("RPEB") and revision B1 reads 0x5250_4231 ("RPB1").
 
 ===== ====== ====== =========== ==========================
 Bits  Field  Access Reset       Meaning

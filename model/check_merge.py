@@ -34,6 +34,9 @@ DR1_MAP = (
 
 MAP_CLASSES = {".": CLASS_NONE, "B": CLASS_BAR, "M": CLASS_MATRIX, "C": CLASS_CLUTTER}
 
+# Sector steps, (s1 - s2) mod 16, across which two bar tiles join
+JOIN_STEPS = {"b": (0, 1, 15), "b1": (0, 1, 2, 14, 15)}
+
 
 def parse_map(rows):
     return np.array([[MAP_CLASSES[ch] for ch in row] for row in rows], dtype=np.int32)
@@ -43,12 +46,11 @@ def parse_map(rows):
 # Flood-fill labeller
 # ============================================================================
 
-def flood_fill(classes, sectors=None):
+def flood_fill(classes, sectors=None, steps=JOIN_STEPS["b"]):
     """4-connected regions of joining code tiles, as (class, tiles) pairs.
 
     Without sectors two neighbours join when their classes are equal. With
-    sectors, two bar neighbours also need sectors at most one apart around
-    the circle.
+    sectors, two bar neighbours also need a sector step in steps.
     """
     rows, columns = classes.shape
     grid = classes.tolist()
@@ -72,7 +74,7 @@ def flood_fill(classes, sectors=None):
                     if grid[ny][nx] != region_class:
                         continue
                     if (angle is not None and region_class == CLASS_BAR
-                            and (angle[ny][nx] - angle[y][x]) % 16 not in (0, 1, 15)):
+                            and (angle[ny][nx] - angle[y][x]) % 16 not in steps):
                         continue
                     seen[ny][nx] = True
                     stack.append((ny, nx))
@@ -121,8 +123,9 @@ def check_map(classes, scores, label_bits, union_by_label=False, trace=None, sec
     kept = classes.copy()
     for r, c in merger.dropped_tiles:
         kept[r, c] = CLASS_NONE
-    gate = sectors if revision == "b" else None
-    want = Counter(flood_fill(kept, gate))
+    gate = sectors if revision != "a" else None
+    steps = JOIN_STEPS.get(revision)
+    want = Counter(flood_fill(kept, gate, steps))
     got = Counter((entry.region.region_class, frozenset(entry.region.tiles)) for entry in closed)
 
     problems = [text for _, text in merger.faults]
@@ -141,12 +144,12 @@ def check_map(classes, scores, label_bits, union_by_label=False, trace=None, sec
         "regions": sum(want.values()),
         "read_faults": sum(kind == "read" for kind, _ in merger.faults),
         "flatten_faults": sum(kind == "flatten" for kind, _ in merger.faults),
-        "kept_apart": kept_apart(kept, gate),
+        "kept_apart": kept_apart(kept, gate, steps),
     }
     return problems, stats, closed
 
 
-def kept_apart(classes, sectors):
+def kept_apart(classes, sectors, steps):
     """Neighbouring bar tiles that the sector test keeps apart."""
     if sectors is None:
         return 0
@@ -157,7 +160,7 @@ def kept_apart(classes, sectors):
         columns = classes.shape[1] - shift[1]
         both = bar[:rows, :columns] & bar[shift[0]:, shift[1]:]
         step = (sectors[:rows, :columns] - sectors[shift[0]:, shift[1]:]) % 16
-        count += int(np.sum(both & ~np.isin(step, (0, 1, 15))))
+        count += int(np.sum(both & ~np.isin(step, steps)))
     return count
 
 
@@ -215,7 +218,7 @@ def random_sectors(rng, rows, columns):
 # Label exhaustion by sector texture
 # ============================================================================
 
-def first_drop(sectors, start):
+def first_drop(sectors, start, revision):
     """Least band width from start up at which a tile is dropped.
 
     The band is the map's first columns, every tile of class bar.
@@ -224,24 +227,25 @@ def first_drop(sectors, start):
     for width in range(start, columns + 1):
         band = sectors[:, :width]
         classes = np.full(band.shape, CLASS_BAR, dtype=np.int32)
-        merger = RegionMerger(revision="b")
+        merger = RegionMerger(revision=revision)
         merger.run_frame(classes, np.ones_like(classes), band)
         if merger.dropped_tiles:
             return width, merger.dropped_tiles[0]
     return None, None
 
 
-def run_exhaustion(seeds, heights):
+def run_exhaustion(seeds, heights, revision):
     # The scan starts at 120 columns. A band of W columns holds at most W
     # labels for the row above and W for its own row, so no band narrower
     # than 129 columns can drop a tile.
     start = 120
-    print("bar bands, every tile bar, 256 labels")
+    print(f"revision {revision}, bar bands, every tile bar, 256 labels")
     print(f"  {'sectors':<22} {'rows':>4}  {'seed':>4}  {'first drop':>10}  tile")
-    for height in heights:
-        checker = 2 * (np.add.outer(np.arange(height), np.arange(256)) % 2)
-        width, tile = first_drop(checker.astype(np.int32), start)
-        print(f"  {'0/2 checkerboard':<22} {height:>4}  {'-':>4}  {width!s:>10}  {tile}")
+    for step in (2, 3):
+        for height in heights:
+            checker = step * (np.add.outer(np.arange(height), np.arange(256)) % 2)
+            width, tile = first_drop(checker.astype(np.int32), start, revision)
+            print(f"  {f'0/{step} checkerboard':<22} {height:>4}  {'-':>4}  {width!s:>10}  {tile}")
 
     # One map 256 columns wide per seed and height, the band being its first
     # W columns
@@ -250,7 +254,7 @@ def run_exhaustion(seeds, heights):
         for seed in seeds:
             rng = np.random.default_rng(seed)
             sectors = rng.integers(0, 16, (height, 256)).astype(np.int32)
-            width, tile = first_drop(sectors, start)
+            width, tile = first_drop(sectors, start, revision)
             widths.setdefault(height, []).append(width)
             print(f"  {'uniform':<22} {height:>4}  {seed:>4}  {width!s:>10}  {tile}")
     print("uniform sectors, first drop by height (least, median, most):")
@@ -292,17 +296,20 @@ def main(argv=None):
                         help="label width of every map (mixed 3 to 5 and 8 bits if not given)")
     parser.add_argument("--union-by-label", action="store_true",
                         help="pick the union survivor by label value alone")
-    parser.add_argument("--revision", choices=("a", "b"), default="a",
-                        help="revision b gives the maps sectors and gates bar joins by them")
+    parser.add_argument("--revision", choices=("a", "b", "b1"), default="a",
+                        help="revisions b and b1 give the maps sectors and gate bar joins "
+                             "by them")
     parser.add_argument("--root-sector-left", action="store_true",
                         help="gate left joins by the sector of the run's first tile")
     parser.add_argument("--exhaustion", action="store_true",
-                        help="measure the bar band width at which labels run out")
+                        help="measure the bar band width at which labels run out, on "
+                             "revision b1's join rule with --revision b1 and on b's otherwise")
     args = parser.parse_args(argv)
 
     start = time.time()
     if args.exhaustion:
-        run_exhaustion(range(args.seed, args.seed + 8), (2, 8, 24, 64, 192))
+        revision = "b1" if args.revision == "b1" else "b"
+        run_exhaustion(range(args.seed, args.seed + 8), (2, 8, 24, 64, 192), revision)
         print(f"run time {time.time() - start:.1f} s")
         return 0
 
@@ -313,7 +320,7 @@ def main(argv=None):
     trace_failures = run_trace(args.union_by_label)
 
     rng = random.Random(args.seed)
-    gated = args.revision == "b"
+    gated = args.revision != "a"
     totals = Counter()
     first_failure = None
     for index in range(args.maps):

@@ -13,9 +13,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from rpe_model import (CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NAMES, CLASS_NONE,
                        CODE_CLASSES, MARK_INCOMPLETE, RANK_DEPTH, RESET_SET, REVISIONS, FrameSet,
-                       ModelError, RegionMerger, TILE, form_list, frame_transfers, front_end,
-                       run_stream, scaled_tensor, score_decode, score_encode, sobel, tile_sum)
-from check_merge import DR1_MAP, check_map
+                       LabelEntry, ModelError, RegionMerger, TILE, case_revision, form_list,
+                       frame_transfers, front_end, run_stream, scaled_tensor, score_decode,
+                       score_encode, sobel, split_stream, tile_sum)
+from check_merge import DR1_MAP, check_map, random_sectors
 import numpy as np
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -301,7 +302,23 @@ CASE_PURPOSES = {
     "b_boundary": "Isolated bar tiles on the 16 sector boundaries, degenerate tensors, "
                   "pairs across each compare",
     "b_exhaust": "Labels used up by a 128-column 0/2 sector checkerboard, then a normal frame",
+    "b_settings": "The settings frames, run with sector-gated joins",
+    "b_minwidth": "The minwidth frames, run with sector-gated joins",
+    "b_worstcase": "The worstcase frames, run with sector-gated joins",
+    "b_ranker": "The ranker frames, run with sector-gated joins",
+    "b_framing": "The framing frames, run with sector-gated joins",
+    "b_hist": "The hist frames, run with sector-gated joins",
+    "b1_workload": "The workload scenes, with bar tiles joined within two sectors",
+    "b1_random": "The random frames and three random sector fields, with bar tiles joined "
+                 "within two sectors",
+    "b1_pairs": "Bar pairs 0 to 4 sectors apart, left and upper, across the wrap, "
+                "run and LABEL sectors, matrix sectors",
+    "b1_checker": "A 0/2 checkerboard band that joins, 1/15 and 0/14 checkerboards, ramps of 2, "
+                  "fields of steps 2 and 3",
+    "b1_exhaust": "Labels used up by a 128-column 0/3 sector checkerboard, then a normal frame",
 }
+
+NAME_PREFIXES = {"a": "", "b": "b_", "b1": "b1_"}
 
 
 class Case:
@@ -424,7 +441,7 @@ def sized(width, height, **changes):
 # ============================================================================
 
 def case_workload(library, revision="a"):
-    case = Case("workload" if revision == "a" else "b_workload", revision)
+    case = Case(NAME_PREFIXES[revision] + "workload", revision)
     rng = np.random.default_rng(101)
     settings = sized(256, 64)
     layouts = [
@@ -449,7 +466,7 @@ def case_workload(library, revision="a"):
 
 
 def case_labels(library, revision="a"):
-    case = Case("labels" if revision == "a" else "b_labels", revision)
+    case = Case(NAME_PREFIXES[revision] + "labels", revision)
     notes = []
 
     # DR-1 map
@@ -793,7 +810,7 @@ def case_framing(library):
 
 
 def case_random(library, revision="a"):
-    case = Case("random" if revision == "a" else "b_random", revision)
+    case = Case(NAME_PREFIXES[revision] + "random", revision)
     rng = np.random.default_rng(606)
     sizes = [(128, 8), (256, 32), (384, 16), (1024, 8), (512, 24), (128, 64), (128, 8)]
     for width, height in sizes:
@@ -999,13 +1016,13 @@ def expect_scene(case, result, classes, sectors):
         raise ModelError(f"{case.name} frame {result.number}: tile ({r}, {c}) has sector "
                          f"{front.sectors[r, c]}, designed {sectors[r, c]}")
     problems, _, _ = check_map(front.classes, front.scores, 8, sectors=front.sectors,
-                               revision="b")
+                               revision=case.revision)
     if problems:
         raise ModelError(f"{case.name} frame {result.number}: {problems[0]}")
 
 
-def merged_regions(result):
-    merger = RegionMerger(revision="b", keep_tiles=True)
+def merged_regions(result, revision="b"):
+    merger = RegionMerger(revision=revision, keep_tiles=True)
     closed, _ = merger.run_frame(result.front.classes, result.front.scores, result.front.sectors)
     if [entry.descriptor() for entry in closed] != [entry.descriptor() for entry in result.closed]:
         raise ModelError(f"frame {result.number}: a second merger run gives other regions")
@@ -1344,11 +1361,15 @@ def revision_notes(case):
         if result.front is None:
             continue
         problems, stats, _ = check_map(result.front.classes, result.front.scores, 8,
-                                       sectors=result.front.sectors, revision="b")
+                                       sectors=result.front.sectors, revision=case.revision)
         if problems:
             raise ModelError(f"{case.name} frame {result.number}: {problems[0]}")
+        fewer = ""
+        if case.revision == "b1":
+            fewer = f"{split_on_b(result)} fewer than revision B, "
         notes.append(f"frame {result.number}: {gated_split(result)} regions more than "
-                     f"revision A, {stats['kept_apart']} bar neighbours kept apart by sector")
+                     f"revision A, {fewer}{stats['kept_apart']} bar neighbours kept apart "
+                     f"by sector")
     return notes
 
 
@@ -1523,7 +1544,12 @@ def case_b_boundary(library):
 
 
 def case_b_exhaust(library):
-    case = Case("b_exhaust", "b")
+    return exhaust_case("b_exhaust", "b", 2)
+
+
+def exhaust_case(name, revision, step):
+    """A band of a 0/step sector checkerboard that uses up the labels, then a narrower one."""
+    case = Case(name, revision)
     tiles = sector_library()
     width_tiles, height_tiles = 144, 4
     east = [(r, c) for r in (1, 2) for c in range(132, 140)]
@@ -1533,7 +1559,7 @@ def case_b_exhaust(library):
         grid = token_grid(height_tiles, width_tiles)
         for r in range(3):
             for c in range(band):
-                grid[r][c] = f"b{2 * ((r + c) % 2)}"
+                grid[r][c] = f"b{step * ((r + c) % 2)}"
         for r, c in east:
             grid[r][c] = "b0"
         pixels, classes, sectors = sector_scene(grid, tiles)
@@ -1543,28 +1569,328 @@ def case_b_exhaust(library):
 
     for (classes, sectors, band), result in zip(plans, case.results):
         expect_scene(case, result, classes, sectors)
-        merger = RegionMerger(revision="b")
+        merger = RegionMerger(revision=revision)
         merger.run_frame(result.front.classes, result.front.scores, result.front.sectors)
         last_kind = last_marker(result)
         if band == 128:
             if sorted(merger.dropped_tiles) != east:
-                raise ModelError(f"b_exhaust: tiles {merger.dropped_tiles[:4]} dropped, designed "
+                raise ModelError(f"{name}: tiles {merger.dropped_tiles[:4]} dropped, designed "
                                  f"the east code")
+            case.notes = [f"frame {result.number}: {len(merger.dropped_tiles)} tiles dropped"]
             if last_kind != MARK_INCOMPLETE or len(result.closed) != 3 * band:
-                raise ModelError("b_exhaust: the exhausted frame is not listed as designed")
+                raise ModelError(f"{name}: the exhausted frame is not listed as designed")
         else:
             code = [entry for entry in result.closed if entry.region.first_column == 132]
             if merger.dropped_tiles or last_kind is not None or len(code) != 1 \
                     or code[0].region.count != len(east):
-                raise ModelError("b_exhaust: the frame after the exhausted one is not normal")
+                raise ModelError(f"{name}: the frame after the exhausted one is not normal")
     return case
+
+
+# ============================================================================
+# Revision A cases on revision B
+# ============================================================================
+
+def rerun_on_b(builder):
+    """Builder of a revision A case whose stream and sets run again on revision B."""
+
+    def build(library):
+        original = builder(library)
+        case = Case(f"b_{original.name}", "b")
+        case.transfers = original.transfers
+        case.frames = original.frames
+        case.run()
+        case.notes = revision_notes(case)
+        return case
+
+    return build
+
+
+def case_b_settings(library):
+    case = rerun_on_b(case_settings)(library)
+
+    # A frame run with the set of the frame before must give another list
+    sets = [frame[2] for frame in case.frames]
+    for frame in split_stream(case.transfers, sets)[1:]:
+        before = sets[frame.number - 1]
+        if (before.width_tiles, before.height_tiles) != (frame.settings.width_tiles,
+                                                         frame.settings.height_tiles):
+            continue
+        front = front_end(frame.pixels, before, "b")
+        closed, dropped = RegionMerger(revision="b").run_frame(front.classes, front.scores,
+                                                               front.sectors)
+        if form_list(frame.number, closed, dropped) == case.results[frame.number].words:
+            raise ModelError(f"b_settings frame {frame.number}: the old set gives the same list")
+    return case
+
+
+# ============================================================================
+# Revision B1 cases
+# ============================================================================
+
+def case_b1_workload(library):
+    case = case_workload(library, "b1")
+    case.notes = revision_notes(case)
+    if not any(differs_on_b(result) for result in case.results):
+        raise ModelError("b1_workload: every list is the same on revision B's join rule")
+    return case
+
+
+def case_b1_random(library):
+    case = case_random(library, "b1")
+    first_field = len(case.frames)
+
+    # The random frames give the lists of revision B, because their bar tiles
+    # are mostly painted at sectors 0, 4, 8 and 12. Frames of random sector
+    # fields follow, in which neighbours often differ by 2. The border tiles
+    # stay flat, because the frame border changes the sums of some library
+    # tiles.
+    tiles = sector_library()
+    rng = random.Random(714)
+    fields = []
+    for width_tiles, height_tiles in ((32, 6), (48, 4), (16, 10)):
+        sectors = random_sectors(rng, height_tiles, width_tiles)
+        grid = token_grid(height_tiles, width_tiles)
+        density = rng.uniform(0.5, 0.9)
+        for r in range(1, height_tiles - 1):
+            for c in range(1, width_tiles - 1):
+                if rng.random() < density:
+                    kind = "b" if rng.random() < 0.8 else "m"
+                    grid[r][c] = f"{kind}{sectors[r, c]}"
+        pixels, classes, designed = sector_scene(grid, tiles)
+        case.add_image(pixels, RESET_SET.with_size(TILE * width_tiles, TILE * height_tiles),
+                       "random sector field")
+        fields.append((classes, designed))
+    case.run()
+
+    case.notes = revision_notes(case)
+    for (classes, designed), result in zip(fields, case.results[first_field:]):
+        expect_scene(case, result, classes, designed)
+        if not differs_on_b(result):
+            raise ModelError(f"b1_random frame {result.number}: the list is the same on "
+                             f"revision B's join rule")
+    return case
+
+
+def split_on_b(result):
+    """Regions that revision B's join rule adds over B1's, on the same tiles."""
+    front = result.front
+    if front is None:
+        return 0
+    closed, _ = RegionMerger(revision="b").run_frame(front.classes, front.scores, front.sectors)
+    return len(closed) - len(result.closed)
+
+
+def differs_on_b(result):
+    """Whether revision B's join rule gives the frame another list."""
+    front = result.front
+    if front is None:
+        return False
+    closed, dropped = RegionMerger(revision="b").run_frame(front.classes, front.scores,
+                                                           front.sectors)
+    try:
+        return form_list(result.number, closed, dropped) != result.words
+    except ModelError:
+        return True
+
+
+def circle_step(first, second):
+    step = (first - second) % 16
+    return min(step, 16 - step)
+
+
+# (first sector, second sector) of bar pairs, the first tile being the left
+# or the upper one
+PAIR_SECTORS = (
+    ("steps of 0 to 4 both ways",
+     ((5, 5), (5, 6), (6, 5), (5, 7), (7, 5), (5, 8), (8, 5), (5, 9), (9, 5))),
+    ("steps across the wrap",
+     ((15, 15), (0, 0), (15, 0), (0, 15), (15, 1), (1, 15), (14, 0), (0, 14), (15, 2),
+      (2, 15), (14, 2), (2, 14))),
+)
+
+
+class RootSectorUpMerger(RegionMerger):
+    """Merger that tests the upper join with the sector of the region's first tile."""
+
+    def tile(self, r, c, tile_class, score, sector=0):
+        entry = self.label_row[c]
+        if r > 0 and entry.label_class in CODE_CLASSES:
+            root = self.parent[entry.label][0]
+            self.label_row[c] = LabelEntry(entry.label, entry.label_class,
+                                           self.region[root].sector, entry.left_lost)
+        super().tile(r, c, tile_class, score, sector)
+
+
+class NextColumnMerger(RegionMerger):
+    """Merger that tests the upper join with the sector of LABEL[c + 1]."""
+
+    def tile(self, r, c, tile_class, score, sector=0):
+        entry = self.label_row[c]
+        if r > 0 and entry.label_class in CODE_CLASSES and c + 1 < self.width_tiles:
+            self.label_row[c] = LabelEntry(entry.label, entry.label_class,
+                                           self.label_row[c + 1].sector, entry.left_lost)
+        super().tile(r, c, tile_class, score, sector)
+
+
+def case_b1_pairs(library):
+    case = Case("b1_pairs", "b1")
+    tiles = sector_library()
+    settings = RESET_SET.with_size(128, 56)
+    left_spots = [(r, c) for r in (1, 3, 5) for c in range(1, 14, 3)]
+    upper_spots = [(r, c) for r in (1, 4) for c in range(1, 15, 2)]
+    designs = []
+
+    # Pairs side by side and one above the other
+    for direction, spots, (down, right) in (("left", left_spots, (0, 1)),
+                                            ("upper", upper_spots, (1, 0))):
+        for note, pairs in PAIR_SECTORS:
+            if len(pairs) > len(spots):
+                raise ModelError(f"b1_pairs: {len(pairs)} {direction} pairs, {len(spots)} spots")
+            grid = token_grid(7, 16)
+            plan = []
+            for (r, c), (first, second) in zip(spots, pairs):
+                grid[r][c] = f"b{first}"
+                grid[r + down][c + right] = f"b{second}"
+                plan.append(((r, c), (r + down, c + right), circle_step(first, second) <= 2))
+            designs.append((grid, f"{direction} pairs, {note}", plan))
+
+    # A run of steps of 2, whose third tile is 4 from the run's first, ends
+    # over a tile 2 from its own column and 10 from the first tile. In rows
+    # 4 and 5 each lower tile joins its own column and not the next one.
+    grid = token_grid(7, 16)
+    grid[1][1:6] = ["b0", "b2", "b4", "b6", "b8"]
+    grid[2][5] = "b10"
+    grid[4][8:10] = ["b3", "b9"]
+    grid[5][8:10] = ["b5", "b11"]
+    grid[1][9:12] = ["m0", "m4", "m8"]
+    grid[2][9:12] = ["m12", "m7", "m3"]
+    grid[4][1:3] = ["b6", "m6"]
+    plan = [((1, 1), (1, 3), True), ((1, 1), (1, 5), True), ((1, 1), (2, 5), True),
+            ((4, 8), (5, 8), True), ((4, 9), (5, 9), True), ((4, 9), (5, 8), False),
+            ((5, 8), (5, 9), False), ((1, 9), (2, 11), True), ((1, 9), (2, 9), True),
+            ((4, 1), (4, 2), False)]
+    designs.append((grid, "sectors of the left tile and of LABEL, matrix sectors", plan))
+
+    maps = []
+    for grid, note, _ in designs:
+        pixels, classes, sectors = sector_scene(grid, tiles)
+        maps.append((classes, sectors))
+        case.add_image(pixels, settings, note)
+    case.run()
+
+    for (classes, sectors), (_, _, plan), result in zip(maps, designs, case.results):
+        expect_scene(case, result, classes, sectors)
+        closed = merged_regions(result, "b1")
+        for first, second, joined in plan:
+            if (second in region_of(closed, first).region.tiles) != joined:
+                raise ModelError(f"b1_pairs frame {result.number}: tile {second} "
+                                 f"{'does not join' if joined else 'joins'} {first}")
+        if len(closed) > RANK_DEPTH:
+            raise ModelError(f"b1_pairs frame {result.number}: {len(closed)} regions, more "
+                             f"than a list holds")
+        if not differs_on_b(result):
+            raise ModelError(f"b1_pairs frame {result.number}: the list is the same on "
+                             f"revision B's join rule")
+
+    # The last frame must catch a join tested against another tile's sector
+    front = case.results[-1].front
+    for name, merger in (("the run's first tile", RegionMerger(revision="b1",
+                                                               root_sector_left=True)),
+                         ("the region's first tile", RootSectorUpMerger(revision="b1")),
+                         ("LABEL[c + 1]", NextColumnMerger(revision="b1"))):
+        closed, _ = merger.run_frame(front.classes, front.scores, front.sectors)
+        if [entry.descriptor() for entry in closed] == \
+                [entry.descriptor() for entry in case.results[-1].closed]:
+            raise ModelError(f"b1_pairs: a join tested against the sector of {name} gives "
+                             f"the same regions")
+    return case
+
+
+def checker_tokens(grid, top, left, rows, columns, sectors):
+    for r in range(rows):
+        for c in range(columns):
+            grid[top + r][left + c] = f"b{sectors[(r + c) % 2]}"
+
+
+def case_b1_checker(library):
+    case = Case("b1_checker", "b1")
+    tiles = sector_library()
+    designs = []
+
+    # The band and east code of b_exhaust, joined into two regions
+    grid = token_grid(4, 144)
+    checker_tokens(grid, 0, 0, 3, 128, (0, 2))
+    for r in (1, 2):
+        grid[r][132:140] = ["b0"] * 8
+    designs.append((grid, "band of 128 columns, 0/2 checkerboard, code east of it", 2))
+
+    grid = token_grid(6, 16)
+    checker_tokens(grid, 1, 1, 3, 4, (1, 15))
+    checker_tokens(grid, 1, 6, 3, 4, (0, 14))
+    checker_tokens(grid, 1, 11, 3, 2, (0, 3))
+    designs.append((grid, "1/15, 0/14 and 0/3 checkerboards", 8))
+
+    # Ramps of 2 along a row, across the wrap, and down two columns. The
+    # ramp of 3 in row 3 stays apart.
+    grid = token_grid(8, 16)
+    grid[1][1:15] = [f"b{2 * k % 16}" for k in range(14)]
+    grid[3][1:8] = [f"b{3 * k % 16}" for k in range(6)] + ["b2"]
+    grid[5][1:7] = [f"b{15 - 2 * k}" for k in range(6)]
+    for k, (first, second) in enumerate(((1, 12), (3, 14), (5, 0), (7, 2))):
+        grid[3 + k][10] = f"b{first}"
+        grid[3 + k][12] = f"b{second}"
+    designs.append((grid, "ramps of 2 and of 3", 11))
+
+    # Fields that step by 2 one way and by 3 the other, and a union of two
+    # regions that meet through steps of 2
+    grid = token_grid(9, 16)
+    for r in range(1, 5):
+        for c in range(1, 7):
+            grid[r][c] = f"b{(2 * r + 3 * c) % 16}"
+        for c in range(8, 14):
+            grid[r][c] = f"b{(3 * r + 2 * c) % 16}"
+    grid[6][1] = "b6"
+    grid[6][3] = "b10"
+    grid[7][1:4] = ["b8", "b10", "b12"]
+    designs.append((grid, "fields of steps 2 and 3, a union through steps of 2", 11))
+
+    maps = []
+    for grid, note, _ in designs:
+        pixels, classes, sectors = sector_scene(grid, tiles)
+        maps.append((classes, sectors))
+        case.add_image(pixels, RESET_SET.with_size(TILE * len(grid[0]), TILE * len(grid)), note)
+    case.run()
+
+    for (classes, sectors), (_, _, regions), result in zip(maps, designs, case.results):
+        expect_scene(case, result, classes, sectors)
+        if len(result.closed) != regions or result.tile_dropped:
+            raise ModelError(f"b1_checker frame {result.number}: {len(result.closed)} regions, "
+                             f"designed {regions}")
+        if not differs_on_b(result):
+            raise ModelError(f"b1_checker frame {result.number}: the list is the same on "
+                             f"revision B's join rule")
+    front = case.results[0].front
+    _, dropped = RegionMerger(revision="b").run_frame(front.classes, front.scores, front.sectors)
+    if not dropped:
+        raise ModelError("b1_checker frame 0: the band does not use up the labels of revision B")
+    if listed_sector(case.results[3], 6, 1) != 6:
+        raise ModelError("b1_checker frame 3: the union is not listed with the sector of (6, 1)")
+    case.notes = revision_notes(case)
+    return case
+
+
+def case_b1_exhaust(library):
+    return exhaust_case("b1_exhaust", "b1", 3)
 
 
 CASE_BUILDERS = {
     "a": [case_workload, case_labels, case_settings, case_minwidth, case_worstcase,
           case_ranker, case_framing, case_random, case_hist],
     "b": [case_b_workload, case_b_labels, case_b_random, case_b_sectors, case_b_boundary,
-          case_b_exhaust],
+          case_b_exhaust, case_b_settings, rerun_on_b(case_minwidth), rerun_on_b(case_worstcase),
+          rerun_on_b(case_ranker), rerun_on_b(case_framing), rerun_on_b(case_hist)],
+    "b1": [case_b1_workload, case_b1_random, case_b1_pairs, case_b1_checker, case_b1_exhaust],
 }
 
 
@@ -1614,10 +1940,12 @@ def readme(tables, rank_depth):
         "",
         f"   model/gen_cases.py{option}",
         f"   model/gen_cases.py --revision b{option}",
+        f"   model/gen_cases.py --revision b1{option}",
         "",
-        "The first command writes the revision A cases and the second the revision B",
-        "cases, whose folders are named ``b_*``. Each command writes only its own",
-        "folders and this file, which lists the cases of both revisions. A design with",
+        "The first command writes the revision A cases, the second the revision B",
+        "cases, whose folders are named ``b_*``, and the third the revision B1 cases,",
+        "whose folders are named ``b1_*``. Each command writes only its own folders and",
+        "this file, which lists the cases of every revision. A design with",
         "another ``RANK_DEPTH`` needs the cases regenerated with the option",
         "``--rank-depth``. The generator uses fixed seeds, so a second run rewrites the",
         "same bytes.",
@@ -1637,7 +1965,10 @@ def readme(tables, rank_depth):
             "sector of its region's first tile. The generator fails unless every designed",
             "tile has its intended class and sector and every designed outcome holds. The",
             "model reruns a case from its files with ``model/rpe_model.py``, which takes",
-            "revision B for the folders named ``b_*``.",
+            "revision B for the folders named ``b_*``. The cases ``b_settings``,",
+            "``b_minwidth``, ``b_worstcase``, ``b_ranker``, ``b_framing`` and ``b_hist``",
+            "hold the streams and settings sets of the revision A cases of the same",
+            "names, with the lists of revision B.",
             "",
             "In ``b_boundary`` each of the 16 sector boundaries has one tile whose scaled",
             "tensor lies exactly on its compare and two tiles one LSB of xy either side of",
@@ -1653,6 +1984,24 @@ def readme(tables, rank_depth):
             "",
         ]
         lines += case_table(tables["b"])
+    if tables["b1"]:
+        lines += [
+            "",
+            "The revision B1 cases are run through the model with the join rule of revision",
+            "B1, in which two bar tiles join when their sectors differ by at most two around",
+            "the circle. The model takes revision B1 for the folders named ``b1_*``.",
+            "``b1_workload`` holds the frames of the revision A case ``workload``, and",
+            "``b1_random`` the frames of ``random`` followed by three frames of random",
+            "sector fields, in which neighbouring sectors often differ by two. Every frame",
+            "of ``b1_pairs`` and ``b1_checker`` gives another list with the join rule of",
+            "revision B, and no frame of ``b1_pairs`` closes more regions than a list of 16",
+            "holds, so every designed join shows in the list. The exhausted frame of",
+            "``b1_exhaust`` drops the 16 tiles of the code east of its band, and each of",
+            "them is counted in ``DROP_COUNT``. The revision B1 cases are listed in the",
+            "following table.",
+            "",
+        ]
+        lines += case_table(tables["b1"])
     return "\n".join(lines) + "\n"
 
 
@@ -1688,7 +2037,7 @@ def main(argv=None):
         tables[revision] = []
         root = args.out if revision == args.revision else CASES
         for name in CASE_PURPOSES:
-            if (name.startswith("b_")) != (revision == "b"):
+            if case_revision(name) != revision:
                 continue
             if not (root / name / "counts.hex").exists():
                 print(f"README: no case files for {name} in {root}, row left out")

@@ -37,7 +37,10 @@ RANK_DEPTH = 16
 LABEL_BITS = 8
 TILE = 8
 SECTORS = 16
-REVISIONS = ("a", "b")
+REVISIONS = ("a", "b", "b1")
+
+# Largest sector step, around the circle, across which two bar tiles join
+SECTOR_REACH = {"b": 1, "b1": 2}
 
 
 class ModelError(Exception):
@@ -301,8 +304,17 @@ def tile_sector(sxx, syy, sxy):
     return orientation_sector(*scaled_tensor(sxx, syy, sxy))
 
 
-def sectors_join(first, second):
-    return (first - second) % SECTORS in (0, 1, SECTORS - 1)
+def sectors_join(first, second, revision="b"):
+    step = (first - second) % SECTORS
+    return min(step, SECTORS - step) <= SECTOR_REACH[revision]
+
+
+def case_revision(directory):
+    """Revision of a case folder by its name: b1_*, b_* or else A."""
+    name = Path(directory).name
+    if name.startswith("b1_"):
+        return "b1"
+    return "b" if name.startswith("b_") else "a"
 
 
 def classify_tile(sxx, syy, sxy, hist, settings):
@@ -362,7 +374,7 @@ def front_end(pixels, settings, revision="a"):
         for c in range(columns):
             classes[r, c], scores[r, c] = classify_tile(sxx[r][c], syy[r][c], sxy[r][c],
                                                         hist[r][c], settings)
-            if revision == "b":
+            if revision != "a":
                 sectors[r, c] = tile_sector(sxx[r][c], syy[r][c], sxy[r][c])
     return FrontEnd(gx, gy, edge, bins, stats, classes, scores, sectors)
 
@@ -513,7 +525,7 @@ class RegionMerger:
             return False
         if self.revision == "a" or tile_class != CLASS_BAR:
             return True
-        return sectors_join(sector, other_sector)
+        return sectors_join(sector, other_sector, self.revision)
 
     def tile(self, r, c, tile_class, score, sector=0):
         if c == 0:
@@ -890,14 +902,14 @@ def main(argv=None):
     parser.add_argument("cases", nargs="+", help="case directories")
     parser.add_argument("--rank-depth", type=int, default=RANK_DEPTH)
     parser.add_argument("--revision", choices=REVISIONS,
-                        help="revision of every case (by default b for folders named b_*, "
-                             "else a)")
+                        help="revision of every case (by default b1 for folders named b1_*, "
+                             "b for b_*, else a)")
     args = parser.parse_args(argv)
     failed = 0
     for case in args.cases:
         revision = args.revision
         if revision is None:
-            revision = "b" if Path(case).name.startswith("b_") else "a"
+            revision = case_revision(case)
         frames, descriptors, problems = check_case(case, args.rank_depth, revision)
         status = "FAIL" if problems else "ok"
         print(f"{case}: revision {revision}, {frames} frames, {descriptors} descriptors, {status}")

@@ -15,6 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_merge
 from rpe_model import (RANK_DEPTH, CLASS_BAR, CLASS_CLUTTER, CLASS_MATRIX, CLASS_NONE, MARK_ABORTED,
                        MARK_EMPTY, MARK_INCOMPLETE, MARK_RESET, RESET_SET, ClosedRegion,
+                       case_revision,
                        FrameSet, ListStage, Region, RegionMerger, aborted_list, classify_tile,
                        edge_bins, form_list, frame_transfers, front_end, hist_word, lost_list,
                        marker, orientation_sector, reset_list, score_decode, score_encode, sobel,
@@ -393,6 +394,79 @@ def test_check_merge_revision_b():
     assert bad != 0, "check_merge passes a left join gated by the run's first tile"
 
 
+# Join rule of each revision as the specification states it
+JOIN_RULE_STEPS = {"b": {0, 1, 15}, "b1": {0, 1, 2, 14, 15}}
+
+
+def stated_join(revision, first_class, first_sector, second_class, second_sector):
+    if first_class != second_class or first_class not in (CLASS_BAR, CLASS_MATRIX):
+        return False
+    if revision == "a" or first_class != CLASS_BAR:
+        return True
+    return (first_sector - second_sector) % 16 in JOIN_RULE_STEPS[revision]
+
+
+def test_join_rule():
+    """Two-tile maps of every class and sector pair, side by side and one above the other."""
+    classes = (CLASS_NONE, CLASS_BAR, CLASS_MATRIX, CLASS_CLUTTER)
+    checked = 0
+    for revision in ("a", "b", "b1"):
+        merger = RegionMerger(revision=revision)
+        for first_class in classes:
+            for second_class in classes:
+                for first_sector in range(16):
+                    for second_sector in range(16):
+                        want = stated_join(revision, first_class, first_sector, second_class,
+                                           second_sector)
+                        for shape in ((1, 2), (2, 1)):
+                            tile_classes = np.array([first_class, second_class]).reshape(shape)
+                            sectors = np.array([first_sector, second_sector]).reshape(shape)
+                            closed, _ = merger.run_frame(tile_classes, np.ones_like(tile_classes),
+                                                         sectors)
+                            got = len(closed) == 1 and closed[0].region.count == 2
+                            assert got == want, (revision, shape, first_class, first_sector,
+                                                 second_class, second_sector, got)
+                            checked += 1
+    assert checked == 3 * 2 * 16 * 16 * 16
+
+
+def test_sector_join_b1():
+    # Steps of 2 join left and up, across the wrap too, and steps of 3 do not
+    rows = ["BB.BB.BB.BB", "BB.BB.BB.BB"]
+    sectors = [[0, 2, 0, 14, 15, 1, 0, 3, 2, 14, 0], [14, 3, 2, 12, 4, 3, 3, 6, 4, 12, 0]]
+    got = merge_sectors(rows, sectors, revision="b1")
+    assert sorted(len(tiles) for tiles, _ in got) == [1, 1, 1, 1, 1, 3, 4, 4], got
+    assert len(merge_sectors(rows, sectors)) == 13
+
+    # The left test uses the tile to the left, the upper one the sector in LABEL[c]
+    rows = ["BBBBB", "....B"]
+    sectors = [[0, 2, 4, 6, 8], [0, 0, 0, 0, 10]]
+    assert len(merge_sectors(rows, sectors, revision="b1")) == 1
+    assert len(merge_sectors(rows, sectors, revision="b1", root_sector_left=True)) > 1
+
+
+def test_case_revision():
+    assert [case_revision(name) for name in ("tests/cases/b1_pairs/", "b_sectors", "random",
+                                             "b1", "workload_b1_")] == ["b1", "b", "a", "a", "a"]
+
+
+def test_checkerboard_exhaustion():
+    def checkerboard(step):
+        return (step * (np.add.outer(np.arange(2), np.arange(256)) % 2)).astype(np.int32)
+
+    assert check_merge.first_drop(checkerboard(2), 120, "b") == (129, (1, 127))
+    assert check_merge.first_drop(checkerboard(3), 120, "b1") == (129, (1, 127))
+    assert check_merge.first_drop(checkerboard(2), 120, "b1") == (None, None)
+
+
+def test_check_merge_revision_b1():
+    with contextlib.redirect_stdout(io.StringIO()):
+        good = check_merge.main(["--maps", "150", "--revision", "b1"])
+        bad = check_merge.main(["--maps", "150", "--revision", "b1", "--root-sector-left"])
+    assert good == 0, "check_merge fails on revision B1 maps"
+    assert bad != 0, "check_merge passes a left join gated by the run's first tile"
+
+
 # ============================================================================
 # List stage
 # ============================================================================
@@ -458,6 +532,8 @@ TESTS = [test_settings_pack, test_score_code, test_sobel_by_hand, test_tile_sums
          test_sector_degenerate, test_sector_extremes, test_sector_random, test_sector_circle,
          test_tile_sector_scaling, test_front_end_sectors, test_framing, test_merger_shapes,
          test_label_exhaustion, test_check_merge, test_sector_join, test_check_merge_revision_b,
+         test_join_rule, test_sector_join_b1, test_case_revision, test_checkerboard_exhaustion,
+         test_check_merge_revision_b1,
          test_list_stage, test_list_stage_sequence]
 
 
