@@ -14,24 +14,35 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-# Revision A builds from rtl/. Revision B (REVISION=b) builds from a copy of
-# rtl/ and tb/ with the patches of eco/ applied, and its layout starts from
-# revision A's power grid database.
+# Revision A builds from rtl/. Revisions B (REVISION=b) and B1 (REVISION=b1)
+# build from a copy of rtl/ and tb/ with their own patches applied in order.
+# Revision B's layout starts from revision A's grid database, and revision
+# B1's layout is a metal-only change of revision B's final database.
 REVISION  ?= a
 A_BUILD   := build/$(DESIGN)
 B_BUILD   := build/$(DESIGN)_b
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-RTL_NAMES  = rpe_pkg.sv $(filter-out rpe_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
+B1_BUILD  := build/$(DESIGN)_b1
+PATCHES_b  = eco/sifaka_rpe_b_rtl.patch eco/sifaka_rpe_b_tb.patch
+PATCHES_b1 = $(PATCHES_b) eco/sifaka_rpe_b1_rtl.patch eco/sifaka_rpe_b1_tb.patch
 
 ifeq ($(REVISION),a)
 BUILD     ?= $(A_BUILD)
 RTL_DIR   ?= rtl
 else ifeq ($(REVISION),b)
 BUILD     ?= $(B_BUILD)
-RTL_DIR   ?= $(BUILD)/source/rtl
+SOURCE    := $(B_BUILD)/source
+else ifeq ($(REVISION),b1)
+BUILD     ?= $(B1_BUILD)
+SOURCE    := $(B1_BUILD)/source
 else
-$(error REVISION is a or b)
+$(error REVISION is a, b or b1)
 endif
+
+# A patch may add RTL files, so the list is read from the patches too
+PATCHES     = $(PATCHES_$(REVISION))
+PATCH_RTL   = $(if $(PATCHES),$(shell sed -n 's|^+++ b/rtl/\([^ \t]*\.sv\).*|\1|p' $(PATCHES)))
+RTL_NAMES   = rpe_pkg.sv $(filter-out rpe_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)) $(PATCH_RTL)))
+RTL_DIR    ?= $(BUILD)/source/rtl
 RTL_FILES  = $(addprefix $(RTL_DIR)/,$(RTL_NAMES))
 SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
 LOGS       = $(BUILD)/logs
@@ -99,27 +110,30 @@ define run
 endef
 
 # ----------------------------------------------------------------------------
-# Revision B sources
+# Sources of revisions B and B1
 # ----------------------------------------------------------------------------
 
-source: $(B_BUILD)/source/done
+ifneq ($(REVISION),a)
+source: $(SOURCE)/done
 
-$(B_BUILD)/source.key: FORCE
-	$(call key,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES),)
+$(SOURCE).key: FORCE
+	$(call key,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(PATCHES),PATCHES)
 
-$(B_BUILD)/source/done: $(B_BUILD)/source.key
+$(SOURCE)/done: $(SOURCE).key
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	cp -r rtl tb $(@D)/
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(PATCHES); do \
 	  echo "patch -p1 < $$patch"; \
 	  patch -s -p1 -d $(@D) < $$patch || exit 1; \
 	done
 	@touch $@
 
-ifeq ($(REVISION),b)
-$(RTL_FILES): $(B_BUILD)/source/done
-$(BUILD)/synth.key: $(B_BUILD)/source/done
+$(RTL_FILES): $(SOURCE)/done
+$(BUILD)/synth.key: $(SOURCE)/done
+else
+source:
+	@echo "revision A builds from rtl/"
 endif
 
 # ----------------------------------------------------------------------------
@@ -140,7 +154,7 @@ ifeq ($(REVISION),a)
 $(BUILD)/pdn.key: $(BUILD)/floorplan.odb FORCE
 	$(call key,$< flow/pdn.tcl flow/open.tcl, \
 	    OPENROAD_VERSION RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH)
-else
+else ifeq ($(REVISION),b)
 # Revision B takes outline, pins, SRAMs and grid from revision A's grid database
 $(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
 	$(call key,$(BUILD)/synth.v $(A_BUILD)/pdn.odb flow/eco_start.tcl flow/open.tcl $(SDC_FILES) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
@@ -149,7 +163,7 @@ $(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
 endif
 
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$< flow/place.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/place.tcl flow/spares.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT \
 	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
@@ -192,12 +206,21 @@ $(BUILD)/eco.key: $(BUILD)/repair.odb FORCE
 	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
 endif
 
+ifeq ($(REVISION),b1)
+$(BUILD)/metal_eco.key: $(BUILD)/synth.v $(B_BUILD)/final.odb FORCE
+	$(call key,$(BUILD)/synth.v $(B_BUILD)/final.odb $(B_BUILD)/final_slow.spef $(B_BUILD)/final_fast.spef \
+	    flow/metal_eco.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
+	    OPENROAD_VERSION ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION)
+endif
+
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
 	$(call key,$< flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP), \
 	    KLAYOUT_VERSION)
 
 $(BUILD)/views.key: $(BUILD)/final.odb FORCE
-	$(call key,$< $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef flow/views.tcl $(SDC_FILES) \
+	$(call key,$< $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef flow/views.tcl \
+	    scripts/drive_delay.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CELL_LIB_TYP) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(SRAM_LIB_TYP), \
 	    OPENROAD_VERSION)
 
@@ -214,7 +237,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 ifeq ($(REVISION),a)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
-else
+else ifeq ($(REVISION),b)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 	$(call run,eco_start,env START_DB=$(A_BUILD)/pdn.odb $(OPENROAD) flow/eco_start.tcl)
 
@@ -241,12 +264,19 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 ifeq ($(REVISION),a)
 $(BUILD)/final.odb: $(BUILD)/finish.key
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
-else
+else ifeq ($(REVISION),b)
 $(BUILD)/repair.odb: $(BUILD)/finish.key
 	$(call run,finish,env FINISH_TO=repair $(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/eco.key
 	$(call run,eco,env FINISH_FROM=repair FINISH_TO=final FINISH_STAGE=eco $(OPENROAD) flow/finish.tcl)
+else
+# Revision B1 rewires spare cells in revision B's final database
+$(BUILD)/final.odb: $(BUILD)/metal_eco.key
+	$(call run,metal_eco,env START_DB=$(B_BUILD)/final.odb $(OPENROAD) flow/metal_eco.tcl)
+
+$(B_BUILD)/final.odb: FORCE
+	$(MAKE) --no-print-directory REVISION=b finish
 endif
 
 $(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb
@@ -277,13 +307,11 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
 	cp $(BUILD)/final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
 
 # Each timing model against the block at its corner, port by port. The tables
-# go to compare_<corner>.txt in the views. COMPARE_LIMIT_PS, when set, fails
-# the run on any larger difference.
-COMPARE_LIMIT_PS ?=
-
+# go to compare_<corner>.txt in the views, and the run fails past the bounds
+# that scripts/compare_models.tcl sets.
 .PHONY: compare-models
 compare-models: views
-	COMPARE_CORNERS="$(VIEW_CORNERS)" COMPARE_LIMIT_PS=$(COMPARE_LIMIT_PS) scripts/compare_models.sh
+	COMPARE_CORNERS="$(VIEW_CORNERS)" scripts/compare_models.sh
 
 # One unit on its own, for its cell count
 synth-unit:
@@ -306,16 +334,20 @@ FORCE:
 
 # check-floorplan reads the newest stage database from placement on, and
 # check-targets and scan-shift read the final views, unless DATABASE, NETLIST
-# or CHAINS names another. Their files go to CHECK_DIR. Revision B is held to
-# the outline of revision A's floorplan, and its placed utilization is
-# recorded with no bound, since the requirements give it as an estimate.
+# or CHAINS names another. Their files go to CHECK_DIR. Revisions B and B1 are
+# held to the outline of revision A's floorplan, and revision B1 shifts
+# through the chains of revision B, whose scan flops it keeps.
 CHECK_DIR ?= $(BUILD)/checks
 ifeq ($(REVISION),b)
-CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb PLACED_BOUND=none
+CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb
 FOUR_STATE_ARGS = +id=52504542
+else ifeq ($(REVISION),b1)
+CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb
+SCAN_ENV   = CHAINS=$(B_BUILD)/reports/scan_chains.txt
+FOUR_STATE_ARGS = +id=52504231
 endif
 
-.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs
+.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs density
 
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -324,7 +356,7 @@ four-state:
 	CHECK_DIR=$(CHECK_DIR) RTL_DIR=$(RTL_DIR) scripts/four_state_sim.sh $(FOUR_STATE_ARGS)
 
 scan-shift:
-	CHECK_DIR=$(CHECK_DIR) scripts/scan_shift_sim.sh
+	CHECK_DIR=$(CHECK_DIR) $(SCAN_ENV) scripts/scan_shift_sim.sh
 
 check-targets:
 	CHECK_DIR=$(CHECK_DIR) $(CHECK_ENV) $(OPENROAD) scripts/check_targets.tcl
@@ -332,18 +364,23 @@ check-targets:
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
 
+# The layer densities of the final GDS, as a record
+density:
+	CHECK_DIR=$(CHECK_DIR) scripts/density.sh $(BUILD)/final.gds
+
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of both revisions: revision A's grid, then both layouts
-# side by side, then, again side by side, the signoff command on every check
-# of each revision and the project's own scripts. Every part runs even when an earlier one fails,
+# The whole sign-off: revision A's grid, then the layouts of revisions A and B
+# side by side, then revision B1's metal-only change of revision B, then,
+# again side by side, the signoff command on every check of each revision and
+# the project's own scripts. Every part runs even when an earlier one fails,
 # and the target fails if any did. Revision B's frozen check reads revision
-# A's final database.
+# A's final database, and revision B1's reads revision B's.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CONFIG         = $(if $(filter b,$(REVISION)),$(DESIGN)_b,$(DESIGN))
+CONFIG         = $(DESIGN)$(if $(filter a,$(REVISION)),,_$(REVISION))
 
 .PHONY: signoff signoff-revision layouts
 
@@ -354,16 +391,17 @@ layouts:
 	$(MAKE) --no-print-directory REVISION=b gds > build/make_gds_b.log 2>&1 & b=$$!; \
 	wait $$a || { status=1; tail -n 20 $(A_BUILD)/make_gds.log; }; \
 	wait $$b || { status=1; tail -n 20 build/make_gds_b.log; }; \
+	$(MAKE) --no-print-directory REVISION=b1 gds > build/make_gds_b1.log 2>&1 || { status=1; tail -n 20 build/make_gds_b1.log; }; \
 	exit $$status
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
-	$(MAKE) --no-print-directory REVISION=a signoff-revision > build/signoff_a.log 2>&1 & a=$$!; \
-	$(MAKE) --no-print-directory REVISION=b signoff-revision > build/signoff_b.log 2>&1 & b=$$!; \
-	wait $$a || status=1; \
-	wait $$b || status=1; \
-	cat build/signoff_a.log build/signoff_b.log; \
+	for revision in a b b1; do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > build/signoff_$$revision.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat build/signoff_a.log build/signoff_b.log build/signoff_b1.log; \
 	exit $$status
 
 signoff-revision:
@@ -373,4 +411,6 @@ signoff-revision:
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory compare-models || status=1; \
+	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status

@@ -251,3 +251,67 @@ and the runs are those of revision B's testbench.
        over labels reused from the frame before with other sectors, are
        tested instead.
      - sectors
+
+3 Release 1.1
+=============
+
+Release 1.1 adds spare cells to the base layers of both revisions and makes
+revision B1 from them by a metal-only change. The plan for it was reviewed
+against the requirements and the block as released at 1.0. The cases are
+listed in the following table, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - serious
+     - Applying every patch in eco/ to revision B would apply revision B1's
+       patch too. Sorted first it fails on revision A's RTL, and sorted last
+       it builds revision B as B1 and signs it off under revision B's name.
+     - Fixed. Each revision names its patches in apply order (revision B its
+       own, revision B1 revision B's and then its own), and each source folder
+       and its key depend on that list alone.
+     - CI builds both sources; the register and four-state runs read
+       0x5250_4542 on revision B and 0x5250_4231 on revision B1
+   * - SP-2
+     - serious
+     - A spare scan flop with its clock tied leaves the scan stage with more
+       scan flops than clocked flops and leaves unclocked register pins. On
+       the tree but not stitched, it breaks the chain checks. Marked
+       untouchable, it stops the tree builder.
+     - Fixed. Each spare flop hangs on its domain's clock, takes scan_en, is
+       stitched by location like any other flop and has its data input tied
+       low and its reset tied inactive. Only spare gates, ties and diodes are
+       untouchable.
+     - CI flow through scan stitching and the floorplan and scan check on
+       revisions A and B; scan shift run through every chain
+   * - SP-3
+     - serious
+     - Spares push revision A over its own placed-utilization bound of 60 %.
+     - Fixed. One bound for every revision, derived from routed layouts in
+       section 10.9 of the specification, with the spare area reported beside
+       it.
+     - Floorplan and scan check on the final databases of revisions A, B and
+       B1 in ``make signoff``
+   * - SP-4
+     - minor
+     - A metal-only change cannot add an antenna diode, and the flow's only
+       antenna repair adds one.
+     - Fixed. Each cluster holds a spare diode, and the metal-only stage
+       connects the nearest free one to a changed net that breaks the rule.
+     - Sign-off antenna check of revision B1 with its base layers frozen
+   * - SP-5
+     - minor
+     - Revision B1's rule (sectors within two) is not the requirements' rule
+       for revision B, and the specification stated the rule without naming
+       a revision.
+     - Fixed in the specification. Revision B keeps the rule of one sector,
+       and the join rule and label budget are stated for each revision.
+     - Revision B's testbench unchanged in function; revision B1's testbench
+       with tile pairs two and three sectors apart, against the model

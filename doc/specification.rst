@@ -1259,6 +1259,71 @@ cycle -1 + 20 + 264 = 283, even with 256 open regions. The first tile of the
 new frame therefore finds the merger free with at least 170 cycles to spare,
 whatever the size of the frame before.
 
+10.9 Spare cells and placed utilization
+---------------------------------------
+
+Both revisions carry 28 clusters of spare cells for metal-only changes. They
+are placed after global placement, 16 on a regular grid over the logic band
+(8 columns and 2 rows between the SRAM rows) and four more over each of the
+region merger, the tile classifier and the register block, at the quartiles
+of the unit's placed cells, where late changes are most likely. The clusters
+over the register block are clocked by ``apb_pclk`` and the others by
+``clk``. Each cluster holds the cells of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 10 20
+
+   * - Kind
+     - Cell
+     - Count
+     - Area
+   * - Inverter, buffer
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 2
+     - 16.3 um^2
+   * - NAND, NOR, AND, OR (two inputs)
+     - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``
+     - 4
+     - 32.7 um^2
+   * - XOR, XNOR
+     - ``sg13g2_xor2_1``, ``xnor2_1``
+     - 2
+     - 29.0 um^2
+   * - AOI, OAI, multiplexer
+     - ``sg13g2_a21oi_1``, ``o21ai_1``, ``mux2_1``
+     - 3
+     - 36.3 um^2
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.5 um^2
+   * - Antenna diode
+     - ``sg13g2_antennanp``
+     - 1
+     - 5.4 um^2
+   * - Tie cells
+     - ``sg13g2_tielo`` (3), ``sg13g2_tiehi``
+     - 4
+     - 29.0 um^2
+   * - Cluster
+     -
+     - 17
+     - 212.3 um^2
+
+The gate inputs and the flop's data input are tied low, at most eight pins to
+a tie cell because of the library's fanout limit, and the flop's reset is tied
+high. The 308 spare gates are 1.0 % of revision A's 31,508 synthesized cells.
+The 476 spare cells take 5,944 um^2, which is 0.56 points of the core less the
+SRAMs (1,058,738 um^2).
+
+The placed cells of every revision, spare cells included, must take at most
+61.5 % of the core less the SRAMs. This is the highest placed utilization that
+has routed on this outline with no global-route overflow and no router
+violation: revision B with its spare cells reached 61.4 % in run R15 and
+routed clean, with its setup and hold slack positive. Revision A with its
+spare cells is below it, and revision B1 has revision B's cells.
+
 11 Revision B
 =============
 
@@ -1336,23 +1401,38 @@ the wrong tile.
 Labels stay 8 bits wide, because ``PARENT``, ``LABEL`` and ``REGION`` have no
 spare bits for more, so at most 256 regions are open at once. A region holds
 its label from its first tile to the row end after its last row, and a
-region that loses a union holds it to the end of that row. With sector gating
-a texture of bar tiles can open one region per tile. A band of bar tiles whose
-neighbours' sectors differ by two or more (a 0/2 checkerboard, for example)
-holds two labels per tile column, one for the regions of the previous row and
-one for those of the current row, so such a band uses every label at a width
-of 128 tile columns.
+region that loses a union holds it to the end of that row. A band in which no
+tile joins a neighbour holds two labels per tile column, one for the regions of
+the previous row and one for those of the current row, so such a band uses
+every label at a width of 128 tile columns. With sector gating a texture of bar
+tiles can open one region per tile. The bands that use every label are given
+for each revision in the following table.
 
-In the run ``model/check_merge.py --exhaustion`` (every tile bar, heights of 2
-to 192 rows, 8 seeds), the 0/2 checkerboard drops its first tile at 129 columns
-at every height. Sectors drawn uniformly at random, tile by tile, drop the
-first tile at 159 to 165 columns in bands of 64 rows or more and at 161 to 182
-columns in bands of 2 to 24 rows.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Revision
+     - Bands with no join between neighbours
+   * - A
+     - Bar and matrix tiles in a checkerboard
+   * - B
+     - As revision A, and bar tiles whose neighbours' sectors differ by two or
+       more (a 0/2 checkerboard, for example)
+   * - B1
+     - As revision A, and bar tiles whose neighbours' sectors differ by three
+       or more (a 0/3 checkerboard, for example)
+
+In the run ``model/check_merge.py --exhaustion`` on the join rule of revision B
+(every tile bar, heights of 2 to 192 rows, 8 seeds), the 0/2 checkerboard drops
+its first tile at 129 columns at every height. Sectors drawn uniformly at
+random, tile by tile, drop the first tile at 159 to 165 columns in bands of 64
+rows or more and at 161 to 182 columns in bands of 2 to 24 rows.
 
 When no label is free, the rule of section 4.7 applies unchanged. The tile
 that needs a new label is dropped and counted, its frame becomes incomplete,
-and the list of the frame ends with the incomplete marker. No bar tiles are
-joined whose sectors differ by more than one.
+and the list of the frame ends with the incomplete marker. In revision B no bar
+tiles are joined whose sectors differ by more than one.
 
 11.4 Identification and outputs
 -------------------------------
@@ -1361,3 +1441,68 @@ The ID register of revision B reads 0x5250_4542 ("RPEB" in ASCII). Bits [3:0]
 of a descriptor and of the ``REGION`` record hold the sector of the region's
 first tile, taken in raster order through every union (section 4.7). The
 ports, the other registers and every timing figure are those of revision A.
+
+12 Revision B1
+==============
+
+Revision B1 is a variant of revision B that shares its base layers and differs
+from it in metal only. Bar tiles join across a sector step of two, and the ID
+register reads another value. The orientation sector (section 11.1), the
+sector field of the descriptor and of the ``REGION`` record, the ports, the
+other registers and every timing figure are those of revision B.
+
+12.1 Join rule
+--------------
+
+Two neighbouring tiles of classes k1 and k2 and sectors s1 and s2 join when
+
+.. code-block:: text
+
+   k1 = k2  and  (k1 != bar  or  (s1 - s2) mod 16 is 0, 1, 2, 14 or 15)
+
+so the sectors of two bar tiles may differ by two at most, counted around the
+circle (a bar tile of sector 0 joins bar tiles of sectors 14, 15, 0, 1 and 2),
+and matrix tiles join whatever their sectors. The test takes the place of the
+test of section 11.2 and is made in the same cycle, with the sector of
+``LABEL[c]`` for the upper neighbour and ``left_sector``, the sector of the
+tile to the left, for the left one. In revision B1 no bar tiles are joined
+whose sectors differ by more than two.
+
+12.2 Labels
+-----------
+
+Labels, and the tile that finds no free label, are handled as in section 11.3.
+A band of bar tiles whose neighbours' sectors differ by three or more (a 0/3
+checkerboard, for example) holds two labels per tile column and uses every
+label at a width of 128 tile columns. A 0/2 checkerboard, which uses up the
+labels of revision B, is one region in revision B1.
+
+The run ``model/check_merge.py --exhaustion --revision b1`` measures the band
+width at which the first tile is dropped, with every tile bar, heights of 2 to
+192 rows and 8 seeds for the random sectors. Its results are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Sectors
+     - Rows
+     - First tile dropped at
+   * - 0/2 checkerboard
+     - 2 to 192
+     - No drop up to 256 columns
+   * - 0/3 checkerboard
+     - 2 to 192
+     - 129 columns
+   * - Uniform random, tile by tile
+     - 2 to 24
+     - 203 to 226 columns
+   * - Uniform random, tile by tile
+     - 64 and 192
+     - 196 to 210 columns
+
+12.3 Identification
+-------------------
+
+The ID register of revision B1 reads 0x5250_4231 ("RPB1" in ASCII).

@@ -3,58 +3,103 @@
 # ============================================================================
 --- a/rtl/rpe_apb_regs.sv
 +++ b/rtl/rpe_apb_regs.sv
-@@ -61,7 +61,7 @@
+@@ -61,7 +61,6 @@
    localparam logic [9:0] WORD_LIST_ACK     = 10'h018;
    localparam logic [9:0] WORD_STATUS_CLEAR = 10'h019;
  
 -  localparam logic [31:0] ID_VALUE = 32'h5250_4541;
-+  localparam logic [31:0] ID_VALUE = 32'h5250_4542;
  
    // ---------------------------------------------------------------- decode
    logic [9:0] word;
+@@ -235,11 +234,16 @@
+   assign status_index = apb_paddr[5:2];
+ 
+   // ---------------------------------------------------------------- read data
++  logic [31:0] id_value;
+   logic [31:0] local_data;
+ 
++  rpe_id_value u_id_value (
++    .value (id_value)
++  );
++
+   always_comb begin
+     case (word)
+-      WORD_ID:          local_data = ID_VALUE;
++      WORD_ID:          local_data = id_value;
+       WORD_FRAME_SIZE:  local_data = {8'd0, height_q, 7'd0, width_q};
+       WORD_EDGE_THR:    local_data = {21'd0, edge_thr_q};
+       WORD_TILE_THR:    local_data = {4'd0, coh_min_q, 1'b0, edge_min_q, energy_min_q};
+--- a/rtl/rpe_id_value.sv
++++ b/rtl/rpe_id_value.sv
+@@ -0,0 +1,13 @@
++// ============================================================================
++// rpe_id_value.sv : ID register value on tie cells
++// ============================================================================
++
++// The value stands in a module of its own, so that each bit keeps its own
++// tie cell and a metal-only change can give it another value.
++module rpe_id_value (
++  output logic [31:0] value
++);
++
++  assign value = 32'h5250_4542;
++
++endmodule
 --- a/rtl/rpe_region_merge.sv
 +++ b/rtl/rpe_region_merge.sv
-@@ -129,6 +129,19 @@
+@@ -129,6 +129,12 @@
      return index;
    endfunction
  
-+  // Sectors within one of each other, around the circle
-+  function automatic logic sector_near(input logic [3:0] a, input logic [3:0] b);
-+    logic [3:0] difference;
-+    difference = a - b;
-+    return (difference == 4'd0) || (difference == 4'd1) || (difference == 4'd15);
-+  endfunction
-+
 +  // Bar tiles join only with a near sector, matrix tiles whatever their sectors
-+  function automatic logic tiles_join(input logic [1:0] class_a, input logic [3:0] sector_a,
-+                                      input logic [1:0] class_b, input logic [3:0] sector_b);
-+    return (class_a == class_b) && ((class_a != CLASS_BAR) || sector_near(sector_a, sector_b));
++  function automatic logic tiles_join(input logic [1:0] class_a, input logic [1:0] class_b,
++                                      input logic sectors_near);
++    return (class_a == class_b) && ((class_a != CLASS_BAR) || sectors_near);
 +  endfunction
 +
    function automatic logic at_most_one(input logic [4:0] requests);
      return (requests & (requests - 5'd1)) == 5'd0;
    endfunction
-@@ -273,6 +286,7 @@
+@@ -273,6 +279,27 @@
    logic [7:0]  left_root;
    logic [7:0]  left_open;
    logic [1:0]  left_class;
 +  logic [3:0]  left_sector;
++
++  // The sector tests stand in modules of their own, so that their gates can
++  // be found and replaced by a metal-only change of the join rule.
++  logic [3:0]  upper_difference;
++  logic [3:0]  left_difference;
++  logic        upper_near;
++  logic        left_near;
++
++  assign upper_difference = label_word.sector - tile_sector;
++  assign left_difference  = left_sector - tile_sector;
++
++  rpe_sector_near u_upper_near (
++    .difference (upper_difference),
++    .near       (upper_near)
++  );
++
++  rpe_sector_near u_left_near (
++    .difference (left_difference),
++    .near       (left_near)
++  );
  
    rpe_clock_gate u_tile_gate (
      .clk         (clk),
-@@ -304,8 +318,9 @@
+@@ -304,8 +331,8 @@
        slot_row_end     <= tile_row_end;
        slot_frame_end   <= tile_frame_end;
        slot_code        <= is_code(tile_class);
 -      slot_upper_match <= (tile_row != 8'd0) && (label_word.tile_class == tile_class);
 -      slot_left_match  <= left_valid && (left_class == tile_class);
-+      slot_upper_match <= (tile_row != 8'd0) && tiles_join(label_word.tile_class, label_word.sector,
-+                                                           tile_class, tile_sector);
-+      slot_left_match  <= left_valid && tiles_join(left_class, left_sector, tile_class, tile_sector);
++      slot_upper_match <= (tile_row != 8'd0) && tiles_join(label_word.tile_class, tile_class, upper_near);
++      slot_left_match  <= left_valid && tiles_join(left_class, tile_class, left_near);
      end
    end
  
-@@ -394,7 +409,6 @@
+@@ -394,7 +421,6 @@
    logic        cache_valid;
  
    // The older root survives a union (earlier opening row, then lower label).
@@ -62,7 +107,7 @@
    always_comb begin
      upper_root        = parent_word.parent;
      upper_open        = parent_word.open_row;
-@@ -474,6 +488,7 @@
+@@ -474,6 +500,7 @@
        left_root           <= '0;
        left_open           <= '0;
        left_class          <= '0;
@@ -70,7 +115,7 @@
      end
      else begin
        decided_root        <= root;
-@@ -493,6 +508,7 @@
+@@ -493,6 +520,7 @@
        left_root           <= root;
        left_open           <= root_open;
        left_class          <= slot_class;
@@ -78,6 +123,22 @@
      end
    end
  
+--- a/rtl/rpe_sector_near.sv
++++ b/rtl/rpe_sector_near.sv
+@@ -0,0 +1,13 @@
++// ============================================================================
++// rpe_sector_near.sv : sector test of the join rule
++// ============================================================================
++
++// Sectors within one of each other, around the circle
++module rpe_sector_near (
++  input  logic [3:0] difference,
++  output logic       near
++);
++
++  assign near = (difference == 4'd0) || (difference == 4'd1) || (difference == 4'd15);
++
++endmodule
 --- a/rtl/rpe_tile_class.sv
 +++ b/rtl/rpe_tile_class.sv
 @@ -250,6 +250,8 @@

@@ -80,6 +80,7 @@ global_placement {*}$options
 foreach flop $read_flops {
     $flop setPlacementStatus PLACED
 }
+source [file join [file dirname [info script]] spares.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -8,7 +8,7 @@
 
 set freeze_utilization  51.0
 set freeze_tolerance    1.0
-set placed_bound        60.0
+set placed_bound        61.5
 set aspect_target       4.0
 set aspect_tolerance    0.01
 set halo_target         10.0
@@ -91,6 +91,17 @@ proc first_of {names} {
 
 # Standard-cell area over the core less the SRAMs, in percent. Fill and decap
 # cells are not standard-cell area.
+proc utilization_macros {block} {
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    return $macros
+}
+
 proc utilization {block} {
     set cells  0.0
     set macros 0.0
@@ -383,13 +394,20 @@ proc check_all {} {
     result [expr {abs($freeze_value - $::freeze_utilization) <= $::freeze_tolerance}] utilization_freeze \
         [format "%.1f %% for the scan-inserted netlist of the floorplan, target %.0f +/- %.0f %%" \
             $freeze_value $::freeze_utilization $::freeze_tolerance]
-    # PLACED_BOUND=none records the figure without a bound
-    if {[info exists ::env(PLACED_BOUND)] && $::env(PLACED_BOUND) eq "none"} {
-        note utilization_placed [format "%.1f %% for the placed cells, recorded without a bound" $placed_value]
-    } else {
-        result [expr {$placed_value <= $::placed_bound}] utilization_placed \
-            [format "%.1f %% for the placed cells, at most %.0f %%" $placed_value $::placed_bound]
+    set spare_cells 0
+    set spare_area  0.0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+            incr spare_cells
+        }
     }
+    set core_free [expr {[$core dx] * double([$core dy]) - [utilization_macros $block]}]
+    result [expr {$placed_value <= $::placed_bound}] utilization_placed \
+        [format "%.1f %% for the placed cells, at most %.1f %%, spare cells %.2f points of it (%d cells, %.0f um2)" \
+            $placed_value $::placed_bound [expr {100.0 * $spare_area / $core_free}] $spare_cells \
+            [expr {$spare_area / ($dbu * $dbu)}]]
     result $freeze_same core_unchanged "the core of the floorplan database is the core of $database"
 
     set width  [microns [$core dx]]
