@@ -93,12 +93,14 @@ SLEW_MARGIN          := 20
 # ----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters are
-# at most 8 sinks and the trunk is buffered at a fixed distance.
+# at most 8 sinks. The trunks are buffered every 300 um, because at 100 um
+# each repeater cost more than the wire that it drove (0.13 ns against
+# 0.03 ns at the slow corner).
 CTS_BUFFERS             := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER         := sg13g2_buf_8
 CTS_CLUSTER_SIZE        := 8
 CTS_CLUSTER_DIAMETER    := 60
-CTS_BUF_DISTANCE        := 100
+CTS_BUF_DISTANCE        := 300
 
 # ----------------------------------------------------------------------------
 # Routing
