@@ -37,12 +37,16 @@ for corner in $corners; do
         status=$?
         if [ $status -ne 0 ] || { [ $side = model ] && ! grep -q '^PASS$' "$build/views/compare_$corner.txt"; }; then
             failed=$((failed + 1))
+            if [ $side = model ] && [ -f "$build/views/compare_$corner.txt" ]; then
+                cat "$build/views/compare_$corner.txt"
+            else
+                grep -v 'STA-1010' "$log" | tail -n 30
+            fi
             echo "FAIL compare $corner $side: exit $status, log $log"
-            grep -v 'STA-1010' "$log" | tail -n 30
             break
         fi
     done
-    if [ -f "$build/views/compare_$corner.txt" ] && [ $status -eq 0 ]; then
+    if [ $status -eq 0 ]; then
         cat "$build/views/compare_$corner.txt"
     fi
 done

@@ -20,11 +20,18 @@ file mkdir $work
 # ----------------------------------------------------------------------------
 
 set groups {
-    cand_outputs  output {m_axis_cand_tdata[*] m_axis_cand_tvalid m_axis_cand_tlast irq_frame_done}
-    apb_outputs   output {apb_prdata[*] apb_pready apb_pslverr}
-    pixel_inputs  input  {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast}
-    apb_inputs    input  {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
+    cand_outputs   output {m_axis_cand_tdata[*] m_axis_cand_tvalid m_axis_cand_tlast irq_frame_done}
+    pixel_outputs  output {s_axis_pix_tready}
+    apb_outputs    output {apb_prdata[*] apb_pready apb_pslverr}
+    pixel_inputs   input  {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast}
+    cand_inputs    input  {m_axis_cand_tready}
+    apb_inputs     input  {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
 }
+
+# Largest difference allowed at any port, in ps. Optimism is a model that
+# looks better than the block, pessimism one that looks worse.
+set optimism_bound    10.0
+set pessimism_bound   10.0
 
 # Arrival at an output, and latest (setup) or earliest (hold) arrival that an
 # input may have, all from the clock edge at the clock port
@@ -191,22 +198,23 @@ proc read_figures {file} {
 set block_figures [read_figures $work/${corner}_block.csv]
 set model_figures [read_figures $work/${corner}_model.csv]
 
-# A positive difference is pessimistic for late arrivals and hold, and
-# optimistic for early arrivals and setup.
+# A positive difference is optimistic for early arrivals and setup, and
+# pessimistic for late arrivals and hold
 set optimistic_sign {late -1 early 1 setup 1 hold -1}
 
 set problems {}
 set notes {}
 set rows {}
+set worst_optimism  {}
+set worst_pessimism {}
 set details [open $work/${corner}_ports.csv w]
-puts $details "group,port,figure,block_ps,model_ps,difference_ps"
+puts $details "group,port,figure,block_ps,model_ps,difference_ps,optimism_ps"
 foreach {group direction patterns} $groups {
     foreach {figure delay} [dict get $figures $direction] {
         set compared 0
         set pathless {}
-        set low  ""
-        set high ""
-        set worst ""
+        set most_optimistic  {}
+        set most_pessimistic {}
         foreach key [lsort -dictionary [dict keys $block_figures $group|*|$figure]] {
             set port [lindex [split $key |] 1]
             set block [dict get $block_figures $key]
@@ -217,7 +225,7 @@ foreach {group direction patterns} $groups {
             set modelled [dict get $model_figures $key]
             if {$block eq "none" && $modelled eq "none"} {
                 lappend pathless $port
-                puts $details "$group,$port,$figure,none,none,"
+                puts $details "$group,$port,$figure,none,none,,"
                 continue
             }
             if {$block eq "none" || $modelled eq "none"} {
@@ -225,16 +233,20 @@ foreach {group direction patterns} $groups {
                 continue
             }
             set difference [expr {$modelled - $block}]
-            puts $details [format "%s,%s,%s,%.2f,%.2f,%.2f" $group $port $figure $block $modelled $difference]
+            set optimism [expr {$difference * [dict get $optimistic_sign $figure]}]
+            puts $details [format "%s,%s,%s,%.2f,%.2f,%.2f,%.2f" $group $port $figure $block $modelled $difference $optimism]
             incr compared
-            if {$low eq "" || $difference < $low} {
-                set low $difference
+            if {![llength $most_optimistic] || $optimism > [lindex $most_optimistic 0]} {
+                set most_optimistic [list $optimism $port]
             }
-            if {$high eq "" || $difference > $high} {
-                set high $difference
+            if {![llength $most_pessimistic] || -$optimism > [lindex $most_pessimistic 0]} {
+                set most_pessimistic [list [expr {-$optimism}] $port]
             }
-            if {$worst eq "" || abs($difference) > abs([lindex $worst 1])} {
-                set worst [list $port $difference]
+            if {$optimism > $optimism_bound} {
+                lappend problems [format "%s %s: optimistic by %.1f ps" $port $figure $optimism]
+            }
+            if {-$optimism > $pessimism_bound} {
+                lappend problems [format "%s %s: pessimistic by %.1f ps" $port $figure [expr {-$optimism}]]
             }
         }
         foreach key [dict keys $model_figures $group|*|$figure] {
@@ -246,9 +258,12 @@ foreach {group direction patterns} $groups {
             lappend problems "$group $figure: no port has a path in both"
             continue
         }
-        lassign $worst worst_port worst_difference
-        set direction_word [expr {$worst_difference * [dict get $optimistic_sign $figure] > 0 ? "optimistic" : "pessimistic"}]
-        lappend rows [list $group $figure $compared [llength $pathless] $low $high $worst_difference $direction_word $worst_port]
+        lappend rows [concat $group $figure $compared [llength $pathless] $most_optimistic $most_pessimistic]
+        foreach {name pair} [list worst_optimism $most_optimistic worst_pessimism $most_pessimistic] {
+            if {![llength [set $name]] || [lindex $pair 0] > [lindex [set $name] 0]} {
+                set $name [concat $pair $figure]
+            }
+        }
         if {[llength $pathless]} {
             lappend notes "$group $figure, no path in the block or the model: [join $pathless { }]"
         }
@@ -256,17 +271,8 @@ foreach {group direction patterns} $groups {
 }
 close $details
 
-set limit ""
 if {[info exists ::env(COMPARE_LIMIT_PS)] && $::env(COMPARE_LIMIT_PS) ne ""} {
-    set limit $::env(COMPARE_LIMIT_PS)
-    if {![string is double -strict $limit]} {
-        error "compare: COMPARE_LIMIT_PS is $limit"
-    }
-    foreach row $rows {
-        if {abs([lindex $row 6]) > $limit} {
-            lappend problems "[lindex $row 0] [lindex $row 1]: [lindex $row 8] differs by [format %.1f [lindex $row 6]] ps"
-        }
-    }
+    lappend problems "COMPARE_LIMIT_PS is no longer read, the bounds are set in scripts/compare_models.tcl"
 }
 
 # ----------------------------------------------------------------------------
@@ -278,12 +284,13 @@ puts $stream "Timing model $model against the block at the $corner corner"
 puts $stream "Block: $build/final.odb with [file tail $spef], propagated clocks"
 puts $stream "Model: wrapper of one instance, ports connected straight to the macro"
 puts $stream "Both: constraints/${design}_func.sdc"
-puts $stream "Difference: model less block, in ps, worst over rise and fall"
+puts $stream "Optimism and pessimism: model against block, in ps, worst over rise and fall"
 puts $stream ""
-puts $stream [format "%-14s %-7s %6s %9s %9s %9s %9s  %-12s %s" group figure ports no_path lowest highest worst side worst_port]
+puts $stream [format "%-14s %-7s %6s %8s %10s  %-22s %11s  %s" group figure ports no_path optimism port pessimism port]
 foreach row $rows {
-    lassign $row group figure compared pathless low high worst word port
-    puts $stream [format "%-14s %-7s %6d %9d %9.1f %9.1f %9.1f  %-12s %s" $group $figure $compared $pathless $low $high $worst $word $port]
+    lassign $row group figure compared pathless optimism optimistic_port pessimism pessimistic_port
+    puts $stream [format "%-14s %-7s %6d %8d %10.1f  %-22s %11.1f  %s" $group $figure $compared $pathless \
+        $optimism $optimistic_port $pessimism $pessimistic_port]
 }
 if {[llength $notes]} {
     puts $stream ""
@@ -292,13 +299,16 @@ if {[llength $notes]} {
     }
 }
 puts $stream ""
-if {$limit eq ""} {
-    puts $stream "No limit was applied to the differences."
-} else {
-    puts $stream "Limit on every difference: $limit ps"
+if {[llength $worst_optimism]} {
+    lassign $worst_optimism value port figure
+    puts $stream [format "Largest optimism:  %6.1f ps at %s %s, bound %.1f ps" $value $port $figure $optimism_bound]
+}
+if {[llength $worst_pessimism]} {
+    lassign $worst_pessimism value port figure
+    puts $stream [format "Largest pessimism: %6.1f ps at %s %s, bound %.1f ps" $value $port $figure $pessimism_bound]
 }
 if {[llength $problems]} {
-    puts $stream "FAIL"
+    puts $stream "FAIL $corner: [llength $problems] problems"
     foreach problem $problems {
         puts $stream "    $problem"
     }

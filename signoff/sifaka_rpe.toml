@@ -39,6 +39,14 @@ needs   = ["build/sifaka_rpe/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
 
 [[fault]]
+name    = "model_without_derate"
+patch   = "tests/cases/checks/underived_model.patch"
+command = "make -o build/sifaka_rpe/final.odb -o build/sifaka_rpe/final.gds compare-models"
+says    = "optimistic by"
+needs   = ["build/sifaka_rpe/final.odb", "build/sifaka_rpe/final.spef", "build/sifaka_rpe/final_slow.spef", "build/sifaka_rpe/final_fast.spef", "build/sifaka_rpe/final.gds"]
+release = true
+
+[[fault]]
 name    = "floorplan_broken"
 build   = "DATABASE=build/sifaka_rpe/final.odb BROKEN_DATABASE=build/sifaka_rpe/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl && mv build/sifaka_rpe/broken.odb build/sifaka_rpe/final.odb"
 command = "DATABASE=build/sifaka_rpe/final.odb make check-floorplan"

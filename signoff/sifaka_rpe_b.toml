@@ -52,6 +52,14 @@ needs   = ["build/sifaka_rpe_b/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
 
 [[fault]]
+name    = "model_without_derate"
+patch   = "tests/cases/checks/underived_model.patch"
+command = "make REVISION=b -o build/sifaka_rpe_b/final.odb -o build/sifaka_rpe_b/final.gds compare-models"
+says    = "optimistic by"
+needs   = ["build/sifaka_rpe_b/final.odb", "build/sifaka_rpe_b/final.spef", "build/sifaka_rpe_b/final_slow.spef", "build/sifaka_rpe_b/final_fast.spef", "build/sifaka_rpe_b/final.gds"]
+release = true
+
+[[fault]]
 name    = "floorplan_broken"
 build   = "DATABASE=build/sifaka_rpe_b/final.odb BROKEN_DATABASE=build/sifaka_rpe_b/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/break_floorplan.tcl && mv build/sifaka_rpe_b/broken.odb build/sifaka_rpe_b/final.odb"
 command = "DATABASE=build/sifaka_rpe_b/final.odb make REVISION=b check-floorplan"
