@@ -313,5 +313,7 @@ listed in the following table, with the test or run that covers each.
        a revision.
      - Fixed in the specification. Revision B keeps the rule of one sector,
        and the join rule and label budget are stated for each revision.
-     - Revision B's testbench unchanged in function; revision B1's testbench
-       with tile pairs two and three sectors apart, against the model
+     - Revision B's join rule and cases unchanged and passing (run sectors
+       and the others of revision B's testbench); revision B1's testbench
+       with tile pairs two and three sectors apart (pairs, checker), against
+       the model

@@ -5,55 +5,65 @@ Sifaka-RPE integration notes
 1 Block
 =======
 
-Sifaka-RPE is delivered as a flat hard macro for the IHP SG13G2 process in two
+Sifaka-RPE is delivered as a flat hard macro for the IHP SG13G2 process in three
 revisions, which share one outline, one pinout and one set of supply straps.
 Revision A is the base design. Revision B adds angle-gated merging and is
 built from revision A's power grid database, with the outline, pins, SRAM
-places and grid taken from it. The die is 2,499.84 x 642.60 um with the long
-edges east-west, and the core inside it is 2,479.68 x 619.92 um. The block's
-own wiring uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-power. TopMetal2 is left free for the chip, which routes over the whole block
-on it.
+places and grid taken from it. Revision B1 is a metal-only change of revision
+B: it keeps revision B's cells, fill and their places, so a chip made with
+revision B's base masks can become revision B1 by its metal masks alone. The
+die is 2,499.84 x 642.60 um with the long edges east-west, and the core inside
+it is 2,479.68 x 619.92 um. The block's own wiring uses Metal1 to Metal5 for
+signals and Metal5 and TopMetal1 for power. TopMetal2 is left free for the
+chip, which routes over the whole block on it.
 
 The signal pins lie on the west edge and in two zones of the south edge, as
 section 9 (Floorplan and clocking) of the specification gives them. The north
 and east edges carry no pin, so the block can abut the image compressor to
 the north.
 
-The two revisions differ at the ports and registers only as the following
-table lists. Everything else, the port timing budgets included, is the same.
+The revisions differ at the ports and registers only as the following table
+lists. Everything else, the port timing budgets included, is the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - Item
      - Revision A
      - Revision B
+     - Revision B1
    * - ID register (0x000)
      - 0x5250_4541 ("RPEA")
      - 0x5250_4542 ("RPEB")
+     - 0x5250_4231 ("RPB1")
    * - Descriptor bits [3:0]
      - 0
      - Orientation sector of the region's first tile (specification,
        section 11)
+     - As revision B
    * - Merging of bar tiles
      - Any two neighbouring bar tiles join
      - Bar tiles join only if their sectors differ by one at most
+     - Bar tiles join only if their sectors differ by two at most
+       (specification, section 12)
 
-In runs R12 and R13 the signoff command's
-``[frozen]`` check of revision B found its ports, pin shapes, pin order and
-outline equal to those of revision A's final database, so the views of the
-two revisions have the same pins, edges and outline. Both revisions take the
-supply straps from the same grid database.
+In run R17 the signoff command's ``[frozen]`` check of revision B found its
+ports, pin shapes, pin order and outline equal to those of revision A's final
+database, and that of revision B1 found its cells, fill and their places
+(base layers), ports, pin shapes, pin order and outline equal to those of
+revision B's final database. The views of the three revisions therefore have
+the same pins, edges and outline, and all take the supply straps from the
+same grid database.
 
 2 Views
 =======
 
 ``make views`` writes the hand-off views of revision A's final database to
-``build/sifaka_rpe/views/``, and ``make REVISION=b views`` those of revision
-B to ``build/sifaka_rpe_b/views/``. Both sets keep the macro name
-``sifaka_rpe`` and are listed in the following table.
+``build/sifaka_rpe/views/``, ``make REVISION=b views`` those of revision B to
+``build/sifaka_rpe_b/views/`` and ``make REVISION=b1 views`` those of revision
+B1 to ``build/sifaka_rpe_b1/views/``. Every set keeps the macro name
+``sifaka_rpe`` and is listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -87,75 +97,109 @@ B to ``build/sifaka_rpe_b/views/``. Both sets keep the macro name
 Each timing model is written by a session that has only its own corner
 loaded, because a session with several corners gives the fast model the slow
 corner's clock-to-output delays and hides hold misses at the chip level. The
-models include the clock tree's insertion delay. They are written with no
-driving cell on the clock ports and no load on the outputs, because the
-chip's own constraints add both again. The slow and fast models read the
-extraction with the wire capacitance 12 % above and below nominal, as the
-sign-off corners define it, and the typical model reads it at nominal. Every
-SRAM has its own slow, typical and fast Liberty view, so no model rests on a
-typical-only view.
+models include the clock tree's insertion delay. Each session reads the
+block's signed-off constraints, with the output loads set to zero, because the
+chip's own constraints add the load again. The clock arcs are characterised
+with the signed-off driving cell (``sg13g2_buf_4``) on the clock ports, and
+the delay of that cell is taken off the data inputs' arcs, so that the chip's
+driver is not counted twice. ``write_timing_model`` leaves out the on-chip
+derate of the block's constraints (5 %), so after writing, every setup and
+hold value is shifted by what the derate does to the block's own figure at
+that pin. The setup and hold values therefore include the derate, and the
+delay arcs do not: the chip must derate the block's delay arcs as it derates
+its own cells. The slow and fast models read the extraction with the wire
+capacitance 12 % above and below nominal, as the sign-off corners define it,
+and the typical model reads it at nominal. Every SRAM has its own slow,
+typical and fast Liberty view, so no model rests on a typical-only view.
 
 ``make compare-models`` times the block and a one-instance wrapper of each
-model with the block's functional constraints and lists the difference at
-every data port. The models carry no on-chip variation derate on their setup
-and hold values, so at the inputs they are optimistic against the block's own
-derated timing, as the run record of the views gives in figures. The chip's
-timing of the block's inputs should keep that difference as margin.
+model with the block's functional constraints at every data port and corner,
+and fails if a model figure is more than 10 ps optimistic or pessimistic
+against the block's own timing. In run R17 the largest difference was
+1.8 ps of optimism and 1.4 ps of pessimism, both at an output (revision B1, slow corner). The models are exact for a port driven by the signed-off
+driving cell. A chip driver with a very different slew moves the input figures,
+because the model's checks are scalar.
 
 3 Layer density
 ===============
 
-Neither revision carries fill. Of the kit's density rules, revision A's GDS
-breaks only the global minimum densities, which the chip's fill step reaches
-over the whole die. The densities of the R07 layout of revision A, measured
-over the die by the kit's density rule deck, are given in the following table.
-The deck was not run on revision B, whose cell area is 1.2 % larger and whose
-densities are expected to be close to these.
+No revision carries fill. The global densities of each revision's final
+layout, measured over the die by the kit's density rule deck
+(``make density``, run R17), are given in the following table. Every
+revision breaks the global minimum densities of Activ and of Metal1 to
+TopMetal2, which the chip's fill step reaches over the whole die, and no layer
+is over its maximum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 20 16 16 16 16 16
 
    * - Layer
-     - Density
+     - Revision A
+     - Revision B
+     - Revision B1
      - Global minimum
      - Global maximum
    * - Activ
+     - 34.0 %
+     - 34.1 %
      - 34.1 %
      - 35 %
      - 55 %
    * - GatPoly
      - 19.7 %
+     - 19.5 %
+     - 19.5 %
      - 15 %
      - --
    * - Metal1
      - 30.6 %
+     - 30.7 %
+     - 30.7 %
      - 35 %
      - 60 %
    * - Metal2
      - 17.6 %
+     - 17.7 %
+     - 17.7 %
      - 35 %
      - 60 %
    * - Metal3
-     - 21.2 %
+     - 21.3 %
+     - 21.3 %
+     - 21.3 %
      - 35 %
      - 60 %
    * - Metal4
+     - 18.2 %
+     - 18.1 %
      - 18.1 %
      - 35 %
      - 60 %
    * - Metal5
      - 12.7 %
+     - 13.0 %
+     - 13.0 %
      - 35 %
      - 60 %
    * - TopMetal1
+     - 10.2 %
+     - 10.2 %
      - 10.2 %
      - 25 %
      - 70 %
    * - TopMetal2
      - 0 %
+     - 0 %
+     - 0 %
      - 25 %
      - 70 %
+
+The deck's window rules (800 x 800 um windows, AFil.g2/g3 and M1Fil.h/k to
+M5Fil.h/k) were not checked on any revision. The deck keeps only windows that
+lie wholly inside the die, and the die is 642.6 um tall, so no window is
+formed. Since the global densities are under the window minimums too, the
+chip's fill step must reach the window minimums over the block as well.
 
 The abstract obstructs Metal1 to Metal5 over the whole core, so a chip fill
 step that reads the LEF leaves the block alone. Fill inside the block must
@@ -197,26 +241,36 @@ early ones at the fast corner).
      - Slow spread
      - Fast mean
      - Fast spread
-   * - ``clk``, A (R13)
-     - 2.389 ns
-     - 0.585 ns
-     - 0.899 ns
-     - 0.209 ns
-   * - ``clk``, B (R13)
-     - 2.375 ns
-     - 0.556 ns
-     - 0.898 ns
-     - 0.211 ns
-   * - ``apb_pclk``, A (R13)
-     - 0.928 ns
-     - 0.079 ns
-     - 0.351 ns
-     - 0.027 ns
-   * - ``apb_pclk``, B (R13)
-     - 0.912 ns
+   * - ``clk``, A (R17)
+     - 2.070 ns
+     - 0.397 ns
+     - 0.762 ns
+     - 0.194 ns
+   * - ``clk``, B (R17)
+     - 2.049 ns
+     - 0.561 ns
+     - 0.753 ns
+     - 0.197 ns
+   * - ``clk``, B1 (R17)
+     - 2.049 ns
+     - 0.562 ns
+     - 0.753 ns
+     - 0.198 ns
+   * - ``apb_pclk``, A (R17)
+     - 0.914 ns
+     - 0.150 ns
+     - 0.344 ns
+     - 0.059 ns
+   * - ``apb_pclk``, B (R17)
+     - 0.896 ns
+     - 0.123 ns
+     - 0.339 ns
+     - 0.053 ns
+   * - ``apb_pclk``, B1 (R17)
+     - 0.894 ns
+     - 0.120 ns
+     - 0.339 ns
      - 0.051 ns
-     - 0.347 ns
-     - 0.020 ns
 
 Both resets are asynchronous in assertion and are synchronized inside the
 block, so the chip can drive them from any clock or from none. The core
@@ -239,21 +293,86 @@ The scan ports are ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, all on the west edge. Seven chains run on ``clk`` and one
 on ``apb_pclk``. In shift mode both clocks run at up to 25 MHz with
 ``scan_en`` and ``test_mode`` high. In functional operation both must be held
-low. The chains are stitched by location after placement, so their order
-differs between the revisions. Each revision's chain list is written to
+low. The chains are stitched by location after placement, spare flops
+included, so their order differs between revisions A and B. Revision B1 has
+revision B's chains. Each revision's chain list is written to
 ``build/<revision>/reports/scan_chains.txt``, one header line a chain
 (``chain K CLOCK LENGTH scan_in[K] scan_out[K]``) and then its flops from
 ``scan_in`` to ``scan_out``. ``make scan-shift`` shifts a pattern through
-every chain of the final netlist in simulation, and it passed for both
-revisions in run R13 (seven chains of 701 or 702 flops and one of 209 in
-revision B).
+every chain of the final netlist in simulation, and it passed for every
+revision in run R17 (seven ``clk`` chains of 702 flops and one ``apb_pclk`` chain of 213 in revision A, seven of 704 or 705 and one of 213 in revisions B and B1, spare flops included).
 
-8 What was run
+8 Spare cells
+=============
+
+Every revision carries 28 clusters of spare cells for metal-only changes, as
+section 10.9 of the specification derives them: 16 on a regular grid over the
+logic band and four over each of the region merger, the tile classifier and
+the register block. A cluster holds one each of ``sg13g2_inv_2``, ``buf_2``,
+``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
+``a21oi_1``, ``o21ai_1`` and ``mux2_1``, one scan flop ``sg13g2_sdfrbpq_1``,
+one antenna diode ``sg13g2_antennanp``, three ``sg13g2_tielo`` and one
+``sg13g2_tiehi``: 308 spare gates, 28 flops and 28 diodes in all, 5,944 um^2.
+The cells of cluster NN are named ``spare_NN_`` and their kind (``inv``,
+``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``xnor2``,
+``a21oi``, ``o21ai``, ``mux2``, ``flop``, ``diode``, ``tie_low0`` to
+``tie_low2`` and ``tie_high``), and each revision lists its clusters with the
+unit they serve, their clock and their site in
+``build/<revision>/reports/spares.txt``. The clusters over the register block
+are clocked by ``apb_pclk`` and the others by ``clk``.
+
+A free spare gate has its output open and its inputs on its cluster's tie-low
+nets (``spare_NN_low0`` to ``spare_NN_low2``, at most eight pins each). Held
+so, it is a constant: 0 at ``buf``, ``and2``, ``or2``, ``xor2`` and ``mux2``
+and 1 at ``inv``, ``nand2``, ``nor2``, ``xnor2``, ``a21oi`` and ``o21ai``.
+The spare gates, tie cells and diodes are marked do-not-touch, so the flow's
+repairs leave them alone, and the mark must be lifted around a change. To use
+a gate, its inputs are moved from the tie net to the new signals and its
+output is joined to its load, the wires of every changed net are removed, and
+the changed nets are routed again incrementally. A spare diode is joined by
+its pin A to a net that breaks the antenna rule. The spare flops are ordinary
+members of the scan chains on their cluster's clock tree, with their data
+input tied low and their reset tied high. A change that uses one moves its
+data and reset pins, and its chain position stays. ``flow/metal_eco.tcl``
+makes revision B1 from revision B in this way, and its report lists the spares
+and nets that it used.
+
+The spares that revision B1 uses are given in the following table (run
+R17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Change
+     - Net driven
+     - Spare cells
+   * - Upper sector test
+     - ``u_region_merge.u_upper_near.near``
+     - ``spare_05_a21oi``, ``and2``, ``mux2``
+   * - Left sector test
+     - ``u_region_merge.left_near``
+     - ``spare_18_a21oi``, ``and2``, ``mux2``
+   * - ID bits 0, 4, 5 (to 1)
+     - ``u_apb_regs.id_value[0]``, ``[4]``, ``[5]``
+     - ``spare_25_nor2``, ``a21oi``, ``o21ai``
+   * - ID bits 1, 6 (to 0)
+     - ``u_apb_regs.id_value[1]``, ``[6]``
+     - ``spare_25_buf``, ``mux2``
+   * - ID bit 9 (to 1)
+     - ``u_apb_regs.id_value[9]``
+     - ``spare_27_xnor2``
+   * - ID bits 8, 10 (to 0)
+     - ``u_apb_regs.id_value[8]``, ``[10]``
+     - ``spare_27_buf``, ``mux2``
+
+9 What was run
 ==============
 
 For each revision the signoff command ran every check on the final layout,
 and the project's own scripts (scan shift, four-state reset run, target check,
-floorplan and scan check) ran on it, as the README and the run records give.
-Not run on either revision: the inside of the SRAMs, which the kit's DRC and
-LVS take as black boxes, and metal density, which the signoff command leaves
-out. The density deck was run once, on revision A's R07 layout (section 3).
+floorplan and scan check, timing models against the block, density deck) ran
+on it, as the README and the run records give. Not run on any revision: the
+inside of the SRAMs, which the kit's DRC and LVS take as black boxes, the
+density deck's window rules (section 3) and the kit's extra DRC rules, which
+the signoff command leaves out on a release of over 10,000 cells.

@@ -17,11 +17,13 @@ port. Thresholds, frame size and status are reached over APB3 on a clock of
 their own.
 
 The block is hardened flat in IHP SG13G2 as one level, ``sifaka_rpe``, with
-seven single-port SRAMs. It comes in two revisions with one outline and one
+seven single-port SRAMs. It comes in three revisions with one outline and one
 pinout. Revision A is the base design, and every sector field is 0 in it.
 Revision B adds angle-gated merging, in which two bar tiles join only if their
-orientations agree (section 11). Sections 1 to 10 describe revision A, and
-section 11 gives what revision B changes.
+orientations agree (section 11). Revision B1 shares revision B's base layers
+and lets bar tiles join across two sectors (section 12). Sections 1 to 10
+describe revision A, section 11 gives what revision B changes, and section 12
+what revision B1 changes from revision B.
 
 The ports, the register map and the behaviour at the ports are specified in
 the document *Sifaka-RPE interface*.

@@ -23,6 +23,9 @@ corner. A dash means the stage was not reached.
    R08  650ffb6    GDS         31,508   +0.112       0.000      +0.052    0         0      634,329      r05_signoff_pass.rst
    R13  eeab2ed    GDS         31,508   +0.075       0.000      +0.061    0         0      634,323      r07_release.rst
    R14  d76e6b3    GDS         31,508   +0.075       0.000      +0.061    0         0      634,323      r07_release.rst
+   R15  264662b    GDS         31,508   +0.170       0.000      +0.040    0         0      --           r08_spare_cells.rst
+   R16  9a884f7    global rt.  31,508   +0.001       0.000      +0.045    --        --     --           r09_clock_tree.rst
+   R17  ffeaf37    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r11_release_1_1.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -36,6 +39,18 @@ corner. A dash means the stage was not reached.
    R12  650a5b7    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r06_revision_b.rst
    R13  eeab2ed    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r07_release.rst
    R14  d76e6b3    GDS         32,619   +0.057       0.000      +0.071    0         0      641,822      r07_release.rst
+   R15  264662b    GDS         32,762   +0.051       0.000      +0.051    0         0      --           r08_spare_cells.rst
+   R16  9a884f7    global rt.  32,619   -0.080       -0.339     +0.018    --        --     --           r09_clock_tree.rst
+   R17  ffeaf37    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r11_release_1_1.rst
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+.. table:: Runs of revision B1
+
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)   Record
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   R15  ffeaf37    GDS         32,755   +0.047       0.000      +0.051    --        0      --           r10_revision_b1.rst
+   R17  ffeaf37    GDS         32,755   +0.171       0.000      +0.051    --        0      644,315      r10_revision_b1.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
@@ -45,5 +60,6 @@ Cells count every instance of the netlist at that stage, buffers and ties includ
 with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis rows) or
 the placed standard-cell area without them (placement rows).
 
-The timing of R06 to R08, R13 and R14 is the signoff command's, on its own extraction. Their DRC
+R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14 and R17 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.
