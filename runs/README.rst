@@ -1,6 +1,6 @@
-==========================
+==============================
 Sifaka-RPE implementation runs
-==========================
+==============================
 
 Each row is one run of the flow. Figures come from the stage reports under
 ``build/sifaka_rpe/reports/`` (revision A) or ``build/sifaka_rpe_b/reports/``
@@ -11,7 +11,7 @@ corner. A dash means the stage was not reached.
 .. table:: Runs of revision A
 
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
-   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)   Record
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
    R01  0ecd46e    synthesis   39,697   --           --         --        --        --     1,080,873    r01_first_synthesis.rst
    R02  c8432f1    synthesis   31,515   --           --         --        --        --     961,906      r01_first_synthesis.rst
@@ -31,7 +31,7 @@ corner. A dash means the stage was not reached.
 .. table:: Runs of revision B
 
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
-   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)   Record
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
    R09  abad0f6    scan        32,616   --           --         --        --        --     --           r06_revision_b.rst
    R10  abad0f6    global rt.  32,616   -0.023       --         --        --        --     --           r06_revision_b.rst
@@ -47,7 +47,7 @@ corner. A dash means the stage was not reached.
 .. table:: Runs of revision B1
 
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
-   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)   Record
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
    R15  ffeaf37    GDS         32,755   +0.047       0.000      +0.051    --        0      --           r10_revision_b1.rst
    R17  ffeaf37    GDS         32,755   +0.171       0.000      +0.051    --        0      644,315      r10_revision_b1.rst

@@ -1,6 +1,6 @@
-=============================
+==================================
 R15: spare cells in both revisions
-=============================
+==================================
 
 R15 rebuilt revisions A and B from their grid databases with the spare cells
 of ``flow/spares.tcl`` (section 10.9 of the specification), in the working

@@ -1,6 +1,6 @@
-==================================
+====================================
 R16: clock tree insertion and spread
-==================================
+====================================
 
 R16 rebuilt the tree and global route of revisions A and B from the scan
 databases of R14, at 4 threads, to find why the ``clk`` tree took 2.4 to

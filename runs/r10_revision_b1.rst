@@ -1,6 +1,6 @@
-===========================================
+==========================================
 R15 B1: revision B1 as a metal-only change
-===========================================
+==========================================
 
 Revision B1 is made by ``flow/metal_eco.tcl`` from revision B's final
 database. Revision B's RTL holds each sector test in a module of its own

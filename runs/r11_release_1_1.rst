@@ -1,6 +1,6 @@
-==========================================
+============================================
 R17: release 1.1, three revisions signed off
-==========================================
+============================================
 
 R17 is the release run of release 1.1, from a fresh clone of commit ffeaf37
 next to the locked limits, with a build folder of its own that started empty
@@ -61,3 +61,22 @@ Mutant survivors are judged unobservable by reasoning, as at release 1.0
 (an extra PARENT read in the row-end flatten) of the control set. In
 revisions B and B1 they are 1 and 28 (the prefix-adder carry, numbered after
 revision B's changes) and 108.
+
+Release sign-off
+================
+
+The recorded figures were committed as 2b0bf25, which the clone then pulled,
+and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on R17's layouts
+(no stage was rerun) in 23 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS sifaka_rpe: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sifaka_rpe_b: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS sifaka_rpe_b1: 32 passed; not applicable: rebuilt, levels
+   PASS  faults       5 of 5 items passed     (each configuration)
+   PASS  record       17 of 17 items passed   (each configuration)
+
+Every own script's fault entry, the timing models without their derate
+included, made its script fail in each configuration, and the own scripts
+passed again on all three revisions with the figures given above.
