@@ -17,11 +17,15 @@ endif
 # Revision A builds from rtl/. Revisions B (REVISION=b) and B1 (REVISION=b1)
 # build from a copy of rtl/ and tb/ with their own patches applied in order.
 # Revision B's layout starts from revision A's grid database, and revision
-# B1's layout is a metal-only change of revision B's final database.
+# B1's layout is a metal-only change of revision B's final database. The
+# 160 MHz speed grade of revision A (REVISION=a160) builds from rtl/ with the
+# settings of flow/settings_a160.mk and the constraints of constraints/a160/,
+# and its layout starts from revision A's grid database, as revision B's does.
 REVISION  ?= a
 A_BUILD   := build/$(DESIGN)
 B_BUILD   := build/$(DESIGN)_b
 B1_BUILD  := build/$(DESIGN)_b1
+A160_BUILD := build/$(DESIGN)_a160
 PATCHES_b  = eco/sifaka_rpe_b_rtl.patch eco/sifaka_rpe_b_tb.patch
 PATCHES_b1 = $(PATCHES_b) eco/sifaka_rpe_b1_rtl.patch eco/sifaka_rpe_b1_tb.patch
 
@@ -34,8 +38,12 @@ SOURCE    := $(B_BUILD)/source
 else ifeq ($(REVISION),b1)
 BUILD     ?= $(B1_BUILD)
 SOURCE    := $(B1_BUILD)/source
+else ifeq ($(REVISION),a160)
+BUILD     ?= $(A160_BUILD)
+RTL_DIR   ?= rtl
+include flow/settings_a160.mk
 else
-$(error REVISION is a, b or b1)
+$(error REVISION is a, b, b1 or a160)
 endif
 
 # A patch may add RTL files, so the list is read from the patches too
@@ -44,7 +52,8 @@ PATCH_RTL   = $(if $(PATCHES),$(shell sed -n 's|^+++ b/rtl/\([^ \t]*\.sv\).*|\1|
 RTL_NAMES   = rpe_pkg.sv $(filter-out rpe_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)) $(PATCH_RTL)))
 RTL_DIR    ?= $(BUILD)/source/rtl
 RTL_FILES  = $(addprefix $(RTL_DIR)/,$(RTL_NAMES))
-SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
+SDC_DIR    = $(if $(filter a160,$(REVISION)),constraints/a160,constraints)
+SDC_FILES  = $(sort $(wildcard $(SDC_DIR)/*.sdc))
 LOGS       = $(BUILD)/logs
 
 YOSYS_VERSION    = $(shell yosys -V)
@@ -53,8 +62,25 @@ KLAYOUT_VERSION  = $(shell klayout -v 2>/dev/null)
 
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# The stage scripts read the functional constraints as
+# constraints/sifaka_rpe_func.sdc from their working folder. Revisions A, B
+# and B1 run them from the project's root. The speed grade runs them from
+# $(BUILD)/run, whose constraints folder is constraints/a160, so that the
+# shared scripts, and the stage keys of the other revisions, stay as they are.
+ifeq ($(REVISION),a160)
+STAGE_RUN      = $(BUILD)/run
+STAGE_LINKS    = mkdir -p $(STAGE_RUN) && ln -sfn $(CURDIR)/flow $(STAGE_RUN)/flow && \
+                 ln -sfn $(CURDIR)/scripts $(STAGE_RUN)/scripts && \
+                 ln -sfn $(CURDIR)/$(SDC_DIR) $(STAGE_RUN)/constraints
+STAGE_OPENROAD = env -C $(STAGE_RUN) $(OPENROAD)
+STAGE_PATH     = $(abspath $(1))
+else
+STAGE_OPENROAD = $(OPENROAD)
+STAGE_PATH     = $(1)
+endif
+
 export DESIGN THREADS RTL_FILES SYNTH_TOP
-export BUILD_DIR = $(BUILD)
+export BUILD_DIR = $(call STAGE_PATH,$(BUILD))
 export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW CELL_LIB_FAST CELL_LIB_TYP SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYP KIT_RC
 export DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD SYNTH_GATE_MIN_FLOPS
 export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN SRAM_GAP SRAM_HALO APB_ZONE_WIDTH
@@ -105,15 +131,16 @@ endef
 # Runs a stage's tool with its log, and shows the log's end if it fails
 define run
 	@mkdir -p $(LOGS)
+	$(if $(STAGE_RUN),@$(STAGE_LINKS))
 	@echo "$(1): $(2)"
-	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+	@( $(2) ) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
 # Sources of revisions B and B1
 # ----------------------------------------------------------------------------
 
-ifneq ($(REVISION),a)
+ifneq ($(filter b b1,$(REVISION)),)
 source: $(SOURCE)/done
 
 $(SOURCE).key: FORCE
@@ -133,7 +160,7 @@ $(RTL_FILES): $(SOURCE)/done
 $(BUILD)/synth.key: $(SOURCE)/done
 else
 source:
-	@echo "revision A builds from rtl/"
+	@echo "revision A and its speed grade build from rtl/"
 endif
 
 # ----------------------------------------------------------------------------
@@ -154,8 +181,9 @@ ifeq ($(REVISION),a)
 $(BUILD)/pdn.key: $(BUILD)/floorplan.odb FORCE
 	$(call key,$< flow/pdn.tcl flow/open.tcl, \
 	    OPENROAD_VERSION RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH)
-else ifeq ($(REVISION),b)
-# Revision B takes outline, pins, SRAMs and grid from revision A's grid database
+else ifneq ($(filter b a160,$(REVISION)),)
+# Revision B and the speed grade take outline, pins, SRAMs and grid from
+# revision A's grid database
 $(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
 	$(call key,$(BUILD)/synth.v $(A_BUILD)/pdn.odb flow/eco_start.tcl flow/open.tcl $(SDC_FILES) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
@@ -163,10 +191,10 @@ $(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
 endif
 
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$< flow/place.tcl flow/spares.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/place.tcl flow/spares.tcl flow/open.tcl $(SDC_FILES) $(GRADE_PLACE_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT \
-	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
+	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(GRADE_PLACE_SETTINGS))
 
 $(BUILD)/scan.key: $(BUILD)/place.odb FORCE
 	$(call key,$< flow/scan.tcl flow/open.tcl $(SDC_FILES) \
@@ -174,10 +202,10 @@ $(BUILD)/scan.key: $(BUILD)/place.odb FORCE
 	    OPENROAD_VERSION DONT_USE_CELLS)
 
 $(BUILD)/cts.key: $(BUILD)/scan.odb FORCE
-	$(call key,$< flow/cts.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/cts.tcl flow/open.tcl $(SDC_FILES) $(GRADE_CTS_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
+	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(GRADE_CTS_SETTINGS))
 
 $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 	$(call key,$< flow/grt.tcl flow/open.tcl $(SDC_FILES) \
@@ -237,33 +265,51 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 ifeq ($(REVISION),a)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
-else ifeq ($(REVISION),b)
+else ifneq ($(filter b a160,$(REVISION)),)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
-	$(call run,eco_start,env START_DB=$(A_BUILD)/pdn.odb $(OPENROAD) flow/eco_start.tcl)
+	$(call run,eco_start,env START_DB=$(call STAGE_PATH,$(A_BUILD)/pdn.odb) $(STAGE_OPENROAD) flow/eco_start.tcl)
 
 $(A_BUILD)/pdn.odb: FORCE
 	$(MAKE) --no-print-directory REVISION=a pdn
 endif
 
+ifeq ($(REVISION),a160)
+# The speed grade replaces the repair trees of scan_en and the resets with
+# planned trees once the shared stage has placed and repaired the design
+$(BUILD)/place.odb: $(BUILD)/place.key
+	$(call run,place,$(STAGE_OPENROAD) flow/place.tcl)
+	mv $(BUILD)/place.odb $(BUILD)/place_repaired.odb
+	$(call run,grade_trees,$(STAGE_OPENROAD) flow/grade_trees.tcl)
+else
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run,place,$(OPENROAD) flow/place.tcl)
+endif
 
 $(BUILD)/scan.odb: $(BUILD)/scan.key
-	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+	$(call run,scan,$(STAGE_OPENROAD) flow/scan.tcl)
 
+ifeq ($(REVISION),a160)
+# The speed grade's SRAM clocks are advanced against their capture flops once
+# the shared stage has built the tree
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(call run,cts,$(STAGE_OPENROAD) flow/cts.tcl)
+	mv $(BUILD)/cts.odb $(BUILD)/cts_tree.odb
+	$(call run,grade_cts,$(STAGE_OPENROAD) flow/grade_cts.tcl)
+else
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+endif
 
 $(BUILD)/grt.odb: $(BUILD)/grt.key
-	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+	$(call run,grt,$(STAGE_OPENROAD) flow/grt.tcl)
 
 $(BUILD)/route.odb: $(BUILD)/route.key
-	$(call run,route,$(OPENROAD) flow/route.tcl)
+	$(call run,route,$(STAGE_OPENROAD) flow/route.tcl)
 
 # The final database, its netlist and its DEF come from one run
-ifeq ($(REVISION),a)
+ifneq ($(filter a a160,$(REVISION)),)
 $(BUILD)/final.odb: $(BUILD)/finish.key
-	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run,finish,$(STAGE_OPENROAD) flow/finish.tcl)
 else ifeq ($(REVISION),b)
 $(BUILD)/repair.odb: $(BUILD)/finish.key
 	$(call run,finish,env FINISH_TO=repair $(OPENROAD) flow/finish.tcl)
@@ -288,13 +334,13 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 # session of their own, and the abstract, netlist, functional constraints and
 # pin list from one more.
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_pins.csv &: $(BUILD)/views.key
-	$(call run,views,$(OPENROAD) flow/views.tcl)
+	$(call run,views,$(STAGE_OPENROAD) flow/views.tcl)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.key
-	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run,views_$*,env VIEW_CORNER=$* $(STAGE_OPENROAD) flow/views.tcl)
 
 $(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/views.key
-	$(call run,views_shift,env VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call run,views_shift,env VIEW_MODE=shift $(STAGE_OPENROAD) flow/views.tcl)
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -311,7 +357,7 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
 # that scripts/compare_models.tcl sets.
 .PHONY: compare-models
 compare-models: views
-	COMPARE_CORNERS="$(VIEW_CORNERS)" scripts/compare_models.sh
+	COMPARE_CORNERS="$(VIEW_CORNERS)" SDC_DIR=$(SDC_DIR) scripts/compare_models.sh
 
 # One unit on its own, for its cell count
 synth-unit:
@@ -345,9 +391,19 @@ else ifeq ($(REVISION),b1)
 CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb
 SCAN_ENV   = CHAINS=$(B_BUILD)/reports/scan_chains.txt
 FOUR_STATE_ARGS = +id=52504231
+else ifeq ($(REVISION),a160)
+# The speed grade's clock targets (specification, section 13). A fault's
+# environment may set other values.
+SRAM_OFFSET_SLOW    ?= 0.25 0.55
+SRAM_OFFSET_FAST    ?= 0.08 0.25
+CLOCK_SPREAD_MAX    ?= 0.39
+CLOCK_INSERTION_MAX ?= 2.00
+CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb SDC_DIR=$(SDC_DIR) \
+             SRAM_OFFSET_SLOW="$(SRAM_OFFSET_SLOW)" SRAM_OFFSET_FAST="$(SRAM_OFFSET_FAST)" \
+             CLOCK_SPREAD_MAX=$(CLOCK_SPREAD_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX)
 endif
 
-.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs density
+.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs
 
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -364,44 +420,50 @@ check-targets:
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
 
-# The layer densities of the final GDS, as a record
-density:
-	CHECK_DIR=$(CHECK_DIR) scripts/density.sh $(BUILD)/final.gds
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole sign-off: revision A's grid, then the layouts of revisions A and B
-# side by side, then revision B1's metal-only change of revision B, then,
-# again side by side, the signoff command on every check of each revision and
-# the project's own scripts. Every part runs even when an earlier one fails,
-# and the target fails if any did. Revision B's frozen check reads revision
-# A's final database, and revision B1's reads revision B's.
+# and of the speed grade side by side, then revision B1's metal-only change of
+# revision B, then, again side by side, the signoff command on every check of
+# each configuration and the project's own scripts. Every part runs even when
+# an earlier one fails, and the target fails if any did. Revision B's and the
+# grade's frozen checks read revision A's final database, and revision B1's
+# reads revision B's. Each of the parallel jobs gets at most a third (layouts)
+# or a quarter (sign-off) of the machine's cores.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
-CONFIG         = $(DESIGN)$(if $(filter a,$(REVISION)),,_$(REVISION))
+SIGNOFF_FLAGS  ?=
+CONFIG          = $(DESIGN)$(if $(filter a,$(REVISION)),,_$(REVISION))
+CORES          := $(shell nproc)
+LAYOUT_THREADS  = $(shell echo $$(( $(THREADS) < $(CORES) / 3 ? $(THREADS) : $(CORES) / 3 )))
+SIGNOFF_THREADS = $(shell echo $$(( $(THREADS) < $(CORES) / 4 ? $(THREADS) : $(CORES) / 4 )))
+REVISIONS       = a b b1 a160
 
 .PHONY: signoff signoff-revision layouts
 
 layouts:
 	$(MAKE) --no-print-directory REVISION=a pdn
 	@status=0; \
-	$(MAKE) --no-print-directory REVISION=a gds > $(A_BUILD)/make_gds.log 2>&1 & a=$$!; \
-	$(MAKE) --no-print-directory REVISION=b gds > build/make_gds_b.log 2>&1 & b=$$!; \
+	$(MAKE) --no-print-directory REVISION=a THREADS=$(LAYOUT_THREADS) gds > $(A_BUILD)/make_gds.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory REVISION=b THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b.log 2>&1 & b=$$!; \
+	$(MAKE) --no-print-directory REVISION=a160 THREADS=$(LAYOUT_THREADS) gds > build/make_gds_a160.log 2>&1 & g=$$!; \
 	wait $$a || { status=1; tail -n 20 $(A_BUILD)/make_gds.log; }; \
 	wait $$b || { status=1; tail -n 20 build/make_gds_b.log; }; \
-	$(MAKE) --no-print-directory REVISION=b1 gds > build/make_gds_b1.log 2>&1 || { status=1; tail -n 20 build/make_gds_b1.log; }; \
+	$(MAKE) --no-print-directory REVISION=b1 THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b1.log 2>&1 || { status=1; tail -n 20 build/make_gds_b1.log; }; \
+	wait $$g || { status=1; tail -n 20 build/make_gds_a160.log; }; \
 	exit $$status
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
-	for revision in a b b1; do \
-	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > build/signoff_$$revision.log 2>&1 & \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision THREADS=$(SIGNOFF_THREADS) signoff-revision \
+	    > build/signoff_$$revision.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	cat build/signoff_a.log build/signoff_b.log build/signoff_b1.log; \
+	for revision in $(REVISIONS); do cat build/signoff_$$revision.log; done; \
 	exit $$status
 
 signoff-revision:
@@ -412,5 +474,4 @@ signoff-revision:
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory compare-models || status=1; \
-	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status

@@ -99,36 +99,165 @@ loaded, because a session with several corners gives the fast model the slow
 corner's clock-to-output delays and hides hold misses at the chip level. The
 models include the clock tree's insertion delay. Each session reads the
 block's signed-off constraints, with the output loads set to zero, because the
-chip's own constraints add the load again. The clock arcs are characterised
-with the signed-off driving cell (``sg13g2_buf_4``) on the clock ports, and
-the delay of that cell is taken off the data inputs' arcs, so that the chip's
-driver is not counted twice. ``write_timing_model`` leaves out the on-chip
-derate of the block's constraints (5 %), so after writing, every setup and
-hold value is shifted by what the derate does to the block's own figure at
-that pin. The setup and hold values therefore include the derate, and the
-delay arcs do not: the chip must derate the block's delay arcs as it derates
-its own cells. The slow and fast models read the extraction with the wire
-capacitance 12 % above and below nominal, as the sign-off corners define it,
-and the typical model reads it at nominal. Every SRAM has its own slow,
-typical and fast Liberty view, so no model rests on a typical-only view.
+chip's own constraints add the load again. Every input, the clock ports
+included, is characterised with the signed-off driving cell
+(``sg13g2_buf_4``). The delay of that cell into the port's pin capacitance,
+lumped as the model gives it, is then taken off the wire arcs from the port,
+so that the chip's driver is not counted twice. ``write_timing_model`` leaves
+out the on-chip derate of the block's constraints (5 %), so after writing,
+every setup and hold value is shifted by what the derate does to the block's
+own figure at that pin. The setup and hold values therefore include the
+derate, except at the resets (section 2.2), and the delay arcs do not. The
+chip must derate the block's delay arcs as it derates its own cells. The slow
+and fast models read the extraction with the wire capacitance 12 % above and
+below nominal, as the sign-off corners define it, and the typical model reads
+it at nominal. Every SRAM has its own slow, typical and fast Liberty view, so
+no model rests on a typical-only view.
+
+2.1 Clock wire arcs
+-------------------
+
+The ``clk`` pin drives the first buffer of the register tree's delay chain
+(``delaybuf_56_clk``) and an antenna diode (``ANTENNA_39``), both placed beside
+the pin, and the root buffer of the tree (``clkbuf_0_clk``) farther off. The
+resistance of the net shields the far load, so the driving cell is faster into
+the extracted net than into the lumped pin capacitance. Once the lumped delay
+is taken off, the arcs to the two near loads are therefore slightly negative,
+as the following table gives for revision A's final database as rebuilt after
+R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - To ``delaybuf_56_clk``, rise / fall
+     - To ``ANTENNA_39``, rise / fall
+     - To ``clkbuf_0_clk``, rise / fall
+   * - Slow
+     - -9.7 / -12.4 ps
+     - -12.8 / -15.4 ps
+     - 29.0 / 25.7 ps
+   * - Typical
+     - -8.9 / -10.3 ps
+     - -11.7 / -12.9 ps
+     - 25.2 / 24.3 ps
+   * - Fast
+     - -7.2 / -8.1 ps
+     - -9.5 / -10.4 ps
+     - 23.5 / 23.0 ps
+
+The chip's driver sees the lumped capacitance, and its delay plus the arc
+equals the block's own arrival at each load, so the negative arcs are correct
+and are kept. They exist only in the session that writes the model. The
+Liberty files have no wire arcs, and their clock tree path, clock-to-output
+and check values include these arcs, so no tool that reads a model meets a
+negative delay. The arcs of ``apb_pclk`` end between -0.6 and 4.2 ps.
+
+2.2 Comparison with the block
+-----------------------------
 
 ``make compare-models`` times the block and a one-instance wrapper of each
-model with the block's functional constraints at every data port and corner,
-and fails if a model figure is more than 10 ps optimistic or pessimistic
-against the block's own timing. In run R17 the largest difference was
-1.8 ps of optimism and 1.4 ps of pessimism, both at an output (revision B1, slow corner). The models are exact for a port driven by the signed-off
-driving cell. A chip driver with a very different slew moves the input figures,
+model with the block's functional constraints at every corner, and fails if a
+model figure is more than 10 ps optimistic or pessimistic against the block's
+own timing. Each output is compared by its late and early arrival and each
+input by the latest and earliest arrival that meets setup and hold, at each
+data edge, for the data, reset and scan ports. The constraints are read from
+``constraints/``, or from the folder that ``SDC_DIR`` names
+(``constraints/a160`` for the speed grade).
+
+Each model gives a reset the setup check of its first synchronizer stage
+against the clock pin. The block's constraints bound each reset instead by a
+maximum delay from the pin that ignores clock latency, which a model with the
+insertion delay inside its checks cannot carry. The comparison therefore
+lifts that bound on both sides and compares the setup checks. The bound itself
+is met inside the block, and the chip has no timing to close on the resets
+(section 5).
+
+The figures in the following table have no path in the block or in the model.
+The comparison fails if either side has one, and its report gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Ports
+     - Figures
+     - Reason
+   * - ``rst_n``, ``apb_presetn``
+     - Hold
+     - The constraints give the resets no hold relation
+       (``set_false_path -hold``), so neither side has a hold or removal
+       check.
+   * - ``scan_en``, ``test_mode``
+     - Setup and hold
+     - Both are held at 0 by ``set_case_analysis`` in functional mode. No
+       model of the shift mode is delivered, and shift timing at the chip
+       level is done on the netlist and parasitics with
+       ``sifaka_rpe_shift.sdc``.
+
+In run R17, which compared the data ports only, the largest difference was
+1.8 ps of optimism and 1.4 ps of pessimism, both at an output (revision B1,
+slow corner). The models are exact for a port driven by the signed-off driving
+cell. A chip driver with a very different slew moves the input figures,
 because the model's checks are scalar.
+
+Every port was first compared after R17, on revision A's final database as
+rebuilt then, with models written again by the released views script. The
+results are given in the following table, as the largest optimism and
+pessimism in ps. The data and scan ports agree within 1.5 ps, but the resets'
+setup checks are optimistic beyond the bound, so ``make compare-models``
+fails on these models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Data ports
+     - Scan ports
+     - ``rst_n`` setup
+     - ``apb_presetn`` setup
+   * - Slow
+     - 1.4 / 1.3
+     - 0.5 / 0.5
+     - 91.3 / --
+     - 36.8 / --
+   * - Typical
+     - 1.5 / 1.3
+     - 0.5 / 0.4
+     - 56.6 / --
+     - 23.0 / --
+   * - Fast
+     - 1.2 / 1.1
+     - 0.5 / 0.4
+     - 37.5 / --
+     - 15.6 / --
+
+The error at the resets comes from the derate shift. For a reset, the views
+script takes the block's figure under the max-delay bound, which ignores the
+clock path, so the shift leaves out the early derate of the capturing clock,
+about 5 % of the insertion delay at the synchronizer. Models written with the
+bound lifted for the shift came within 0.1 ps of the block at the resets at
+every corner, but the views script does not lift it. Revision B1's models,
+written by the same script from its final database and compared in the same
+way, were 110.2 ps optimistic at ``rst_n`` at the slow corner. Revision B was
+not compared. A chip that times a reset from a register on the same clock sees
+a setup check that is too optimistic by these amounts. Section 5 allows either
+reset to come from any clock or from none, so the block does not rely on that
+check.
 
 3 Layer density
 ===============
 
-No revision carries fill. The global densities of each revision's final
-layout, measured over the die by the kit's density rule deck
-(``make density``, run R17), are given in the following table. Every
-revision breaks the global minimum densities of Activ and of Metal1 to
-TopMetal2, which the chip's fill step reaches over the whole die, and no layer
-is over its maximum.
+No revision carries fill. The block is delivered without it, for the chip's
+fill step. The global densities of each revision's final layout in run R17
+are given in the following table. They were measured over the die by the
+kit's density rule deck, which a project script, since removed, ran on R17's
+GDS. The signoff command did not run the density rules on any revision, so the
+table is a record of R17 and not a sign-off result. Every revision breaks the
+global minimum densities of Activ and of Metal1 to TopMetal2, which the chip's
+fill step reaches over the whole die, and no layer is over its maximum.
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +325,11 @@ is over its maximum.
      - 70 %
 
 The deck's window rules (800 x 800 um windows, AFil.g2/g3 and M1Fil.h/k to
-M5Fil.h/k) were not checked on any revision. The deck keeps only windows that
-lie wholly inside the die, and the die is 642.6 um tall, so no window is
-formed. Since the global densities are under the window minimums too, the
-chip's fill step must reach the window minimums over the block as well.
+M5Fil.h/k) were not checked on any revision. In R17's run the deck kept only
+windows that lie wholly inside the die, and the die is 642.6 um tall, so no
+window was formed. Since the global densities are under the window minimums
+too, the chip's fill step must reach the window minimums over the block as
+well.
 
 The abstract obstructs Metal1 to Metal5 over the whole core, so a chip fill
 step that reads the LEF leaves the block alone. Fill inside the block must
@@ -371,8 +501,14 @@ R17).
 
 For each revision the signoff command ran every check on the final layout,
 and the project's own scripts (scan shift, four-state reset run, target check,
-floorplan and scan check, timing models against the block, density deck) ran
-on it, as the README and the run records give. Not run on any revision: the
-inside of the SRAMs, which the kit's DRC and LVS take as black boxes, the
-density deck's window rules (section 3) and the kit's extra DRC rules, which
-the signoff command leaves out on a release of over 10,000 cells.
+floorplan and scan check, timing models against the block at the data ports)
+ran on it, as the README and the run records give. The kit's density deck was
+run on R17's GDS by a project script that has since been removed (section 3).
+The comparison of the models at the reset and scan ports was added after R17
+and has been run on revision A's rebuilt final database and on revision B1's
+final database, where it fails at the resets (section 2.2). Not run on any
+revision: the inside of the SRAMs, which the kit's DRC and LVS take as black
+boxes, the density rules, which no sign-off configuration of the project gives
+to the signoff command, the density deck's window rules (section 3) and the
+kit's extra DRC rules, which the signoff command leaves out on a release of
+over 10,000 cells.

@@ -25,6 +25,12 @@ and lets bar tiles join across two sectors (section 12). Sections 1 to 10
 describe revision A, section 11 gives what revision B changes, and section 12
 what revision B1 changes from revision B.
 
+Revision A is also built as a speed grade with a core clock of 160 MHz. The
+grade has revision A's RTL, function, outline and pinout, and differs from it
+in its constraints and flow settings only. Revisions A, B and B1 stay at
+140 MHz. Section 13 gives the grade's targets and the margins that its
+shorter period needs.
+
 The ports, the register map and the behaviour at the ports are specified in
 the document *Sifaka-RPE interface*.
 
@@ -1508,3 +1514,483 @@ following table.
 -------------------
 
 The ID register of revision B1 reads 0x5250_4231 ("RPB1" in ASCII).
+
+13 160 MHz speed grade
+======================
+
+The speed grade is revision A with a core clock period of 6.25 ns. It has
+revision A's RTL and function, and its ID register reads revision A's value,
+0x5250_4541. The outline, the pins and their order, the TopMetal1 supply
+straps, the SRAM places and the spare-cell plan of section 10.9 are those of
+revision A, and the grade's layout starts from revision A's grid database.
+Its functional constraints are revision A's with the ``clk`` period and every
+crossing and asynchronous-input bound set to 6.25 ns. Its flow maps synthesis
+to that period, uses no ``sg13g2_buf_1`` and clocks each SRAM ahead of its
+own capture flops (section 13.2). Revisions A, B and B1 are not changed by
+the grade and stay at 140 MHz. The grade is built as the configuration
+``sifaka_rpe_a160``.
+
+13.1 Targets
+------------
+
+The targets of the grade are compared with those of the 140 MHz revisions in
+the following table. The port budgets are the external delays of the
+neighbouring blocks, so they stay in nanoseconds at the faster clock, and the
+time left inside the block (the period less the budget and the setup
+uncertainty, as in section 10.4) loses the 0.89 ns by which the period
+shrinks. Throughput and latency are counted in cycles and are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Revisions A, B, B1
+     - Speed grade
+   * - ``clk`` period in ``func``
+     - 7.14 ns (140 MHz)
+     - 6.25 ns (160 MHz)
+   * - ``clk`` uncertainty, setup / hold
+     - 0.21 / 0.05 ns
+     - 0.21 / 0.05 ns
+   * - ``apb_pclk`` period in ``func``
+     - 20 ns
+     - 20 ns
+   * - Both clocks in ``shift``
+     - 40 ns
+     - 40 ns
+   * - Pixel input, budget and time left
+     - 2.9 ns, 4.03 ns
+     - 2.9 ns, 3.14 ns
+   * - Candidate output, budget and time left
+     - 3.2 ns, 3.73 ns
+     - 3.2 ns, 2.84 ns
+   * - Interrupt, budget and time left
+     - 3.9 ns, 3.03 ns
+     - 3.9 ns, 2.14 ns
+   * - APB, budget and time left
+     - 10 ns, 9.4 ns
+     - 10 ns, 9.4 ns
+   * - Longest maximum delay (crossings, reset and test inputs)
+     - 7.14 ns
+     - 6.25 ns
+   * - Throughput, bench workload
+     - At least 1,995 pixels per 1,000 cycles
+     - At least 1,995 pixels per 1,000 cycles
+   * - Frame-end latency
+     - At most 300 cycles (2.142 us)
+     - At most 300 cycles (1.875 us)
+   * - Pixel rate
+     - 280 Mpixel/s
+     - 320 Mpixel/s
+   * - Frames of 2048 x 1536 pixels
+     - 89.0 a second (11.23 ms)
+     - 101.7 a second (9.83 ms)
+   * - Static IR drop on each rail
+     - At most 3 %
+     - At most 3 %
+   * - Top signal layer, supply pins
+     - Metal5, TopMetal1
+     - Metal5, TopMetal1
+   * - Die outline
+     - 2,499.84 x 642.60 um
+     - 2,499.84 x 642.60 um
+   * - Placed utilization, spare cells included
+     - At most 61.5 %
+     - At most 61.5 %
+
+13.2 SRAM read and clock advance
+--------------------------------
+
+The access time of the kit's SRAMs does not scale with the period, so at
+6.25 ns the read path of section 10.5 has almost no margin when the macro's
+clock arrives with that of its capture flops. The access times from
+``A_CLK`` to ``A_DOUT`` are read from the kit's Liberty tables, at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -55 C), at clock slews
+of 0.1072 and 0.1920 ns and loads of 0.0339 and 0.0640 pF (the table points
+nearest 0.1 to 0.19 ns and 34 to 64 fF, 64 fF being the output's load limit).
+The fast tables have other slew points, and 0.1120 and 0.2016 ns are used
+there. The setup of the capture flop ``sg13g2_sdfrbpq_1`` is interpolated in
+its table at the macro's output slew for each load (0.152 to 0.234 ns rising,
+0.118 to 0.175 ns falling) and at the same clock slews. The rising output is
+the longer one in every macro, and its figures are given in the following
+table. The margin is the period less the setup uncertainty, the access time
+with the 5 % late derate and the setup, each access taken with the setup of
+the same table point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 17 17 17 17 18
+
+   * - Macro
+     - Access, slow
+     - With 5 % derate
+     - Flop setup, slow
+     - Margin, clocks together
+     - Access, fast
+   * - 256x64
+     - 5.270 to 5.348 ns
+     - 5.533 to 5.615 ns
+     - 0.330 to 0.375 ns
+     - 0.066 to 0.160 ns
+     - 1.941 to 1.983 ns
+   * - 256x32
+     - 5.245 to 5.323 ns
+     - 5.507 to 5.589 ns
+     - 0.330 to 0.375 ns
+     - 0.092 to 0.186 ns
+     - 1.933 to 1.975 ns
+   * - 256x16
+     - 5.113 to 5.191 ns
+     - 5.368 to 5.451 ns
+     - 0.330 to 0.375 ns
+     - 0.231 to 0.325 ns
+     - 1.888 to 1.931 ns
+
+A margin of 0.07 ns leaves no room for skew between a macro and its capture
+flops, so the grade clocks every SRAM ahead of its own capture flops. The
+offset of an SRAM is the mean late arrival of the clock at its capture flops
+less the late arrival at its ``A_CLK`` pin, at the slow corner. The planned
+offset is 0.30 ns.
+
+The 5 % derate acts on the parts of the two clock branches that the macro and
+its capture flops do not share. With Ls the delay of the macro's branch and Lc
+that of the flops' branch, both from the point where they part, the setup
+slack of the read is
+
+.. code-block:: text
+
+   slack = T - U - t_su - 1.05 t_acc + 0.95 Lc - 1.05 Ls
+         = m + o - 0.10 Lc          o = 1.05 (Lc - Ls)
+
+where T is the period, U the setup uncertainty, m the margin with the clocks
+together and o the offset as defined above. The common part of the branches
+cancels through the reconvergence credit. The macro's own clock buffer (one
+``sg13g2_buf_8`` stage) takes about 0.17 ns at the slow corner in revision
+A's release 1.1 layout (commit ffeaf37), so an offset of 0.30 ns puts Lc near
+0.46 ns, and the derate costs about 0.05 ns. The read of the 256x64 macro is
+then budgeted as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 6.25
+   * - Setup uncertainty
+     - -0.21
+   * - Macro clock to data out, slow corner, with 5 % late derate
+     - -5.53 to -5.62
+   * - Capture flop setup, slow corner
+     - -0.33 to -0.38
+   * - Margin with the clocks together
+     - 0.07 to 0.16
+   * - SRAM clock offset
+     - +0.30
+   * - Early derate on the flops' own branch, 0.10 Lc
+     - -0.05
+   * - Margin with the offset
+     - 0.32 to 0.41
+
+With the same offset the 256x32 macro keeps 0.35 to 0.44 ns and the 256x16
+macro 0.49 to 0.58 ns. The capture flop still sits beside the macro's pins
+with no logic in between (section 3). Its load of a few femtofarads makes the
+access about 0.05 ns shorter than at 34 fF (table point 0.0100 pF), which the
+budget does not count.
+
+13.3 SRAM inputs and hold
+-------------------------
+
+The flops that drive the macro inputs sit on the same register tree as the
+capture flops, so the offset also moves the macro's clock edge ahead of its
+input paths. Each input path loses the offset from its setup time and gains
+it in hold. The constraints of the macro inputs are read from the kit's
+Liberty tables over the whole table and over clock slews of 0.1072 to
+0.1920 ns and data slews of 0.0288 to 0.3496 ns (at the fast corner the
+nearest points, 0.1120 to 0.2016 ns and 0.0344 to 0.3800 ns). The ranges over
+the three macros are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pin
+     - Setup, slow, whole table
+     - Setup, slow, in range
+     - Hold, slow, in range
+     - Hold, fast, in range
+   * - ``A_ADDR``
+     - -1.27 to -0.07 ns
+     - -0.89 to -0.38 ns
+     - 0.49 to 1.00 ns
+     - 0.08 to 0.48 ns
+   * - ``A_DIN``, ``A_BM``
+     - -1.10 to -0.05 ns
+     - -0.97 to -0.30 ns
+     - 0.40 to 1.09 ns
+     - 0.00 to 0.43 ns
+   * - ``A_MEN``
+     - -0.21 to +0.97 ns
+     - +0.17 to +0.65 ns
+     - 0.15 to 0.53 ns
+     - -0.04 to 0.32 ns
+   * - ``A_WEN``
+     - -0.22 to +0.97 ns
+     - +0.16 to +0.64 ns
+     - 0.15 to 0.52 ns
+     - -0.05 to 0.31 ns
+   * - ``A_REN``
+     - -0.61 to +0.65 ns
+     - -0.23 to +0.34 ns
+     - 0.19 to 0.56 ns
+     - -0.03 to 0.33 ns
+
+``A_BM`` is tied to all ones by the wrapper and is not timed in this design.
+Address and write data have negative setup and lose little to the offset.
+The enables have the only positive setup. After the period, the
+setup uncertainty, an offset of 0.30 ns and the setup, an enable path has
+6.25 - 0.21 - 0.30 - 0.97 = 4.77 ns at the table's worst and 5.09 ns at the
+worst of the range, against a flop's clock-to-output delay of about 0.3 ns and
+its wire.
+
+Hold at a macro input needs a path delay d from the launching flop's output
+of at least
+
+.. code-block:: text
+
+   d = t_hold + 0.05 - o - 0.95 t_cq
+
+with 0.05 ns the hold uncertainty and t_cq the launching flop's
+clock-to-output delay (0.31 ns at the slow corner and 0.13 ns at the fast
+corner in the kit's tables, at 5 fF and light clock slew). For the largest
+hold in range (1.09 ns at the slow corner, 0.48 ns at the fast corner), this
+is 0.84 and 0.41 ns with the clocks together, and 0.54 and 0.28 ns with
+offsets of 0.30 and 0.13 ns. The offset therefore reduces the hold repair at
+the macro inputs, which holds 535 of the 1,429 delay cells of revision A's
+release 1.1 layout (commit ffeaf37).
+
+The read data's hold at the capture flops is checked at the fast corner. The
+shortest access in the fast tables is 1.797 ns (256x16) to 1.850 ns (256x64),
+1.707 to 1.757 ns with the 5 % early derate, and the flop's hold is -0.08 to
+-0.11 ns in the kit's fast tables. With an offset of 0.13 ns and the 0.05 ns
+hold uncertainty the hold slack is about 1.6 ns (1.61 to 1.66 ns).
+
+13.4 SRAM clock offset by corner
+--------------------------------
+
+A buffer stage of the clock tree takes 0.40 to 0.45 of its slow-corner delay
+at the fast corner in the kit's tables (``sg13g2_buf_2``, ``buf_4`` and
+``buf_8`` driving 60 to 300 um of clock wire at their own output slew, with
+the wire capacitance 12 % above nominal at the slow corner and 12 % below it at
+the fast one). The fast offset is measured with early arrivals, so an offset
+of 0.30 ns at the slow corner is about 0.12 to 0.13 ns at the fast corner.
+The target check holds the offset of every SRAM inside the windows of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 40
+
+   * - Corner
+     - Planned offset
+     - Window
+     - Measured
+   * - Slow
+     - 0.30 ns
+     - 0.25 to 0.45 ns
+     - (measured in the grade's sign-off run)
+   * - Fast
+     - About 0.13 ns
+     - 0.08 to 0.25 ns
+     - (measured in the grade's sign-off run)
+
+The windows follow from sections 13.2 and 13.3. At the low end of the slow
+window the 256x64 read keeps 0.28 to 0.37 ns. At its high end the enable
+paths keep 4.62 ns at the table's worst setup, and at the high end of the fast
+window the read data keeps 1.49 ns of hold.
+
+This offset is the grade's one exception to section 9, which places the SRAM
+clock pins on the register tree balanced with the flops, and to the balance
+that section 10.5 asks for. Every other rule of sections 8 and 9 holds for the
+grade.
+
+13.5 Reset and scan-enable trees
+--------------------------------
+
+The core reset and ``scan_en`` each reach nearly every ``clk`` flop, and at
+140 MHz both were built by fanout repair from ``sg13g2_buf_1``. In revision
+A's release 1.1 layout (commit ffeaf37) the core reset reaches 4,885
+``RESET_B`` pins through 811 buffers, 787 of them ``sg13g2_buf_1``, in 9
+levels, and takes 3.29 ns at the slow corner from the output gate of the
+reset synchronizer to the farthest pin. ``scan_en`` reaches 5,211 ``SCE``
+pins through 13 buffer levels with 930 ``sg13g2_buf_1`` and arrives 5.68 ns
+after its pin. With the flop's setup of 0.42 ns it uses 6.10 ns, which would
+leave 0.15 ns against the grade's bound. The grade plans both nets as trees
+without ``sg13g2_buf_1``.
+
+Each buffer drives at most 8 loads, the library's fanout limit, so 4,885 pins
+need 611, 77 and 10 buffers on the three lower levels and 5,211 pins need
+652, 82 and 11. The leaves and the second level use ``sg13g2_buf_2``, and the
+third level ``sg13g2_buf_8``. A trunk of ``sg13g2_buf_8`` placed every 300 um,
+the spacing of the clock trunks, carries each net from the west end, where the
+reset synchronizer and the ``scan_en`` pin sit, along the core to the
+third-level buffers. The far path then has 8 trunk buffers and 3 tree levels.
+
+The delays of the far path are estimates. The cell delays are read from the
+kit's slow-corner Liberty tables at the load of each stage. The wire has the
+kit's signal resistance and capacitance (2.07 ohm and 0.173 fF per um), and a
+net to n loads spread over an area A is taken as 0.7 sqrt(n A) long, with the
+pins spread evenly over the 2,479.68 x 619.92 um core. The Elmore delay to the
+farthest load is added to each stage. The stages of the core reset are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Stage
+     - Cell
+     - Wire
+     - Load
+     - Delay
+   * - Synchronizer output gate
+     - ``sg13g2_nand2_2``
+     - 20 um
+     - 12 fF
+     - 0.11 ns
+   * - Trunk, 8 segments
+     - ``sg13g2_buf_8``
+     - 284 um each
+     - 65 fF
+     - 0.18 ns each, 1.47 ns
+   * - Third level, 8 loads
+     - ``sg13g2_buf_8``
+     - 776 um
+     - 154 fF
+     - 0.27 ns
+   * - Second level, 8 loads
+     - ``sg13g2_buf_2``
+     - 280 um
+     - 68 fF
+     - 0.33 ns
+   * - Leaf, 8 pins
+     - ``sg13g2_buf_2``
+     - 99 um
+     - 56 fF
+     - 0.31 ns
+   * - Far path, 11 buffer levels
+     -
+     -
+     -
+     - 2.49 ns
+
+The ``scan_en`` tree is built the same way from the port's ``sg13g2_buf_4``
+driver and takes 2.44 ns. Both trees end with a slew of about 0.18 to
+0.19 ns. They are checked against their bounds in the following table, with
+the setup and recovery figures from the kit's tables at that slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Net
+     - Bound
+     - Tree
+     - Slack
+   * - ``scan_en``
+     - 6.25 ns maximum delay from the pin, less 0.36 ns ``SCE`` setup
+     - 2.44 ns
+     - 3.45 ns
+   * - Core reset
+     - One ``clk`` period of 6.25 ns, less 0.21 ns uncertainty, 0.25 ns
+       recovery and 0.36 ns clock to output of the synchronizer's last flop
+     - 2.49 ns
+     - 2.94 ns
+
+The reset's slack assumes the same clock arrival at the synchronizer and at
+the farthest flop, and the clock spread that section 13.7 allows leaves at
+least 2.59 ns. The planned trees hold 706 and 753 buffers (6,666 and
+7,107 um^2), fewer than the 811 and 938 of the release 1.1 layout.
+
+13.6 Cell area
+--------------
+
+The placed cells of the grade must take at most 61.5 % of the core less the
+SRAMs (section 10.9). The core of 2,479.68 x 619.92 um is 1,537,203 um^2, and
+less the SRAMs' 478,465 um^2 it leaves 1,058,738 um^2, of which 61.5 % is
+651,124 um^2. Revision A placed 59.9 % in run R17, which leaves 1.6 points or
+16,940 um^2, 2.7 % of its cell area. The cells that the grade adds to revision
+A's release 1.1 layout are estimated in the following table. The cell areas
+are the kit's LEF sizes (``sg13g2_buf_1`` 7.2576 um^2, ``sg13g2_buf_2``
+9.0720 um^2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Line
+     - Basis
+     - Area
+   * - Slew sizing
+     - Every ``sg13g2_buf_1`` of the release 1.1 layout (4,014, of which
+       3,831 come from placement and fanout repair) becomes a
+       ``sg13g2_buf_2``, 1.8144 um^2 larger
+     - 7,283 um^2
+   * - Reset and ``scan_en`` trees
+     - The planned trees (13,773 um^2) replace trees that take 16,174 um^2
+       once their ``sg13g2_buf_1`` are counted as ``sg13g2_buf_2`` in the
+       line above
+     - 0 (2,401 um^2 saved, not counted)
+   * - Timing repair
+     - Timed with its extracted parasitics against the grade's constraints,
+       the release 1.1 layout fails at 759 endpoints (worst -0.72 ns, 635 of
+       them in the ranker). Their worst paths hold 2,123 logic cells besides
+       ``sg13g2_buf_1``, and taking the 1,103 of them that have a stronger
+       cell in the kit one drive strength up adds this area
+     - 4,732 um^2
+   * - Hold repair
+     - Hold does not depend on the period. The offset eases hold at the macro
+       inputs (section 13.3), where 535 delay cells (8,736 um^2) sit in the
+       release 1.1 layout
+     - 0 (saving not counted)
+   * - Synthesis to 6.25 ns
+     - Netlist mapped for the grade's period
+     - (measured in the grade's sign-off run)
+   * - Sum
+     -
+     - 12,015 um^2
+   * - Room to the bound
+     -
+     - 16,940 um^2
+
+The estimate leaves 4,925 um^2 (0.47 points) for synthesis to the shorter
+period, which would place the grade at about 61.0 %.
+
+13.7 Clock tree targets
+-----------------------
+
+A shorter insertion delay shortens every branch, and with it the share of the
+5 % derate that section 13.2 charges on the branches that two flops do not
+share. The grade's targets for the ``clk`` flops at the slow corner are given
+with revision A's figures of run R17 (own target check) in the following
+table. The spread is the latest late arrival less the earliest, and the
+insertion the mean late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Figure
+     - Revision A, R17
+     - Speed grade, target
+     - Speed grade, measured
+   * - Spread over the ``clk`` flops
+     - 0.397 ns
+     - At most 0.35 ns
+     - (measured in the grade's sign-off run)
+   * - Mean insertion delay
+     - 2.070 ns
+     - At most 1.9 ns
+     - (measured in the grade's sign-off run)

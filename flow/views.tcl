@@ -187,6 +187,10 @@ proc input_figures {} {
 }
 
 if {$corner ne ""} {
+    # write_timing_model gives each reset the setup check of its first
+    # synchronizer stage, not the pin's max-delay bound, so the figures of
+    # the resets are taken with the bound lifted
+    unset_path_exceptions -setup -from [get_ports {rst_n apb_presetn}]
     set derated [input_figures]
     unset_timing_derate
     set underated [input_figures]

@@ -70,6 +70,64 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# A clock target of the environment: empty when it is not set, and an error
+# when it is set to anything but the expected count of numbers
+proc clock_target {name count} {
+    if {![info exists ::env($name)]} {
+        return {}
+    }
+    set text $::env($name)
+    if {[catch {llength $text} length] || $length != $count} {
+        error "$name is \"$text\", not $count numbers in ns"
+    }
+    foreach value $text {
+        if {![string is double -strict $value]} {
+            error "$name is \"$text\", not $count numbers in ns"
+        }
+    }
+    if {$count == 2 && [lindex $text 0] > [lindex $text 1]} {
+        error "$name is \"$text\", whose low end is above its high end"
+    }
+    return $text
+}
+
+# Short name of an SRAM, from the wrapper that holds its macro
+proc sram_tail {cell} {
+    set parts [split $cell .]
+    if {[lindex $parts end] eq "u_macro" && [llength $parts] > 1} {
+        set parts [lrange $parts 0 end-1]
+    }
+    return [regsub {^u_} [lindex $parts end] ""]
+}
+
+# Clock pins of the flops whose D pin an SRAM's read data drive, and the count
+# of other loads on those nets
+proc capture_pins {sram_cell flop_pins} {
+    set pins   {}
+    set others 0
+    foreach out [get_pins -of_objects $sram_cell] {
+        if {![string match A_DOUT* [get_property $out lib_pin_name]]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $out]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -of_objects $net] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            set cell [get_full_name [get_cells -of_objects $load]]
+            if {[get_property $load lib_pin_name] eq "D" && [dict exists $flop_pins $cell]} {
+                lappend pins [dict get $flop_pins $cell]
+            } else {
+                incr others
+            }
+        }
+    }
+    return [list $pins $others]
+}
+
 # Early and late rise arrival of a clock pin at one corner
 proc arrival {pin clock corner} {
     utl::redirectStringBegin
@@ -88,6 +146,12 @@ proc arrival {pin clock corner} {
 proc measure {} {
     global clocks corners
     cd $::root
+
+    # Clock targets, checked only where the environment sets them
+    set targets(SRAM_OFFSET_SLOW)    [clock_target SRAM_OFFSET_SLOW 2]
+    set targets(SRAM_OFFSET_FAST)    [clock_target SRAM_OFFSET_FAST 2]
+    set targets(CLOCK_SPREAD_MAX)    [clock_target CLOCK_SPREAD_MAX 1]
+    set targets(CLOCK_INSERTION_MAX) [clock_target CLOCK_INSERTION_MAX 1]
 
     # Flow settings, as make reads them
     set names {DESIGN CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST KIT_RC RCX_RULES}
@@ -114,6 +178,7 @@ proc measure {} {
     set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
     set freeze   [expr {[info exists ::env(FREEZE_DATABASE)] ? $::env(FREEZE_DATABASE) : "$build/floorplan.odb"}]
     set out      [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$build/checks"}]/targets
+    set sdc_dir  [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
     if {![file isfile $database]} {
         result 0 database "not run: $database does not exist"
         return
@@ -121,9 +186,14 @@ proc measure {} {
     if {![file isfile $freeze]} {
         error "missing $freeze"
     }
+    set sdc $sdc_dir/sifaka_rpe_func.sdc
+    if {![file isfile $sdc]} {
+        error "missing $sdc"
+    }
     file mkdir $out
     puts "Database $database"
     puts "Freeze   $freeze"
+    puts "SDC      $sdc"
 
     # ------------------------------------------------------------------------
     # Design and corners
@@ -143,7 +213,7 @@ proc measure {} {
     # Functional mode with the clocks propagated through the built tree
     set ::clock_tree_built 1
     utl::redirectStringBegin
-    read_sdc constraints/sifaka_rpe_func.sdc
+    read_sdc $sdc
     set text [utl::redirectStringEnd]
     if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $text line]} {
         error "the functional constraints do not read cleanly: $line"
@@ -251,6 +321,27 @@ proc measure {} {
             error "no registers on $clock"
         }
 
+        # Read-capture flops of each SRAM
+        set flop_pins {}
+        foreach pin $flops {
+            dict set flop_pins [get_full_name [get_cells -of_objects $pin]] $pin
+        }
+        set captures {}
+        set tails    {}
+        foreach pin $srams {
+            set cell [get_cells -of_objects $pin]
+            set tail [sram_tail [get_full_name $cell]]
+            if {$tail in $tails} {
+                error "two SRAMs share the short name $tail"
+            }
+            lappend tails $tail
+            lassign [capture_pins $cell $flop_pins] pins others
+            lappend captures $pins
+            if {$others} {
+                note "  $tail read data" "$others loads other than the D pin of a $clock flop, not counted"
+            }
+        }
+
         # Late arrivals at the slow corner and early ones at the fast corner
         foreach corner $corners {
             set side [expr {$corner eq "slow" ? 1 : 0}]
@@ -281,6 +372,28 @@ proc measure {} {
             if {[llength $srams]} {
                 figure sram_clock_offset_${clock}_${corner}_ns [format %.3f $worst]
             }
+
+            # Offset of each SRAM ahead of its own capture flops
+            set arrival_of {}
+            foreach pin $flops value $values(flops) {
+                dict set arrival_of $pin $value
+            }
+            foreach tail $tails value $values(srams) pins $captures {
+                if {![llength $pins]} {
+                    note "  $tail" "drives no capture flop, so its own offset is not measured"
+                    lappend unmeasured($corner) $tail
+                    continue
+                }
+                set own [expr {[mean [lmap pin $pins {dict get $arrival_of $pin}]] - $value}]
+                note "  $tail" [format "%+.3f ns ahead of its %d capture flops" $own [llength $pins]]
+                figure sram_offset_${tail}_${corner}_ns [format %.3f $own]
+                lappend own_offsets($corner) [list $tail $own]
+            }
+            if {$clock eq "clk" && $corner eq "slow"} {
+                set clk_spread    [expr {$high - $low}]
+                set clk_insertion $level
+                set clk_flops     [llength $flops]
+            }
             if {[llength $ports]} {
                 set port_low  [tcl::mathfunc::min {*}$values(ports)]
                 set port_high [tcl::mathfunc::max {*}$values(ports)]
@@ -291,6 +404,69 @@ proc measure {} {
         }
     }
     close $list_file
+
+    # ------------------------------------------------------------------------
+    # Clock targets
+    # ------------------------------------------------------------------------
+
+    # SRAM offsets, each macro against its own capture flops
+    set sram_count 0
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            incr sram_count
+        }
+    }
+    foreach corner $corners {
+        set window $targets(SRAM_OFFSET_[string toupper $corner])
+        if {![llength $window]} {
+            continue
+        }
+        lassign $window low high
+        set measured [expr {[info exists own_offsets($corner)] ? $own_offsets($corner) : {}}]
+        set goal [format "target %.3f to %.3f ns" $low $high]
+        if {!$sram_count || [llength $measured] != $sram_count} {
+            set detail "[llength $measured] of $sram_count SRAMs measured"
+            if {[info exists unmeasured($corner)]} {
+                append detail " ([join $unmeasured($corner) {, }] without capture flops)"
+            }
+            result 0 sram_offset_$corner "$detail, $goal"
+            continue
+        }
+        set sorted [lsort -real -index 1 $measured]
+        set outside {}
+        foreach entry $sorted {
+            lassign $entry tail own
+            if {$own < $low || $own > $high} {
+                lappend outside [format "%s %.3f" $tail $own]
+            }
+        }
+        set detail [format "%d SRAMs, own offset %.3f ns (%s) to %.3f ns (%s), %s" $sram_count \
+            [lindex $sorted 0 1] [lindex $sorted 0 0] [lindex $sorted end 1] [lindex $sorted end 0] $goal]
+        if {[llength $outside]} {
+            append detail ", outside: [join $outside {, }]"
+        }
+        result [expr {![llength $outside]}] sram_offset_$corner $detail
+    }
+
+    # Spread and insertion of the core clock
+    if {[llength $targets(CLOCK_SPREAD_MAX)]} {
+        if {[info exists clk_spread]} {
+            result [expr {$clk_spread <= $targets(CLOCK_SPREAD_MAX)}] clock_spread \
+                [format "clk %.3f ns max - min over %d flops, late at the slow corner, target at most %.3f ns" \
+                    $clk_spread $clk_flops $targets(CLOCK_SPREAD_MAX)]
+        } else {
+            result 0 clock_spread "clk is not measured at the slow corner"
+        }
+    }
+    if {[llength $targets(CLOCK_INSERTION_MAX)]} {
+        if {[info exists clk_insertion]} {
+            result [expr {$clk_insertion <= $targets(CLOCK_INSERTION_MAX)}] clock_insertion \
+                [format "clk mean %.3f ns over %d flops, late at the slow corner, target at most %.3f ns" \
+                    $clk_insertion $clk_flops $targets(CLOCK_INSERTION_MAX)]
+        } else {
+            result 0 clock_insertion "clk is not measured at the slow corner"
+        }
+    }
 
     # The timer's own reports, for comparison
     set reports $out/clock_reports.txt

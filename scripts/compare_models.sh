@@ -11,9 +11,15 @@ cd "$root"
 build=${BUILD_DIR:?BUILD_DIR names the build folder}
 corners=${COMPARE_CORNERS:-slow fast typ}
 threads=${THREADS:-4}
+export SDC_DIR=${SDC_DIR:-constraints}
 work=$build/views/compare
 failed=0
 mkdir -p "$work"
+
+if [ ! -f "$SDC_DIR/${DESIGN:-sifaka_rpe}_func.sdc" ]; then
+    echo "FAIL compare: no functional constraints in $SDC_DIR"
+    exit 1
+fi
 
 for tool in openroad sta; do
     if ! command -v $tool > /dev/null; then

@@ -2,7 +2,7 @@
 # sifaka_rpe.toml : sign-off configuration of revision A
 # ============================================================================
 
-include = ["signoff/sifaka_rpe.limits.toml", "signoff/sifaka_rpe.common.toml"]
+include = ["signoff/sifaka_rpe.limits.toml", "signoff/sifaka_rpe.modes.toml", "signoff/sifaka_rpe.common.toml"]
 design  = "designs/sifaka_rpe.json"
 
 [files]

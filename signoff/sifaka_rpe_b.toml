@@ -2,7 +2,7 @@
 # sifaka_rpe_b.toml : sign-off configuration of revision B
 # ============================================================================
 
-include = ["signoff/sifaka_rpe.limits.toml", "signoff/sifaka_rpe.common.toml"]
+include = ["signoff/sifaka_rpe.limits.toml", "signoff/sifaka_rpe.modes.toml", "signoff/sifaka_rpe.common.toml"]
 design  = "designs/sifaka_rpe_b.json"
 
 [files]

@@ -2,7 +2,7 @@
 # sifaka_rpe_b1.toml : sign-off configuration of revision B1
 # ============================================================================
 
-include = ["signoff/sifaka_rpe.limits.toml", "signoff/sifaka_rpe.common.toml"]
+include = ["signoff/sifaka_rpe.limits.toml", "signoff/sifaka_rpe.modes.toml", "signoff/sifaka_rpe.common.toml"]
 design  = "designs/sifaka_rpe_b1.json"
 
 [files]

@@ -1,0 +1,54 @@
+# ============================================================================
+# settings_a160.mk : settings of the 160 MHz speed grade of revision A
+# ============================================================================
+
+# Read after flow/settings.mk for REVISION=a160 only. Every setting here
+# replaces or extends one of flow/settings.mk, so that revisions A, B and B1
+# keep their settings and stage keys.
+
+# Synthesis maps for delay against the grade's period
+SYNTH_PERIOD_PS      := 6250
+
+# Fanout trees, buffered ports and timing repair take no sg13g2_buf_1. At
+# 140 MHz the worst paths carried buf_1 drivers on 8 loads at 0.35 to 0.6 ns
+# of slew, because fanout repair buffers with the smallest cell.
+DONT_USE_CELLS       := $(DONT_USE_CELLS) sg13g2_buf_1
+
+# Planned trees for scan_en and the synchronized resets, after placement
+# repair: net, then the buffer of each level from the leaves up (the last one
+# serves every level above)
+GRADE_TREES          := scan_en    sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
+                        core_rst_n sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
+                        apb_rst_n  sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8
+GRADE_PLACE_FILES    := flow/grade_trees.tcl
+GRADE_PLACE_SETTINGS := GRADE_TREES
+
+# SRAM clock advance: each macro's clock pin is moved up the clock tree until
+# it arrives this far ahead of the mean of its own capture flops at the slow
+# corner (section 13.2 of the specification's derivation)
+SRAM_CLOCK_ADVANCE   := 0.30
+GRADE_CTS_FILES      := flow/grade_cts.tcl
+GRADE_CTS_SETTINGS   := SRAM_CLOCK_ADVANCE
+
+export SRAM_CLOCK_ADVANCE GRADE_TREES
+
+# Clock gate outputs above this slew at the slow corner after the tree get a
+# buffer of their own
+GATE_BUFFER          := sg13g2_buf_8
+GATE_SLEW_LIMIT      := 0.25
+
+# Leaf nets more than BALANCE_WINDOW ns ahead of the BALANCE_PERCENTILE of the
+# leaf means at the slow corner get one more buffer, in up to BALANCE_ROUNDS
+# rounds, and those later than move one level up
+BALANCE_BUFFER       := sg13g2_buf_2
+BALANCE_PERCENTILE   := 75
+BALANCE_WINDOW       := 0.12
+BALANCE_ROUNDS       := 1
+
+# The clock port drives one strong buffer beside its pin
+CLOCK_PORT_BUFFER    := sg13g2_buf_16
+GRADE_CTS_SETTINGS   += GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER \
+                        BALANCE_PERCENTILE BALANCE_WINDOW BALANCE_ROUNDS
+
+export GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER BALANCE_PERCENTILE \
+       BALANCE_WINDOW BALANCE_ROUNDS
