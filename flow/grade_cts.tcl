@@ -257,7 +257,7 @@ for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
             stage_fail grade_cts "leaf net [$net getName] has no driver"
         }
         set buffer [odb::dbInst_create $block $balance_master "clock_balance_${round}_$changed"]
-        set output [odb::dbNet_create $block "clock_balance_${round}_$changed"]
+        set output [odb::dbNet_create $block "clock_balance_${round}_${changed}_out"]
         $output setSigType CLOCK
         foreach load [net_loads $net] {
             $load disconnect

@@ -103,7 +103,7 @@ foreach {name masters} $::env(GRADE_TREES) {
         set index 0
         foreach group [split_groups $loads $fanout] {
             set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_$index"]
-            set output [odb::dbNet_create $block "${name}_tree_${level}_$index"]
+            set output [odb::dbNet_create $block "${name}_tree_${level}_${index}_out"]
             foreach term $group {
                 $term disconnect
                 $term connect $output

@@ -10,9 +10,11 @@
 #
 #   scripts/grade_constraints.sh           write the files
 #   scripts/grade_constraints.sh --check   fail if a committed file differs
+#
+# GRADE_SOURCE and GRADE_OUT name other source and output folders.
 set -euo pipefail
 
-out=constraints/a160
+out=${GRADE_OUT:-constraints/a160}
 mode=write
 [[ ${1:-} == --check ]] && mode=check
 [[ -n ${GRADE_SOURCE:-} ]] || GRADE_SOURCE=constraints

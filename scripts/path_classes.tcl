@@ -95,4 +95,22 @@ foreach {name arguments} $classes {
     set hold_text  [expr {$hold eq "" ? "-" : [format %.3f [expr {1e9 * [lindex $hold 0]}]]}]
     puts [format "%-24s %10s %10s  %s" $name $setup_text $hold_text [lindex $setup 1]]
 }
+# Every SRAM's read and enable paths, setup at the slow corner
+puts ""
+puts [format "%-36s %10s %10s %10s %10s" sram read_ns A_MEN_ns A_WEN_ns A_REN_ns]
+foreach sram [lsort [lmap cell $srams {get_full_name $cell}]] {
+    set row [list $sram]
+    set outputs [get_pins -of_objects [get_cells $sram] -filter "direction == output"]
+    foreach arguments [list [list -from $outputs] [list -to [get_pins $sram/A_MEN]] \
+                            [list -to [get_pins $sram/A_WEN]] [list -to [get_pins $sram/A_REN]]] {
+        set setup [worst max slow $arguments]
+        if {$setup eq ""} {
+            lappend row -
+            incr failed
+        } else {
+            lappend row [format %.3f [expr {1e9 * [lindex $setup 0]}]]
+        }
+    }
+    puts [format "%-36s %10s %10s %10s %10s" {*}$row]
+}
 exit [expr {$failed ? 1 : 0}]
