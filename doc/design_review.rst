@@ -317,3 +317,91 @@ listed in the following table, with the test or run that covers each.
        and the others of revision B's testbench); revision B1's testbench
        with tile pairs two and three sectors apart (pairs, checker), against
        the model
+
+4 Release 1.2
+=============
+
+Release 1.2 adds a 160 MHz speed grade of revision A in revision A's outline
+and pinout. The plan for it was reviewed against the requirements, the block
+as released at 1.1 and the kit's Liberty tables. The cases are listed in the
+following table, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - serious
+     - The grade's added area has no budget, and its flow changes, made in
+       the shared scripts, would move revisions A, B and B1 (revision B over
+       the placed bound, B1 no longer a metal-only change of B).
+     - Fixed. The grade's changes are settings of its own
+       (flow/settings_a160.mk), constraints of its own and steps of its own
+       after the shared placement and tree stages. The shared scripts are not
+       edited, and the stage keys of revisions A, B and B1 are those of
+       release 1.1 (the views stage excepted, see below). The grade's area is
+       budgeted in section 13.6 of the specification.
+     - ``make signoff`` in run R21: revisions A, B and B1 rebuilt with their
+       frozen checks passing; the grade's floorplan and scan check at 61.5 %
+   * - SG-2
+     - minor
+     - The SRAM read budget used the table's lightest clock slew and a
+       0.3 ns capture setup, which left 0.13 ns too much.
+     - Fixed. Derivation redone on the kit's tables (specification,
+       section 13.2); each SRAM is clocked about 0.3 ns ahead of its own
+       capture flops.
+     - Slack of every SRAM read path at the slow corner in runs R20 and R21
+       (runs/r12_speed_grade.rst, runs/r13_release_1_2.rst)
+   * - SG-3
+     - minor
+     - The enables ``A_MEN``, ``A_WEN`` and ``A_REN`` have positive setup,
+       and the plan called every macro input setup negative.
+     - Fixed. The enables are budgeted on their own (specification,
+       section 13.3).
+     - Slack of every enable path at the slow corner in runs R20 and R21
+   * - SG-4
+     - minor
+     - One offset figure cannot hold at both corners, and the target check
+       measured macro clocks against the mean of all flops.
+     - Fixed. The offset is stated per corner with a window each, and the
+       own target check measures each macro against its own capture flops
+       at both corners.
+     - Own target check (``sram_offset_slow``, ``sram_offset_fast``) in run
+       R21, and its fault ``sram_offset_window_missed``
+   * - SG-5
+     - minor
+     - The SRAM clock advance contradicts the rule that SRAM clocks are
+       balanced with the flops.
+     - Fixed. The advance is named as the grade's one exception (specification,
+       section 13.4).
+     - Specification, section 13.4
+   * - SG-6
+     - minor
+     - Every logic path loses 0.89 ns, and the ``scan_en`` and core reset
+       trees, built by fanout repair from ``sg13g2_buf_1``, are untimed or
+       fail at the new bound.
+     - Fixed. ``sg13g2_buf_1`` is barred from repair, ``scan_en`` and both
+       synchronized resets get planned trees, and the tree step removes
+       chains of repair buffers. The clock spread that the specification
+       sets for the grade (0.39 ns) is not reached: 0.531 ns at best, listed
+       in signoff/pending.
+     - Sign-off slack, constrained and sdc checks in ``func`` in run R21;
+       ``scan_en`` and reset slack in the path-class table of runs R18 to R20
+   * - SG-7
+     - minor
+     - The configuration was named ``sifaka_rpe_160``, and the frozen pins
+       item skips the TopMetal1 supply straps that the chip's straps land on.
+     - Fixed. Names are ``sifaka_rpe_a160`` throughout, and the grade's
+       ``[frozen]`` table keeps ``layers = ["TopMetal1"]``.
+     - Lock check and the grade's frozen check (5 of 5) in run R21
+
+The views stage of revisions A, B and B1 changed in release 1.2. Comparing the
+reset ports showed the models 37 to 110 ps optimistic at ``rst_n`` and
+``apb_presetn``, because the derate shift was taken under the resets'
+maximum-delay bound, which ignores the capture clock. ``flow/views.tcl`` now
+lifts that bound before the shift. No layout stage of these revisions changed.

@@ -15,7 +15,9 @@ revision B's base masks can become revision B1 by its metal masks alone. The
 die is 2,499.84 x 642.60 um with the long edges east-west, and the core inside
 it is 2,479.68 x 619.92 um. The block's own wiring uses Metal1 to Metal5 for
 signals and Metal5 and TopMetal1 for power. TopMetal2 is left free for the
-chip, which routes over the whole block on it.
+chip, which routes over the whole block on it. Revision A is also delivered
+as a speed grade with a 160 MHz core clock and the same outline, pins and
+supply straps (section 9).
 
 The signal pins lie on the west edge and in two zones of the south edge, as
 section 9 (Floorplan and clocking) of the specification gives them. The north
@@ -62,8 +64,9 @@ same grid database.
 ``make views`` writes the hand-off views of revision A's final database to
 ``build/sifaka_rpe/views/``, ``make REVISION=b views`` those of revision B to
 ``build/sifaka_rpe_b/views/`` and ``make REVISION=b1 views`` those of revision
-B1 to ``build/sifaka_rpe_b1/views/``. Every set keeps the macro name
-``sifaka_rpe`` and is listed in the following table.
+B1 to ``build/sifaka_rpe_b1/views/``. The speed grade's views are given in
+section 9. Every set keeps the macro name ``sifaka_rpe`` and is listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +110,7 @@ so that the chip's driver is not counted twice. ``write_timing_model`` leaves
 out the on-chip derate of the block's constraints (5 %), so after writing,
 every setup and hold value is shifted by what the derate does to the block's
 own figure at that pin. The setup and hold values therefore include the
-derate, except at the resets (section 2.2), and the delay arcs do not. The
+derate, at the resets too (section 2.2), and the delay arcs do not. The
 chip must derate the block's delay arcs as it derates its own cells. The slow
 and fast models read the extraction with the wire capacitance 12 % above and
 below nominal, as the sign-off corners define it, and the typical model reads
@@ -169,10 +172,12 @@ data edge, for the data, reset and scan ports. The constraints are read from
 Each model gives a reset the setup check of its first synchronizer stage
 against the clock pin. The block's constraints bound each reset instead by a
 maximum delay from the pin that ignores clock latency, which a model with the
-insertion delay inside its checks cannot carry. The comparison therefore
-lifts that bound on both sides and compares the setup checks. The bound itself
-is met inside the block, and the chip has no timing to close on the resets
-(section 5).
+insertion delay inside its checks cannot carry. The views script therefore
+lifts that bound before it takes the derate shift of the reset figures, so
+the resets' setup values include the derate as every other input's do. The
+comparison lifts the bound on both sides and compares the setup checks. The
+bound itself is met inside the block, and the chip has no timing to close on
+the resets (section 5).
 
 The figures in the following table have no path in the block or in the model.
 The comparison fails if either side has one, and its report gives the reason.
@@ -203,11 +208,12 @@ cell. A chip driver with a very different slew moves the input figures,
 because the model's checks are scalar.
 
 Every port was first compared after R17, on revision A's final database as
-rebuilt then, with models written again by the released views script. The
-results are given in the following table, as the largest optimism and
-pessimism in ps. The data and scan ports agree within 1.5 ps, but the resets'
-setup checks are optimistic beyond the bound, so ``make compare-models``
-fails on these models.
+rebuilt then, with models written again by the views script of release 1.1,
+which shifted the reset figures with the bound in place. The results are
+given in the following table, as the largest optimism and pessimism in ps.
+The data and scan ports agree within 1.5 ps, but the resets' setup checks are
+optimistic beyond the bound, so ``make compare-models`` fails on these
+models.
 
 .. list-table::
    :header-rows: 1
@@ -234,18 +240,20 @@ fails on these models.
      - 37.5 / --
      - 15.6 / --
 
-The error at the resets comes from the derate shift. For a reset, the views
-script takes the block's figure under the max-delay bound, which ignores the
-clock path, so the shift leaves out the early derate of the capturing clock,
-about 5 % of the insertion delay at the synchronizer. Models written with the
-bound lifted for the shift came within 0.1 ps of the block at the resets at
-every corner, but the views script does not lift it. Revision B1's models,
-written by the same script from its final database and compared in the same
-way, were 110.2 ps optimistic at ``rst_n`` at the slow corner. Revision B was
-not compared. A chip that times a reset from a register on the same clock sees
-a setup check that is too optimistic by these amounts. Section 5 allows either
-reset to come from any clock or from none, so the block does not rely on that
-check.
+The error at the resets came from the derate shift. Under the max-delay
+bound the block's figure for a reset ignores the clock path, so the shift left
+out the early derate of the capturing clock, about 5 % of the insertion delay
+at the synchronizer. The views script now lifts the bound before the shift.
+Models written by it from revision A's rebuilt final database came within
+0.1 ps of the block at both resets at every corner. That comparison was made
+on the rebuilt database and is not part of a recorded sign-off run. Revision
+B1's models, written by the script of release 1.1 from its final database
+and compared in the same way, were 110.2 ps optimistic at ``rst_n`` at the
+slow corner, and revision B's were not compared. The views of release 1.1
+carry these optimistic reset checks, so a chip that times a reset from a
+register on the same clock sees a setup check that is too optimistic by these
+amounts. Section 5 allows either reset to come from any clock or from none,
+so the block does not rely on that check.
 
 3 Layer density
 ===============
@@ -496,19 +504,105 @@ R17).
      - ``u_apb_regs.id_value[8]``, ``[10]``
      - ``spare_27_buf``, ``mux2``
 
-9 What was run
-==============
+9 Speed grade
+=============
 
-For each revision the signoff command ran every check on the final layout,
-and the project's own scripts (scan shift, four-state reset run, target check,
-floorplan and scan check, timing models against the block at the data ports)
-ran on it, as the README and the run records give. The kit's density deck was
-run on R17's GDS by a project script that has since been removed (section 3).
-The comparison of the models at the reset and scan ports was added after R17
-and has been run on revision A's rebuilt final database and on revision B1's
-final database, where it fails at the resets (section 2.2). Not run on any
-revision: the inside of the SRAMs, which the kit's DRC and LVS take as black
-boxes, the density rules, which no sign-off configuration of the project gives
-to the signoff command, the density deck's window rules (section 3) and the
-kit's extra DRC rules, which the signoff command leaves out on a release of
-over 10,000 cells.
+The speed grade is revision A built for a core clock of 160 MHz (6.25 ns),
+for a faster variant of the chip, as section 13 of the specification gives
+it. It has revision A's netlist, function and ID value. Its outline, pins,
+pin order and TopMetal1 supply straps are those of revision A, so it takes
+revision A's place in the chip with no change to the floorplan or to the
+chip's TopMetal2 straps. The grade's sign-off configuration holds these to
+revision A's final database in its ``[frozen]`` check (ports, pin shapes, pin
+order, outline and the TopMetal1 layer), which passed 5 of 5 on the layout of
+run R18. The port budgets are revision A's in nanoseconds, and the
+``apb_pclk`` and shift-mode clocks are unchanged.
+
+``make REVISION=a160 views`` writes the grade's views to
+``build/sifaka_rpe_a160/views/``, with the files of section 2 and the macro
+name ``sifaka_rpe``. Its Liberty models are written one corner at a time as
+section 2 describes, from the grade's constraints with ``clk`` at 6.25 ns,
+and its constraint files are the grade's. Both sets carry the same macro
+name, so a chip must take every view from the same set. The grade's views
+were not built or compared with the block in runs R18 to R20.
+
+Three differences from revision A inside the block matter to the chip, and
+they are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Speed grade
+   * - SRAM clocks
+     - Every SRAM is clocked ahead of its own capture flops, by 0.277 to
+       0.489 ns at the slow corner and 0.116 to 0.178 ns at the fast corner
+       in run R20. This is the one exception to the balance of the SRAM
+       clocks with the flops, and it lies wholly inside the block.
+   * - Reset and ``scan_en`` trees
+     - The two synchronized resets and ``scan_en`` are driven through
+       planned buffer trees of at most 8 loads a buffer. The ``scan_en``
+       pin has no buffer beside it, unlike every other signal pin
+       (section 6), and drives the wire to the tree's two top buffers
+       inside the core. The resets stay bounded by one core period inside
+       the block.
+   * - ``clk`` pin
+     - The pin drives one ``sg13g2_buf_16`` beside it, which drives the
+       tree's root buffers. The clock wire arcs of section 2.1 are revision
+       A's and were not measured on the grade.
+
+The ``clk`` figures of the grade, measured by the project's target check on
+the flow's extraction at the slow corner, are given in the following table
+beside revision A's and the grade's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Revision A, R17
+     - Speed grade, target
+     - Speed grade, R20
+   * - Mean insertion delay
+     - 2.070 ns
+     - At most 2.00 ns
+     - 1.978 ns
+   * - Spread
+     - 0.397 ns
+     - At most 0.39 ns
+     - 0.531 ns
+
+The spread misses its target, so the project's own target check fails on the
+grade, and the miss stands as a pending item of its sign-off
+(specification, section 13.7). Setup and hold close with the tree as built
+(run R20, flop-to-flop setup +0.024 ns and hold +0.071 ns). The fast-corner
+figures and those of ``apb_pclk`` were not recorded for run R20. The chip's
+clock tree should balance the grade's ``clk`` pin against the insertion delay
+in the grade's own timing models.
+
+10 What was run
+===============
+
+For revisions A, B and B1 the signoff command ran every check on the final
+layout, and the project's own scripts (scan shift, four-state reset run,
+target check, floorplan and scan check, timing models against the block at
+the data ports) ran on it, as the README and the run records give. The kit's
+density deck was run on R17's GDS by a project script that has since been
+removed (section 3). The comparison of the models at the reset and scan ports
+was added after R17. It was run on revision A's rebuilt final database, where
+the resets failed with the views script of release 1.1 and agreed within
+0.1 ps once the script lifted the reset bound, and on revision B1's final
+database with the script of release 1.1, where it failed at the resets
+(section 2.2).
+
+The speed grade's layout was built in runs R18 to R20. The signoff command's
+timing, placement and frozen checks passed on R18's layout. The figures of
+R20 are the flow's and those of the project's target check and path-class
+report, and no sign-off run of the grade is recorded here.
+
+Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
+take as black boxes, the density rules, which no sign-off configuration of the
+project gives to the signoff command, the density deck's window rules
+(section 3) and the kit's extra DRC rules, which the signoff command leaves
+out on a release of over 10,000 cells.

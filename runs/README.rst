@@ -3,8 +3,8 @@ Sifaka-RPE implementation runs
 ==============================
 
 Each row is one run of the flow. Figures come from the stage reports under
-``build/sifaka_rpe/reports/`` (revision A) or ``build/sifaka_rpe_b/reports/``
-(revision B) of that run. Timing is at the slow corner
+``build/sifaka_rpe/reports/`` (revision A), ``build/sifaka_rpe_b/reports/``
+(revision B) or ``build/sifaka_rpe_a160/reports/`` (speed grade) of that run. Timing is at the slow corner
 (1.08 V, 125 C) with the specification's uncertainty and 5 % derates, hold at the fast
 corner. A dash means the stage was not reached.
 
@@ -52,6 +52,23 @@ corner. A dash means the stage was not reached.
    R15  ffeaf37    GDS         32,755   +0.047       0.000      +0.051    --        0      --           r10_revision_b1.rst
    R17  ffeaf37    GDS         32,755   +0.171       0.000      +0.051    --        0      644,315      r10_revision_b1.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+.. table:: Runs of the speed grade A160
+
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   R18  b2163dc    final       31,515   +0.051       0.000      +0.054    0         --     648,650      r12_speed_grade.rst
+   R19  b2163dc    final       31,515   +0.025       0.000      +0.053    0         --     647,851      r12_speed_grade.rst
+   R20  bee61bd    final       31,515   +0.024       0.000      +0.071    0         --     648,936      r12_speed_grade.rst
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+R18 to R20 ran on the working tree around commits b2163dc and bee61bd (runs/r12_speed_grade.rst
+says what each added). Their WNS and hold figures are the flow's own after the routed
+repair; R18's were confirmed by the signoff command's timing checks (setup +0.051 ns,
+hold +0.054 ns). The signoff command's whole run on R20 passed 30 checks, drc and lvs
+included, and failed only the record check, since runs/signoff.csv had no row for the
+grade yet; its faults are planted only at a release and were not run.
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.

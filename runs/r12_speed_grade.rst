@@ -71,7 +71,10 @@ slew was over 0.25 ns (up to 0.51 ns, driving a subtree root and its fanout
 copies) a ``sg13g2_buf_8`` of their own. The scan enables then arrive at
 2.76 ns and the reset recovery slack rose from 1.40 to 2.95 ns. Setup closed
 (+0.025 ns) at 61.19 %, but the clock spread rose to 0.642 ns, so the gate
-buffers did not help the tree.
+buffers did not help the tree. The tree step also removes the input buffer
+that placement put at the ``scan_en`` pin, so the pin drives the tree's two
+top ``sg13g2_buf_16`` across the core. The signoff command's electrical check
+passes on it, and it is left as it is.
 
 R20: leaf balance, clock port buffer, SRAM input hold cells
 ===========================================================
@@ -90,6 +93,15 @@ hold repair.
    core reset recovery           2.898      0.400  u_ranker.g_entry[13].first_col[2]$_DFF_PN0_/RESET_B
    scan_en (flow bound)          4.552          -  u_ranker.read_pointer[1]$_DFF_PN0_/SCE
    flop to flop                  0.024      0.079  u_tile_accum.acc_sxy[20]$_DFF_PN0_/D
+
+The signoff command's whole run on R20 (its nets renamed apart from the
+instance names that the planned trees and the balance gave them, which the
+command's netlist reader refused, and which the committed steps now avoid)
+passed 30 checks, among them slack, clocks, electrical, frozen (5 of 5, with
+TopMetal1), drc, lvs, routing, antenna, equiv, rtl, crossings, gatesim and
+power (38.9 mW). It failed only the record check, for want of a row for the
+grade in runs/signoff.csv. Its faults are planted only at a release and did
+not run.
 
 Before and after
 ================
