@@ -61,6 +61,7 @@ corner. A dash means the stage was not reached.
    R18  b2163dc    final       31,515   +0.051       0.000      +0.054    0         --     648,650      r12_speed_grade.rst
    R19  b2163dc    final       31,515   +0.025       0.000      +0.053    0         --     647,851      r12_speed_grade.rst
    R20  bee61bd    final       31,515   +0.024       0.000      +0.071    0         --     648,936      r12_speed_grade.rst
+   R21  00ffe6f    GDS         31,508   +0.024       0.000      +0.071    0         0      648,936      r13_release_1_2.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 R18 to R20 ran on the working tree around commits b2163dc and bee61bd (runs/r12_speed_grade.rst
