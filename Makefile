@@ -214,9 +214,9 @@ $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT)
 
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
-	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) $(GRADE_ROUTE_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
-	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION)
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION $(GRADE_ROUTE_SETTINGS))
 
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/finish.tcl flow/open.tcl $(SDC_FILES) \
@@ -303,8 +303,18 @@ endif
 $(BUILD)/grt.odb: $(BUILD)/grt.key
 	$(call run,grt,$(STAGE_OPENROAD) flow/grt.tcl)
 
+ifeq ($(REVISION),a160)
+# The speed grade's clock tree is balanced once more on the routed wires'
+# extraction once the shared stage has routed the design
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run,route,$(STAGE_OPENROAD) flow/route.tcl)
+	mv $(BUILD)/route.odb $(BUILD)/route_tree.odb
+	mv $(BUILD)/route.spef $(BUILD)/route_tree.spef
+	$(call run,grade_route,$(STAGE_OPENROAD) flow/grade_route.tcl)
+else
+$(BUILD)/route.odb: $(BUILD)/route.key
+	$(call run,route,$(STAGE_OPENROAD) flow/route.tcl)
+endif
 
 # The final database, its netlist and its DEF come from one run
 ifneq ($(filter a a160,$(REVISION)),)

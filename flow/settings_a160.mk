@@ -52,3 +52,30 @@ GRADE_CTS_SETTINGS   += GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BU
 
 export GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER BALANCE_PERCENTILE \
        BALANCE_WINDOW BALANCE_ROUNDS
+
+# Clock balance on the routed extraction: groups of clk flops outside the
+# window of ROUTE_BALANCE_SPREAD ns at the slow corner move up the tree or get
+# a ROUTE_BALANCE_BUFFER, predicted at ROUTE_BALANCE_DELAY ns, in up to
+# ROUTE_BALANCE_ROUNDS rounds of incremental routing, with the predicted mean
+# arrival held within ROUTE_BALANCE_INSERTION where a window allows it. The
+# spread goal keeps 0.05 ns for the routed repair and the own check's
+# extraction against the specification's 0.39 ns.
+ROUTE_BALANCE_SPREAD  := 0.34
+ROUTE_BALANCE_INSERTION := 2.00
+ROUTE_BALANCE_BUFFER  := sg13g2_buf_2
+ROUTE_BALANCE_DELAY   := 0.14
+ROUTE_BALANCE_ROUNDS  := 2
+
+# Before the first round, the sg13g2_buf_8 of the top ROUTE_TRUNK_DEPTH + 1
+# levels of the tree may become ROUTE_TRUNK_BUFFER (-1: none). With four
+# levels made sg13g2_buf_16, the timer read the mean insertion 0.07 ns lower
+# on the old wires, but the routed and extracted trunk came out 0.02 ns
+# later, so the grade keeps its trunk as the tree stage built it.
+ROUTE_TRUNK_DEPTH     := -1
+ROUTE_TRUNK_BUFFER    := sg13g2_buf_16
+GRADE_ROUTE_FILES     := flow/grade_route.tcl
+GRADE_ROUTE_SETTINGS  := ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY \
+                         ROUTE_BALANCE_ROUNDS ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER
+
+export ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY ROUTE_BALANCE_ROUNDS \
+       ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER
