@@ -17,12 +17,20 @@
 #     flops behind one clock gate, where one shift brings all of them inside;
 #     else the flops of one leaf net. Delaying early groups alone would raise
 #     the mean insertion over its target, so late groups are moved up too.
+#     Each window is tried on the tree as it is and on the tree with one
+#     chain buffer (a buffer alone on its input net, above 100 flops or
+#     more) taken out: the tree builder's delay buffers hold the register
+#     tree's 1,400 flops behind a chain that makes them the late ones.
 #  3. Each group outside the window is moved by one edit at the input pin of
 #     its clock gate or of its leaf buffer: the pin moves one or two buffer
 #     levels up the tree (earlier), or gets a ROUTE_BALANCE_BUFFER of its own
-#     between it and its net (later), whichever lands the group nearest the
-#     window's centre. A pin moves up only through buffers, never across a
-#     clock gate, and only onto a net with fewer than 8 loads.
+#     between it and its net (later), or, for a balance buffer of the tree
+#     step alone on its input net, the buffer is taken out (earlier),
+#     whichever lands the group nearest the window's centre. While the
+#     predicted mean is over its goal, balance buffers whose flops stay
+#     inside the window are taken out too, latest first. A pin moves up only
+#     through buffers, never across a clock gate, and only onto a net with
+#     fewer than 8 loads.
 #  4. The new buffers are legalized with every other cell locked, the wires of
 #     each changed net are removed, and the nets are routed again with the
 #     incremental global router and the detailed router. The routed database
@@ -397,46 +405,97 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
         break
     }
 
-    # Groups: one clock gate's flops, or one leaf net's, as
-    # {gate nets low high count}
-    set by_gate [dict create]
+    # Each leaf net's clock gate, and the chain buffers above it: buffers
+    # alone on their input net, below which at least 100 flops hang
+    set gate_of [dict create]
+    set below   [dict create]
     dict for {net values} $leaves {
-        dict lappend by_gate [gate_above $net] $net
-    }
-    set groups {}
-    dict for {gate nets} $by_gate {
-        set values {}
-        foreach net $nets {
-            lappend values {*}[dict get $leaves $net]
-        }
-        if {$gate eq "NULL"} {
-            foreach net $nets {
-                lassign [bounds [dict get $leaves $net]] group_low group_high
-                lappend groups [list NULL [list $net] $group_low $group_high [llength [dict get $leaves $net]]]
+        dict set gate_of $net [gate_above $net]
+        set up $net
+        while {$up ne "NULL"} {
+            set driver [$up getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
             }
-        } else {
-            lassign [bounds $values] group_low group_high
-            lappend groups [list $gate $nets $group_low $group_high [llength $values]]
+            set inst [$driver getInst]
+            if {[is_buffer $inst]} {
+                dict lappend below $inst $net
+            } elseif {![is_gate $inst]} {
+                break
+            }
+            set up [[clock_input $inst] getNet]
         }
     }
 
-    # Of the windows whose edits bring every group inside with the predicted
-    # mean within ROUTE_BALANCE_INSERTION, the one with the fewest edits;
-    # else the one that leaves the fewest leaf nets outside, then the one
-    # whose predicted mean is least over the goal
-    set arrival_sum [tcl::mathop::+ {*}$all]
+    # Scenarios: the tree as it is, and the tree with one chain buffer taken
+    # out, which moves every flop below it earlier by its delay
+    set scenarios [list [list {} $leaves]]
+    dict for {inst nets} $below {
+        set input [[$inst findITerm A] getNet]
+        if {[load_count $input] != 1 || [$input getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set count 0
+        foreach net $nets {
+            incr count [llength [dict get $leaves $net]]
+        }
+        if {$count < 100} {
+            continue
+        }
+        set term  [$inst findITerm A]
+        set shift [expr {[late_arrival [term_pin $term]] - [late_arrival [term_pin [$inst findITerm X]]]}]
+        set shifted $leaves
+        foreach net $nets {
+            dict set shifted $net [lmap value [dict get $leaves $net] {expr {$value + $shift}}]
+        }
+        lappend scenarios [list [list [list $term remove $shift NULL $count]] $shifted]
+    }
+
+    # In each scenario, of the windows whose edits bring every group inside
+    # with the predicted mean within ROUTE_BALANCE_INSERTION, the one with the
+    # fewest edits; else the one that leaves the fewest leaf nets outside,
+    # then the one whose predicted mean is least over the goal. Groups are
+    # one clock gate's flops, or one leaf net's, as {gate nets low high count}.
     set flop_count  [llength $all]
     set candidate_cache [dict create]
     set load_cache [dict create]
     set best {}
-    for {set window_low [expr {$low - 0.0001}]} {$window_low + $spread_goal <= $high + 0.005} \
-        {set window_low [expr {$window_low + 0.005}]} {
-        set window_high [expr {$window_low + $spread_goal}]
-        lassign [plan_window $window_low $window_high] edits missed predicted
-        set over [expr {max(0.0, $predicted - $insertion_goal)}]
-        set score [list $missed $over [llength $edits]]
-        if {![llength $best] || [lindex [lsort -command compare_scores [list $score [lindex $best 0]]] 0] eq $score} {
-            set best [list $score $window_low $window_high $edits $predicted]
+    foreach scenario $scenarios {
+        lassign $scenario first leaves
+        set by_gate [dict create]
+        set scenario_all {}
+        dict for {net values} $leaves {
+            dict lappend by_gate [dict get $gate_of $net] $net
+            lappend scenario_all {*}$values
+        }
+        set groups {}
+        dict for {gate nets} $by_gate {
+            set values {}
+            foreach net $nets {
+                lappend values {*}[dict get $leaves $net]
+            }
+            if {$gate eq "NULL"} {
+                foreach net $nets {
+                    lassign [bounds [dict get $leaves $net]] group_low group_high
+                    lappend groups [list NULL [list $net] $group_low $group_high [llength [dict get $leaves $net]]]
+                }
+            } else {
+                lassign [bounds $values] group_low group_high
+                lappend groups [list $gate $nets $group_low $group_high [llength $values]]
+            }
+        }
+        set arrival_sum [tcl::mathop::+ {*}$scenario_all]
+        lassign [bounds $scenario_all] scenario_low scenario_high
+        for {set window_low [expr {$scenario_low - 0.0001}]} {$window_low + $spread_goal <= $scenario_high + 0.005} \
+            {set window_low [expr {$window_low + 0.005}]} {
+            set window_high [expr {$window_low + $spread_goal}]
+            lassign [plan_window $window_low $window_high] edits missed predicted
+            set edits [concat $first $edits]
+            set over [expr {max(0.0, $predicted - $insertion_goal)}]
+            set score [list $missed $over [llength $edits]]
+            if {![llength $best] || [lindex [lsort -command compare_scores [list $score [lindex $best 0]]] 0] eq $score} {
+                set best [list $score $window_low $window_high $edits $predicted]
+            }
         }
     }
     lassign $best score window_low window_high edits predicted
@@ -452,10 +511,14 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
     set new_insts $trunk_insts
     set trunk_insts {}
     set index 0
+    set replaced [dict create]
     foreach edit $edits {
         lassign $edit term kind shift target flops
         set inst [$term getInst]
         set net  [$term getNet]
+        if {$kind eq "up" && [dict exists $replaced [$target getName]]} {
+            set target [dict get $replaced [$target getName]]
+        }
         if {$kind eq "up" && [load_count $target] >= $max_fanout} {
             say [format "  %-60s not moved: %s has %d loads" \
                 "[$inst getName]/[[$term getMTerm] getName]" [$target getName] [load_count $target]]
@@ -476,6 +539,7 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
             }
             say [format "  %-60s removed, loads to %-31s %+.3f ns, %d flops" \
                 [$inst getName] [$net getName] $shift $flops]
+            dict set replaced [$output getName] $net
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
             incr removed_total
