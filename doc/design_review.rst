@@ -346,8 +346,9 @@ following table, with the test or run that covers each.
        edited, and the stage keys of revisions A, B and B1 are those of
        release 1.1 (the views stage excepted, see below). The grade's area is
        budgeted in section 13.6 of the specification.
-     - ``make signoff`` in run R21: revisions A, B and B1 rebuilt with their
-       frozen checks passing; the grade's floorplan and scan check at 61.5 %
+     - ``make signoff`` in runs R21 and R27: revisions A, B and B1 rebuilt
+       with their frozen checks passing; the grade's floorplan and scan check
+       at 61.5 %
    * - SG-2
      - minor
      - The SRAM read budget used the table's lightest clock slew and a
@@ -355,15 +356,16 @@ following table, with the test or run that covers each.
      - Fixed. Derivation redone on the kit's tables (specification,
        section 13.2); each SRAM is clocked about 0.3 ns ahead of its own
        capture flops.
-     - Slack of every SRAM read path at the slow corner in runs R20 and R21
-       (runs/r12_speed_grade.rst, runs/r13_release_1_2.rst)
+     - Slack of every SRAM read path at the slow corner in runs R20, R21 and
+       R26 (runs/r12_speed_grade.rst, runs/r14_routed_balance.rst) and in
+       release 1.2's run R27 (runs/r15_release_1_2.rst)
    * - SG-3
      - minor
      - The enables ``A_MEN``, ``A_WEN`` and ``A_REN`` have positive setup,
        and the plan called every macro input setup negative.
      - Fixed. The enables are budgeted on their own (specification,
        section 13.3).
-     - Slack of every enable path at the slow corner in runs R20 and R21
+     - Slack of every enable path at the slow corner in runs R20, R26 and R27
    * - SG-4
      - minor
      - One offset figure cannot hold at both corners, and the target check
@@ -371,8 +373,9 @@ following table, with the test or run that covers each.
      - Fixed. The offset is stated per corner with a window each, and the
        own target check measures each macro against its own capture flops
        at both corners.
-     - Own target check (``sram_offset_slow``, ``sram_offset_fast``) in run
-       R21, and its fault ``sram_offset_window_missed``
+     - Own target check (``sram_offset_slow``, ``sram_offset_fast``) in runs
+       R21 and R27, and its fault ``sram_offset_window_missed``, run by the
+       signoff command with the release bars in R27
    * - SG-5
      - minor
      - The SRAM clock advance contradicts the rule that SRAM clocks are
@@ -387,18 +390,19 @@ following table, with the test or run that covers each.
        fail at the new bound.
      - Fixed. ``sg13g2_buf_1`` is barred from repair, ``scan_en`` and both
        synchronized resets get planned trees, and the tree step removes
-       chains of repair buffers. The clock spread that the specification
-       sets for the grade (0.39 ns) is not reached: 0.531 ns at best, listed
-       in signoff/pending.
-     - Sign-off slack, constrained and sdc checks in ``func`` in run R21;
-       ``scan_en`` and reset slack in the path-class table of runs R18 to R20
+       chains of repair buffers. The clock spread and insertion that the
+       specification sets for the grade (0.39 and 2.00 ns) are reached by a
+       balance on the routed extraction (specification, section 13.7).
+     - Sign-off slack, constrained and sdc checks in ``func`` in runs R21 and
+       R27; ``scan_en`` and reset slack in the path-class tables of runs R18
+       to R20 and R22 to R26
    * - SG-7
      - minor
      - The configuration was named ``sifaka_rpe_160``, and the frozen pins
        item skips the TopMetal1 supply straps that the chip's straps land on.
      - Fixed. Names are ``sifaka_rpe_a160`` throughout, and the grade's
        ``[frozen]`` table keeps ``layers = ["TopMetal1"]``.
-     - Lock check and the grade's frozen check (5 of 5) in run R21
+     - Lock check and the grade's frozen check (5 of 5) in runs R21 and R27
 
 The views stage of revisions A, B and B1 changed in release 1.2. Comparing the
 reset ports showed the models 37 to 110 ps optimistic at ``rst_n`` and

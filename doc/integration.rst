@@ -524,7 +524,7 @@ name ``sifaka_rpe``. Its Liberty models are written one corner at a time as
 section 2 describes, from the grade's constraints with ``clk`` at 6.25 ns,
 and its constraint files are the grade's. Both sets carry the same macro
 name, so a chip must take every view from the same set. The grade's views
-were not built or compared with the block in runs R18 to R20.
+were built and compared with the block in runs R21 and R27.
 
 Three differences from revision A inside the block matter to the chip, and
 they are listed in the following table.
@@ -538,7 +538,7 @@ they are listed in the following table.
    * - SRAM clocks
      - Every SRAM is clocked ahead of its own capture flops, by 0.277 to
        0.489 ns at the slow corner and 0.116 to 0.178 ns at the fast corner
-       in run R20. This is the one exception to the balance of the SRAM
+       in runs R20 and R27. This is the one exception to the balance of the SRAM
        clocks with the flops, and it lies wholly inside the block.
    * - Reset and ``scan_en`` trees
      - The two synchronized resets and ``scan_en`` are driven through
@@ -563,23 +563,22 @@ beside revision A's and the grade's targets.
    * - Figure
      - Revision A, R17
      - Speed grade, target
-     - Speed grade, R20
+     - Speed grade, R27
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
-     - 1.978 ns
+     - 1.948 ns
    * - Spread
      - 0.397 ns
      - At most 0.39 ns
-     - 0.531 ns
+     - 0.348 ns
 
-The spread misses its target, so the project's own target check fails on the
-grade, and the miss stands as a pending item of its sign-off
-(specification, section 13.7). Setup and hold close with the tree as built
-(run R20, flop-to-flop setup +0.024 ns and hold +0.071 ns). The fast-corner
-figures and those of ``apb_pclk`` were not recorded for run R20. The chip's
-clock tree should balance the grade's ``clk`` pin against the insertion delay
-in the grade's own timing models.
+Both meet their targets (specification, section 13.7). The grade's tree is
+balanced once more after routing: a delay buffer of the register tree is
+taken out and some clock gates hang one or two levels higher than the tree
+builder put them. At the fast corner the early arrivals have a mean of 0.746 ns and a spread of 0.147 ns (R27). The chip's clock tree
+should balance the grade's ``clk`` pin against the insertion delay in the
+grade's own timing models.
 
 10 What was run
 ===============
@@ -596,10 +595,10 @@ the resets failed with the views script of release 1.1 and agreed within
 database with the script of release 1.1, where it failed at the resets
 (section 2.2).
 
-The speed grade's layout was built in runs R18 to R20. The signoff command's
-timing, placement and frozen checks passed on R18's layout. The figures of
-R20 are the flow's and those of the project's target check and path-class
-report, and no sign-off run of the grade is recorded here.
+The speed grade's layout was built in trials R18 to R20 and R22 to R26, and
+in the sign-off runs R21 and R27. In R27 the signoff command ran every check
+on it with the release bars, faults included, and the project's own scripts
+ran on it as on the other revisions.
 
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the

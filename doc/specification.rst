@@ -1536,9 +1536,9 @@ release 1.1, timed with the grade's constraints in the run record of trials
 R18 to R20, fails setup by 0.70 ns, worst at
 ``u_cand_out.m_axis_cand_tdata[47]``.
 
-The layout is built in the steps of the following list, in flow order. Steps 4
-and 6 are the grade's own, and the others run the stage scripts that revisions
-A and B use, with the grade's constraints and settings.
+The layout is built in the steps of the following list, in flow order. Steps 4,
+6 and 8 are the grade's own, and the others run the stage scripts that
+revisions A and B use, with the grade's constraints and settings.
 
 1. Synthesis, with ``sg13g2_buf_1`` barred from synthesis and every repair.
 2. Start from revision A's grid database, which holds the outline, the pins,
@@ -1553,7 +1553,10 @@ A and B use, with the grade's constraints and settings.
    early leaf nets (section 13.7). It then advances the SRAM clocks
    (section 13.2), removes the hold cells that feed SRAM inputs only
    (section 13.3), repairs setup without new buffers and repairs hold.
-7. Routing, routed repair and GDS.
+7. Routing.
+8. The route step. It balances the ``clk`` flops once more on the routed
+   wires' extraction, in two rounds of incremental routing (section 13.7).
+9. Routed repair and GDS.
 
 Setup repair in the clock tree stage can string long chains of single-load
 buffers on one side path and then fail on it (38 buffers of 0.11 ns each on
@@ -2067,8 +2070,10 @@ is the latest late arrival less the earliest, and the insertion the mean late
 arrival. Both are measured by the project's own target check on the flow's
 extraction.
 
-The shared clock tree stage builds the grade's tree as it builds revision A's,
-and the tree step then changes it in the three ways of the following list.
+The shared clock tree stage builds the grade's tree as it builds revision A's.
+The tree step changes it in the first three ways of the following list, on
+the placement estimate, and the route step in the fourth, on the routed
+wires.
 
 1. The kit's only clock gate, ``sg13g2_slgcp_1``, is a weak driver, and the
    shared stage hangs a gated subtree's root buffer and its fanout copies on
@@ -2084,9 +2089,32 @@ and the tree step then changes it in the three ways of the following list.
    and its flops (175 nets in run R20). Leaf nets that clock an SRAM, an SRAM
    capture flop or a cell other than a scan flop or a dummy load are left
    alone.
+4. Once the layout is routed, the route step measures each ``clk`` flop's
+   late arrival at the slow corner on the extraction and chooses a window of
+   0.34 ns. A group is the flops behind one clock gate, or those of one leaf
+   net. Each group outside the window is moved by one edit: its gate's or
+   leaf buffer's input pin moves one or two buffer levels up the tree, never
+   across a clock gate and onto no net with 8 loads, or gets a
+   ``sg13g2_buf_2`` of its own (+0.14 ns), or a balance buffer of item 3 is
+   taken out. Each window is also tried with one chain buffer of the tree
+   taken out, a buffer alone on its input net with 100 flops or more below
+   it, and of the windows that bring every group inside with a predicted
+   mean arrival of at most 2.00 ns the one with the fewest edits is taken.
+   The tree builder holds the register tree's 1,383 free flops behind a chain
+   of four delay buffers, which made them the late ones: taking one out moves
+   them 0.13 ns earlier. New buffers are legalized around locked cells, the
+   changed nets are routed again and extracted, and a second round corrects
+   what the first one's predictions missed.
+
+The balance of item 3 works on the placement estimate, which in run R20 read
+the spread at 0.74 ns where the extraction reads 0.53 ns, so item 4 works on
+the extraction. The run record *R22 to R26: clock balance on the routed
+wires* gives the trials. Delaying the early groups alone (run R22) met the
+spread (0.353 ns) and raised the mean insertion to 2.025 ns, and a stronger
+trunk (run R24) came out later once routed.
 
 The targets are compared with revision A's figures of run R17 and the grade's
-of run R20 in the following table.
+of run R27 in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2095,26 +2123,18 @@ of run R20 in the following table.
    * - Figure
      - Revision A, R17
      - Speed grade, target
-     - Speed grade, R20
+     - Speed grade, R27
    * - Spread over the ``clk`` flops
      - 0.397 ns
      - At most 0.39 ns
-     - 0.531 ns, missed
+     - 0.348 ns
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
-     - 1.978 ns
+     - 1.948 ns
 
-The insertion target is met. The spread target is missed by 0.141 ns, so the
-project's own target check fails on the grade, and the miss stands as a
-pending item of the grade's sign-off. The leaf balance works on the placement
-estimate, which in run R20 read the spread at 0.74 ns where the extraction
-reads 0.53 ns. The late arrivals are spread evenly (10th to 90th percentile
-1.83 to 2.17 ns), so no one branch carries the miss. The run record *R18 to
-R20: closing the 160 MHz speed grade*, section *Clock spread*, gives the three
-attempts that were made. A balance on the routed database's extraction was not
-tried.
-
-Setup and hold close with the tree as built. Run R20 ends with a flop-to-flop
-setup slack of +0.024 ns at the slow corner and a hold slack of +0.071 ns at
-the fast corner, on the flow's extraction.
+Both targets are met, and the SRAM offsets of section 13.4 stay inside their
+windows, since the SRAM clocks hang below the same chain as their capture
+flops. Run R27 ends with a flop-to-flop setup slack of +0.024 ns at the slow
+corner and a hold slack of +0.088 ns at the fast corner, as the signoff
+command reads them.

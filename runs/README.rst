@@ -26,6 +26,7 @@ corner. A dash means the stage was not reached.
    R15  264662b    GDS         31,508   +0.170       0.000      +0.040    0         0      --           r08_spare_cells.rst
    R16  9a884f7    global rt.  31,508   +0.001       0.000      +0.045    --        --     --           r09_clock_tree.rst
    R17  ffeaf37    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r11_release_1_1.rst
+   R27  1fbc5bb    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r15_release_1_2.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -42,6 +43,7 @@ corner. A dash means the stage was not reached.
    R15  264662b    GDS         32,762   +0.051       0.000      +0.051    0         0      --           r08_spare_cells.rst
    R16  9a884f7    global rt.  32,619   -0.080       -0.339     +0.018    --        --     --           r09_clock_tree.rst
    R17  ffeaf37    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r11_release_1_1.rst
+   R27  1fbc5bb    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r15_release_1_2.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -51,6 +53,7 @@ corner. A dash means the stage was not reached.
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
    R15  ffeaf37    GDS         32,755   +0.047       0.000      +0.051    --        0      --           r10_revision_b1.rst
    R17  ffeaf37    GDS         32,755   +0.171       0.000      +0.051    --        0      644,315      r10_revision_b1.rst
+   R27  1fbc5bb    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r15_release_1_2.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -62,6 +65,9 @@ corner. A dash means the stage was not reached.
    R19  b2163dc    final       31,515   +0.025       0.000      +0.053    0         --     647,851      r12_speed_grade.rst
    R20  bee61bd    final       31,515   +0.024       0.000      +0.071    0         --     648,936      r12_speed_grade.rst
    R21  00ffe6f    GDS         31,508   +0.024       0.000      +0.071    0         0      648,936      r13_release_1_2.rst
+   R22  b97d29b    final       31,508   +0.062       0.000      +0.070    0         --     649,207      r14_routed_balance.rst
+   R26  708b80c    final       31,508   +0.024       0.000      +0.088    0         --     648,913      r14_routed_balance.rst
+   R27  1fbc5bb    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r15_release_1_2.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 R18 to R20 ran on the working tree around commits b2163dc and bee61bd (runs/r12_speed_grade.rst
@@ -70,6 +76,12 @@ repair; R18's were confirmed by the signoff command's timing checks (setup +0.05
 hold +0.054 ns). The signoff command's whole run on R20 passed 30 checks, drc and lvs
 included, and failed only the record check, since runs/signoff.csv had no row for the
 grade yet; its faults are planted only at a release and were not run.
+
+R22 to R26 started from R21's routed database in a work folder of their own and ran
+the grade's route step and the finish stage (runs/r14_routed_balance.rst). R22 ran on
+the working tree after b97d29b with the step's first form, and R26 on the settings
+and step of commit 708b80c. Their WNS and hold figures are the flow's own. R23, R24 and
+R25 were stopped inside the route step and have no final figures.
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
