@@ -374,8 +374,8 @@ following table, with the test or run that covers each.
        own target check measures each macro against its own capture flops
        at both corners.
      - Own target check (``sram_offset_slow``, ``sram_offset_fast``) in runs
-       R21 and R27, and its fault ``sram_offset_window_missed``, run by the
-       signoff command with the release bars in R27
+       R21 and R27; its fault ``sram_offset_window_missed`` is planted only
+       with the release bars, which were not run for release 1.2
    * - SG-5
      - minor
      - The SRAM clock advance contradicts the rule that SRAM clocks are
