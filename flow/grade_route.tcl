@@ -351,6 +351,7 @@ set log_lines {}
 set edits_total 0
 set buffers_total 0
 set removed_total 0
+set removed_chain 0
 set trunk_insts {}
 set trunk_total 0
 for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
@@ -539,10 +540,14 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
             }
             say [format "  %-60s removed, loads to %-31s %+.3f ns, %d flops" \
                 [$inst getName] [$net getName] $shift $flops]
+            if {[string match "clock_balance_*" [$inst getName]]} {
+                incr removed_total
+            } else {
+                incr removed_chain
+            }
             dict set replaced [$output getName] $net
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
-            incr removed_total
         } else {
             set name   "clock_route_balance_${round}_$index"
             set buffer [odb::dbInst_create $::block $::buffer_master $name]
@@ -651,8 +656,8 @@ if {[catch {check_placement -verbose} message]} {
 check_supplies grade_route
 
 set report [open $reports/grade_route.txt w]
-puts $report [format "Edits         %6d (%d new %s, %d balance buffers removed)" \
-    $edits_total $buffers_total $::env(ROUTE_BALANCE_BUFFER) $removed_total]
+puts $report [format "Edits         %6d (%d new %s, %d balance buffers and %d chain buffers removed)" \
+    $edits_total $buffers_total $::env(ROUTE_BALANCE_BUFFER) $removed_total $removed_chain]
 puts $report [format "Trunk         %6d buffers up to level %d made %s" \
     $trunk_total $::env(ROUTE_TRUNK_DEPTH) $::env(ROUTE_TRUNK_BUFFER)]
 puts $report [format "Spread goal   %6.3f ns" $spread_goal]
