@@ -80,9 +80,12 @@ says    = "FAIL    sram_HIST"
 needs   = ["build/sifaka_rpe_a160/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
 
+# Revision A's final layout clocks its SRAMs with their flops, so in place of
+# the grade's it must miss the offset window of the grade's SRAMs
 [[fault]]
 name    = "sram_offset_window_missed"
-command = "SRAM_OFFSET_SLOW='5.0 6.0' make REVISION=a160 check-targets"
+build   = "cp build/sifaka_rpe/final.odb build/sifaka_rpe_a160/final.odb"
+command = "make REVISION=a160 check-targets"
 says    = "FAIL   sram_offset_slow"
-needs   = ["build/sifaka_rpe_a160/final.odb", "build/sifaka_rpe/floorplan.odb"]
+needs   = ["build/sifaka_rpe/final.odb", "build/sifaka_rpe_a160/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
