@@ -346,9 +346,10 @@ following table, with the test or run that covers each.
        edited, and the stage keys of revisions A, B and B1 are those of
        release 1.1 (the views stage excepted, see below). The grade's area is
        budgeted in section 13.6 of the specification.
-     - ``make signoff`` in runs R21 and R27: revisions A, B and B1 rebuilt
-       with their frozen checks passing; the grade's floorplan and scan check
-       at 61.5 %
+     - ``make signoff`` in runs R21, R27, R28 and R29: revisions A, B and B1
+       rebuilt with their frozen checks and the record check passing (R29's
+       revision A within the record's bounds, see runs/r16_release_1_2_bars.rst);
+       the grade's floorplan and scan check at 61.5 %
    * - SG-2
      - minor
      - The SRAM read budget used the table's lightest clock slew and a
@@ -358,14 +359,16 @@ following table, with the test or run that covers each.
        capture flops.
      - Slack of every SRAM read path at the slow corner in runs R20, R21 and
        R26 (runs/r12_speed_grade.rst, runs/r14_routed_balance.rst) and in
-       release 1.2's run R27 (runs/r15_release_1_2.rst)
+       release 1.2's runs R27 and R29 (runs/r15_release_1_2.rst,
+       runs/r16_release_1_2_bars.rst)
    * - SG-3
      - minor
      - The enables ``A_MEN``, ``A_WEN`` and ``A_REN`` have positive setup,
        and the plan called every macro input setup negative.
      - Fixed. The enables are budgeted on their own (specification,
        section 13.3).
-     - Slack of every enable path at the slow corner in runs R20, R26 and R27
+     - Slack of every enable path at the slow corner in runs R20, R26 and R27;
+       R29's grade is R28's database byte for byte, with R27's figures
    * - SG-4
      - minor
      - One offset figure cannot hold at both corners, and the target check
@@ -374,8 +377,9 @@ following table, with the test or run that covers each.
        own target check measures each macro against its own capture flops
        at both corners.
      - Own target check (``sram_offset_slow``, ``sram_offset_fast``) in runs
-       R21 and R27; its fault ``sram_offset_window_missed`` is planted only
-       with the release bars, which were not run for release 1.2
+       R21, R27 and R29; its fault ``sram_offset_window_missed``, which plants
+       revision A's final layout in place of the grade's, caught in R29's
+       release bars
    * - SG-5
      - minor
      - The SRAM clock advance contradicts the rule that SRAM clocks are
@@ -393,8 +397,8 @@ following table, with the test or run that covers each.
        chains of repair buffers. The clock spread and insertion that the
        specification sets for the grade (0.39 and 2.00 ns) are reached by a
        balance on the routed extraction (specification, section 13.7).
-     - Sign-off slack, constrained and sdc checks in ``func`` in runs R21 and
-       R27; ``scan_en`` and reset slack in the path-class tables of runs R18
+     - Sign-off slack, constrained and sdc checks in ``func`` in runs R21,
+       R27 and R29; ``scan_en`` and reset slack in the path-class tables of runs R18
        to R20 and R22 to R26
    * - SG-7
      - minor
@@ -402,7 +406,8 @@ following table, with the test or run that covers each.
        item skips the TopMetal1 supply straps that the chip's straps land on.
      - Fixed. Names are ``sifaka_rpe_a160`` throughout, and the grade's
        ``[frozen]`` table keeps ``layers = ["TopMetal1"]``.
-     - Lock check and the grade's frozen check (5 of 5) in runs R21 and R27
+     - Lock check and the grade's frozen check (5 of 5) in runs R21, R27 and
+       R29
 
 The views stage of revisions A, B and B1 changed in release 1.2. Comparing the
 reset ports showed the models 37 to 110 ps optimistic at ``rst_n`` and

@@ -524,7 +524,7 @@ name ``sifaka_rpe``. Its Liberty models are written one corner at a time as
 section 2 describes, from the grade's constraints with ``clk`` at 6.25 ns,
 and its constraint files are the grade's. Both sets carry the same macro
 name, so a chip must take every view from the same set. The grade's views
-were built and compared with the block in runs R21 and R27.
+were built and compared with the block in runs R21, R27 and R29.
 
 Three differences from revision A inside the block matter to the chip, and
 they are listed in the following table.
@@ -563,7 +563,7 @@ beside revision A's and the grade's targets.
    * - Figure
      - Revision A, R17
      - Speed grade, target
-     - Speed grade, R27
+     - Speed grade, R27 and R29
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
@@ -596,9 +596,10 @@ database with the script of release 1.1, where it failed at the resets
 (section 2.2).
 
 The speed grade's layout was built in trials R18 to R20 and R22 to R26, and
-in the sign-off runs R21 and R27. In R27 the signoff command ran every check
-on it with the release bars, faults included, and the project's own scripts
-ran on it as on the other revisions.
+in the sign-off runs R21 and R27 to R29. R27 ran the signoff command's
+checks without the release bars. In R29 the signoff command ran every check
+on the four configurations with the release bars, faults included, and the
+project's own scripts ran on each.
 
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the

@@ -27,6 +27,8 @@ corner. A dash means the stage was not reached.
    R16  9a884f7    global rt.  31,508   +0.001       0.000      +0.045    --        --     --           r09_clock_tree.rst
    R17  ffeaf37    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r11_release_1_1.rst
    R27  1fbc5bb    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r15_release_1_2.rst
+   R28  86e626a    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r16_release_1_2_bars.rst
+   R29  3e579bc    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r16_release_1_2_bars.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -44,6 +46,8 @@ corner. A dash means the stage was not reached.
    R16  9a884f7    global rt.  32,619   -0.080       -0.339     +0.018    --        --     --           r09_clock_tree.rst
    R17  ffeaf37    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r11_release_1_1.rst
    R27  1fbc5bb    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r15_release_1_2.rst
+   R28  86e626a    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
+   R29  3e579bc    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -54,6 +58,8 @@ corner. A dash means the stage was not reached.
    R15  ffeaf37    GDS         32,755   +0.047       0.000      +0.051    --        0      --           r10_revision_b1.rst
    R17  ffeaf37    GDS         32,755   +0.171       0.000      +0.051    --        0      644,315      r10_revision_b1.rst
    R27  1fbc5bb    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r15_release_1_2.rst
+   R28  86e626a    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
+   R29  3e579bc    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -68,6 +74,8 @@ corner. A dash means the stage was not reached.
    R22  b97d29b    final       31,508   +0.062       0.000      +0.070    0         --     649,207      r14_routed_balance.rst
    R26  708b80c    final       31,508   +0.024       0.000      +0.088    0         --     648,913      r14_routed_balance.rst
    R27  1fbc5bb    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r15_release_1_2.rst
+   R28  86e626a    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r16_release_1_2_bars.rst
+   R29  3e579bc    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r16_release_1_2_bars.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 R18 to R20 ran on the working tree around commits b2163dc and bee61bd (runs/r12_speed_grade.rst
@@ -83,6 +91,12 @@ the working tree after b97d29b with the step's first form, and R26 on the settin
 and step of commit 708b80c. Their WNS and hold figures are the flow's own. R23, R24 and
 R25 were stopped inside the route step and have no final figures.
 
+R28 and R29 are release runs with the release bars (runs/r16_release_1_2_bars.rst).
+R28's grade failed only the faults check, on a fault that the signoff command refused;
+R29 gave all four configurations SIGNOFF PASS. Revision A's layout in R29 differs
+slightly from R27's and R28's from the same stage inputs, since the placer's mirroring
+step of the installed OpenROAD orders nets of equal wire length by memory address.
+
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
 
@@ -91,5 +105,5 @@ with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis row
 the placed standard-cell area without them (placement rows).
 
 R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
-spacing on R14's scan databases. The timing of R06 to R08, R13, R14 and R17 is the signoff command's, on its own extraction. Their DRC
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17 and R27 to R29 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.

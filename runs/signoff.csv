@@ -1,19 +1,19 @@
 name,figure,value
 sifaka_rpe,bench_list_latency_cycles,45
 sifaka_rpe,bench_pixels_per_kcycle,2000
-sifaka_rpe,cell_area_um2,634566
+sifaka_rpe,cell_area_um2,634476
 sifaka_rpe,core_area_um2,1.5372e+06
 sifaka_rpe,die_area_um2,1.6064e+06
 sifaka_rpe,excepted_endpoints,10806
 sifaka_rpe,exceptions,10
-sifaka_rpe,hold_slack_ns,0.035371
+sifaka_rpe,hold_slack_ns,0.035707
 sifaka_rpe,max_delays_ns,7.14
 sifaka_rpe,period_ns,7.14
-sifaka_rpe,power_mw,33.3629
-sifaka_rpe,setup_slack_ns,0.186549
+sifaka_rpe,power_mw,33.3666
+sifaka_rpe,setup_slack_ns,0.182083
 sifaka_rpe,synth_cells,31508
 sifaka_rpe,timed_endpoints,31724
-sifaka_rpe,wire_length_um,1.73429e+06
+sifaka_rpe,wire_length_um,1.734e+06
 sifaka_rpe_a160,bench_list_latency_cycles,45
 sifaka_rpe_a160,bench_pixels_per_kcycle,2000
 sifaka_rpe_a160,cell_area_um2,648913
