@@ -402,18 +402,19 @@ CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb
 SCAN_ENV   = CHAINS=$(B_BUILD)/reports/scan_chains.txt
 FOUR_STATE_ARGS = +id=52504231
 else ifeq ($(REVISION),a160)
-# The speed grade's clock targets (specification, section 13). A fault's
-# environment may set other values.
-SRAM_OFFSET_SLOW    ?= 0.25 0.55
-SRAM_OFFSET_FAST    ?= 0.08 0.25
-CLOCK_SPREAD_MAX    ?= 0.39
-CLOCK_INSERTION_MAX ?= 2.00
+# The speed grade's clock targets
+SRAM_OFFSET_SLOW    := 0.25 0.55
+SRAM_OFFSET_FAST    := 0.08 0.25
+CLOCK_SPREAD_MAX    := 0.39
+CLOCK_INSERTION_MAX := 2.00
+SCAN_ENABLE_BOUND   := 6.25
 CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb SDC_DIR=$(SDC_DIR) \
              SRAM_OFFSET_SLOW="$(SRAM_OFFSET_SLOW)" SRAM_OFFSET_FAST="$(SRAM_OFFSET_FAST)" \
-             CLOCK_SPREAD_MAX=$(CLOCK_SPREAD_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX)
+             CLOCK_SPREAD_MAX=$(CLOCK_SPREAD_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+             SCAN_ENABLE_BOUND=$(SCAN_ENABLE_BOUND)
 endif
 
-.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs
+.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs sram-paths area-budget path-classes
 
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -429,6 +430,21 @@ check-targets:
 
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
+
+# Worst slack by path class on the final database and its extraction, or on
+# another database named by DATABASE with the placement estimate
+CLASS_DATABASE = $(or $(DATABASE),$(BUILD)/final.odb)
+CLASS_SPEF     = $(if $(DATABASE),,SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_FAST=$(BUILD)/final_fast.spef)
+path-classes:
+	DATABASE=$(CLASS_DATABASE) SDC_DIR=$(SDC_DIR) $(CLASS_SPEF) $(OPENROAD) scripts/path_classes.tcl
+
+# Standard-cell area of the layout by cause, stage by stage
+area-budget:
+	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/area_budget.tcl
+
+# SRAM read, enable and input slacks of the configuration's last sign-off run
+sram-paths:
+	scripts/sram_paths.py build/signoff/$(CONFIG)
 
 
 # ============================================================================
@@ -447,14 +463,16 @@ check-bad-inputs:
 SIGNOFF_FLAGS  ?=
 CONFIG          = $(DESIGN)$(if $(filter a,$(REVISION)),,_$(REVISION))
 CORES          := $(shell nproc)
-LAYOUT_THREADS  = $(shell echo $$(( $(THREADS) < $(CORES) / 3 ? $(THREADS) : $(CORES) / 3 )))
-SIGNOFF_THREADS = $(shell echo $$(( $(THREADS) < $(CORES) / 4 ? $(THREADS) : $(CORES) / 4 )))
+cap             = $(shell echo $$(( $(THREADS) < $(1) ? $(THREADS) : $(1) > 1 ? $(1) : 1 )))
+GRID_THREADS    = $(call cap,$(CORES))
+LAYOUT_THREADS  = $(call cap,$(CORES) / 3)
+SIGNOFF_THREADS = $(call cap,$(CORES) / 4)
 REVISIONS       = a b b1 a160
 
 .PHONY: signoff signoff-revision layouts
 
 layouts:
-	$(MAKE) --no-print-directory REVISION=a pdn
+	$(MAKE) --no-print-directory REVISION=a THREADS=$(GRID_THREADS) pdn
 	@status=0; \
 	$(MAKE) --no-print-directory REVISION=a THREADS=$(LAYOUT_THREADS) gds > $(A_BUILD)/make_gds.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory REVISION=b THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b.log 2>&1 & b=$$!; \
@@ -484,4 +502,5 @@ signoff-revision:
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory compare-models || status=1; \
+	$(MAKE) --no-print-directory sram-paths || status=1; \
 	exit $$status

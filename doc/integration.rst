@@ -1,6 +1,6 @@
-==============================
+============================
 Sifaka-RPE integration notes
-==============================
+============================
 
 1 Block
 =======

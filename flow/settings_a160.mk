@@ -6,7 +6,11 @@
 # replaces or extends one of flow/settings.mk, so that revisions A, B and B1
 # keep their settings and stage keys.
 
-# Synthesis maps for delay against the grade's period
+# Synthesis keeps revision A's mapping. The period reaches abc only as -D,
+# which the shared script's mapping commands do not use, so the netlist is
+# revision A's. Mapping against 6.25 ns let area recovery lengthen other
+# paths and left the routed layout 0.07 and 0.64 ns short of this netlist's
+# (runs R30 and R31).
 SYNTH_PERIOD_PS      := 6250
 
 # Fanout trees, buffered ports and timing repair take no sg13g2_buf_1. At

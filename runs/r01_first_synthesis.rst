@@ -1,6 +1,6 @@
-=============================================
+==============================================
 R01, R02: first synthesis and the ranker depth
-=============================================
+==============================================
 
 The first synthesis of the whole design at ``RANK_DEPTH`` = 32 gave 39,697 cells with
 the seven SRAMs, 30 % over the planned 30,500 instances. The per-unit table showed where

@@ -1,6 +1,6 @@
-=====================================
+====================================
 R03, R04: first placement at 140 MHz
-=====================================
+====================================
 
 The first placement (R03) used wirelength-driven global placement followed by repair at
 both corners. It ended at WNS -0.366 ns and TNS -6.44 ns at the slow corner. The
@@ -30,15 +30,15 @@ paths being write data into the SRAMs, whose inputs need about 0.43 ns of hold.
 
 .. table:: Before and after
 
-   ==========================  ============  =============
-   Figure                      R03           R04
-   ==========================  ============  =============
-   Global placement            wirelength    timing-driven
-   Setup WNS (ns)              -0.366        +0.344
-   Setup TNS (ns)              -6.44         0.000
-   Hold WNS (ns), fast         --            +0.049
-   Utilization, core less SRAM 54.3 %        54.3 %
-   ==========================  ============  =============
+   ============================  ============  =============
+   Figure                        R03           R04
+   ============================  ============  =============
+   Global placement              wirelength    timing-driven
+   Setup WNS (ns)                -0.366        +0.344
+   Setup TNS (ns)                -6.44         0.000
+   Hold WNS (ns), fast           --            +0.049
+   Utilization, core less SRAM   54.3 %        54.3 %
+   ============================  ============  =============
 
 The worst remaining path is the ranker's insert compare into the entry select. It is
 the first to watch after the clock tree.

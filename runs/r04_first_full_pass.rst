@@ -1,6 +1,6 @@
-===============================================
+=================================================
 R06: first pass to GDS and the whole sign-off run
-===============================================
+=================================================
 
 The flow took revision A from the netlist to GDS at commit 3fcd199: eight scan chains
 stitched by location, the clock tree with the SRAM clock pins on the register tree,

@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================
 R07 and R08: the first whole sign-off runs without a miss
-=====================================================================
+=========================================================
 
 The flow was rebuilt from an empty build folder at commit 0272c1d with ``make gds``
 (8 threads), and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` then ran every check

@@ -1,6 +1,6 @@
-=======================================
+======================================
 R13 and R14: both revisions signed off
-=======================================
+======================================
 
 R13 is the recording sign-off of both revisions at commit eeab2ed, in the
 working checkout, with the layouts of R11 (revision B) and of revision A's

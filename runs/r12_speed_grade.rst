@@ -1,6 +1,6 @@
-=======================================
+===========================================
 R18 to R20: closing the 160 MHz speed grade
-=======================================
+===========================================
 
 The speed grade is revision A's netlist timed at 6.25 ns (``REVISION=a160``,
 configuration ``sifaka_rpe_a160``). Its layout starts from revision A's grid

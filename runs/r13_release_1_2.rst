@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R21: release 1.2, four configurations built
-==========================================
+===========================================
 
 R21 ran from a fresh clone of commit 00ffe6f next to the locked limits, with an
 empty build folder and an empty home folder: ``make signoff THREADS=5

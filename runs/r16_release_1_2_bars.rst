@@ -1,6 +1,6 @@
-=====================================================
+==============================================
 R28 and R29: release 1.2 with the release bars
-=====================================================
+==============================================
 
 Release 1.2's sign-off in R27 wrote the four configurations' figures to
 runs/signoff.csv with ``--record`` and did not apply the release bars, so the

@@ -225,10 +225,11 @@ targets=(env -u SRAM_OFFSET_FAST -u CLOCK_INSERTION_MAX DATABASE=$a_build/final.
 label="check_targets on revision A's final database with targets out of reach"
 if [ -f $a_build/final.odb ] && [ -f $a_build/floorplan.odb ]; then
     "${targets[@]}" CHECK_DIR=$out/targets_out_of_reach SRAM_OFFSET_SLOW="5 6" CLOCK_SPREAD_MAX=0.001 \
-        "${openroad[@]}" scripts/check_targets.tcl > "$out/check_targets_out_of_reach.log" 2>&1
+        SCAN_ENABLE_BOUND=2.0 "${openroad[@]}" scripts/check_targets.tcl > "$out/check_targets_out_of_reach.log" 2>&1
     expect_failure "$label" "$out/check_targets_out_of_reach.log" $? \
         '^FAIL +sram_offset_slow .*target 5\.000 to 6\.000 ns, outside: ' \
-        '^FAIL +clock_spread .*target at most 0\.001 ns' '!^FAIL +error '
+        '^FAIL +clock_spread .*target at most 0\.001 ns' \
+        '^FAIL +scan_enable_bound +scan_en [0-9]+ endpoints, .*slack -.*bound 2\.000 ns' '!^FAIL +error '
 else
     not_run "$label" "$a_build/final.odb or $a_build/floorplan.odb missing"
 fi
@@ -251,6 +252,33 @@ if [ -z "$problem" ]; then
         '!^Database '
 else
     not_run "$label" "$problem"
+fi
+
+# ----------------------------------------------------------------------------
+# Area budget and SRAM paths
+# ----------------------------------------------------------------------------
+
+mkdir -p "$out/budget_without_final"
+if [ -f $a_build/pdn.odb ]; then
+    cp $a_build/pdn.odb "$out/budget_without_final/"
+    BUILD_DIR=$out/budget_without_final "${openroad[@]}" scripts/area_budget.tcl > "$out/area_budget.log" 2>&1
+    expect_failure "area_budget without a final database" "$out/area_budget.log" $? \
+        'missing .*budget_without_final/final\.odb'
+else
+    not_run "area_budget without a final database" "$a_build/pdn.odb missing"
+fi
+
+label="sram_paths with one SRAM's rows taken out"
+signoff_timing=build/signoff/sifaka_rpe/timing/func
+if [ -f $signoff_timing/slow_1p08V_125C/sta.tsv ] && [ -f $signoff_timing/fast_1p32V_m40C/sta.tsv ]; then
+    for corner in slow_1p08V_125C fast_1p32V_m40C; do
+        mkdir -p "$out/sram_paths/timing/func/$corner"
+        grep -v 'u_lb0' $signoff_timing/$corner/sta.tsv > "$out/sram_paths/timing/func/$corner/sta.tsv"
+    done
+    scripts/sram_paths.py "$out/sram_paths" > "$out/sram_paths.log" 2>&1
+    expect_failure "$label" "$out/sram_paths.log" $? '^FAIL 6 SRAMs with timed read paths, not 7'
+else
+    not_run "$label" "no sign-off run of sifaka_rpe in build/signoff"
 fi
 
 echo "$passed passed, $failed failed"

@@ -152,6 +152,7 @@ proc measure {} {
     set targets(SRAM_OFFSET_FAST)    [clock_target SRAM_OFFSET_FAST 2]
     set targets(CLOCK_SPREAD_MAX)    [clock_target CLOCK_SPREAD_MAX 1]
     set targets(CLOCK_INSERTION_MAX) [clock_target CLOCK_INSERTION_MAX 1]
+    set targets(SCAN_ENABLE_BOUND)   [clock_target SCAN_ENABLE_BOUND 1]
 
     # Flow settings, as make reads them
     set names {DESIGN CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST KIT_RC RCX_RULES}
@@ -484,6 +485,67 @@ proc measure {} {
         }
     }
     note lists "$out/clock_pins.txt, $out/clock_reports.txt"
+
+    # ------------------------------------------------------------------------
+    # Scan enable bound
+    # ------------------------------------------------------------------------
+
+    if {![llength $targets(SCAN_ENABLE_BOUND)]} {
+        return
+    }
+    set bound $targets(SCAN_ENABLE_BOUND)
+    set controls [get_ports -quiet {scan_en test_mode}]
+    if {[llength $controls] != 2} {
+        result 0 scan_enable_bound "scan_en and test_mode are not both ports of $database"
+        return
+    }
+
+    # The flow's own timing leaves the test controls free, and the functional
+    # constraints then bound them with these commands. They are repeated here
+    # with the bound of the environment, after every other measurement, since
+    # the case analysis is lifted for good.
+    unset_case_analysis $controls
+    set_input_delay 0.0 -clock clk $controls
+    set_max_delay $bound -ignore_clock_latency -from $controls
+    set_false_path -hold -from $controls
+
+    # Endpoints under the bound at the slow corner
+    set met     1
+    set details {}
+    foreach port {scan_en test_mode} {
+        set loads   [llength [get_fanout -from [get_ports $port] -endpoints_only -flat]]
+        set bounded 0
+        set latest  {}
+        set worst   {}
+        foreach end [find_timing_paths -from [get_ports $port] -path_delay max -scenes slow \
+                         -group_path_count 1000000 -endpoint_path_count 1] {
+            if {![$end is_path_delay]} {
+                continue
+            }
+            incr bounded
+            set arrival [sta::time_sta_ui [$end data_arrival_time]]
+            set slack   [sta::time_sta_ui [$end slack]]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {!$bounded} {
+            set met 0
+            lappend details "$port no endpoint under the bound, $loads in its fanout"
+            continue
+        }
+        if {$bounded != $loads || $worst < 0} {
+            set met 0
+        }
+        set count [expr {$bounded == $loads ? "$bounded" : "$bounded of $loads"}]
+        lappend details [format "%s %s endpoints, latest arrival %.3f ns, slack %+.3f ns" $port $count $latest $worst]
+        figure scan_enable_slack_${port}_ns [format %.3f $worst]
+    }
+    lappend details [format "bound %.3f ns" $bound]
+    result $met scan_enable_bound [join $details "; "]
 }
 
 # ----------------------------------------------------------------------------

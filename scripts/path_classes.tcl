@@ -59,6 +59,24 @@ foreach port [all_inputs] {
     }
 }
 
+# Named paths of the design
+proc flop_pins {pin args} {
+    set pins {}
+    foreach pattern $args {
+        set found [get_pins -quiet $pattern/$pin]
+        if {![llength $found]} {
+            error "no $pin pin matches $pattern"
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+set tensor_sums  [flop_pins D u_tile_accum.acc_sxx* u_tile_accum.acc_syy* u_tile_accum.acc_sxy*]
+set merged_sums  [flop_pins D u_region_merge.merged_sum*]
+set row_end      [flop_pins D u_region_merge.sweep_close*]
+set read_pointer [flop_pins CLK u_ranker.read_pointer*]
+set candidates   [flop_pins D u_cand_out.m_axis_cand_tdata*]
+
 set classes [list \
     "SRAM read data"         [list -from $sram_outs] \
     "SRAM enables"           [list -to $enables] \
@@ -68,6 +86,10 @@ set classes [list \
     "input ports"            [list -from $data_inputs] \
     "output ports"           [list -to [all_outputs]] \
     "flop to flop"           [list -from [all_registers -clock_pins] -to $flop_data] \
+    "tile accumulator sums"  [list -to $tensor_sums] \
+    "merger sums"            [list -to $merged_sums] \
+    "merger row-end close"   [list -to $row_end] \
+    "ranker output mux"      [list -from $read_pointer -to $candidates] \
 ]
 
 proc worst {check corner arguments} {

@@ -89,3 +89,13 @@ command = "make REVISION=a160 check-targets"
 says    = "FAIL   sram_offset_slow"
 needs   = ["build/sifaka_rpe/final.odb", "build/sifaka_rpe_a160/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
+
+# The planned scan_en tree taken out, so that the pin drives every scan
+# enable and the enables arrive long after the bound
+[[fault]]
+name    = "scan_enable_tree_missing"
+build   = "DATABASE=build/sifaka_rpe_a160/final.odb BROKEN_DATABASE=build/sifaka_rpe_a160/broken.odb openroad -no_init -no_splash -exit tests/cases/checks/remove_scan_tree.tcl && mv build/sifaka_rpe_a160/broken.odb build/sifaka_rpe_a160/final.odb"
+command = "make REVISION=a160 check-targets"
+says    = "FAIL   scan_enable_bound"
+needs   = ["build/sifaka_rpe_a160/final.odb", "build/sifaka_rpe/floorplan.odb"]
+release = true
