@@ -345,11 +345,14 @@ following table, with the test or run that covers each.
        after the shared placement and tree stages. The shared scripts are not
        edited, and the stage keys of revisions A, B and B1 are those of
        release 1.1 (the views stage excepted, see below). The grade's area is
-       budgeted in section 13.6 of the specification.
-     - ``make signoff`` in runs R21, R27, R28 and R29: revisions A, B and B1
-       rebuilt with their frozen checks and the record check passing (R29's
-       revision A within the record's bounds, see runs/r16_release_1_2_bars.rst);
-       the grade's floorplan and scan check at 61.5 %
+       budgeted in section 13.6 of the specification, with a line each for
+       slew sizing, timing repair and hold repair, measured on run R32.
+     - ``make signoff`` in runs R29 and R32: revisions A, B and B1 rebuilt
+       with their frozen checks and the record check passing (revision A
+       within the record's bounds, as the run record *R28 and R29: release
+       1.2 with the release bars* explains); the grade's floorplan and scan
+       check at 61.3 % against the bound of 61.5 %; ``make area-budget`` on
+       R32's final databases
    * - SG-2
      - minor
      - The SRAM read budget used the table's lightest clock slew and a
@@ -357,18 +360,19 @@ following table, with the test or run that covers each.
      - Fixed. Derivation redone on the kit's tables (specification,
        section 13.2); each SRAM is clocked about 0.3 ns ahead of its own
        capture flops.
-     - Slack of every SRAM read path at the slow corner in runs R20, R21 and
-       R26 (runs/r12_speed_grade.rst, runs/r14_routed_balance.rst) and in
-       release 1.2's runs R27 and R29 (runs/r15_release_1_2.rst,
-       runs/r16_release_1_2_bars.rst)
+     - Slack of every SRAM read path at the slow corner in the signoff
+       command's timing of run R32 (``make sram-paths``), listed against the
+       derivation in the run record *R30 to R32: synthesis for delay and
+       release 1.2*; every read keeps more than its budget
    * - SG-3
      - minor
      - The enables ``A_MEN``, ``A_WEN`` and ``A_REN`` have positive setup,
        and the plan called every macro input setup negative.
      - Fixed. The enables are budgeted on their own (specification,
        section 13.3).
-     - Slack of every enable path at the slow corner in runs R20, R26 and R27;
-       R29's grade is R28's database byte for byte, with R27's figures
+     - Slack of every enable path at the slow corner in the signoff
+       command's timing of run R32 (``make sram-paths``), listed against the
+       derivation in the same run record
    * - SG-4
      - minor
      - One offset figure cannot hold at both corners, and the target check
@@ -377,9 +381,9 @@ following table, with the test or run that covers each.
        own target check measures each macro against its own capture flops
        at both corners.
      - Own target check (``sram_offset_slow``, ``sram_offset_fast``) in runs
-       R21, R27 and R29; its fault ``sram_offset_window_missed``, which plants
-       revision A's final layout in place of the grade's, caught in R29's
-       release bars
+       R21, R27, R29 and R32; its fault ``sram_offset_window_missed``, which
+       plants revision A's final layout in place of the grade's, caught in the
+       release bars of R29 and R32
    * - SG-5
      - minor
      - The SRAM clock advance contradicts the rule that SRAM clocks are
@@ -396,18 +400,25 @@ following table, with the test or run that covers each.
        synchronized resets get planned trees, and the tree step removes
        chains of repair buffers. The clock spread and insertion that the
        specification sets for the grade (0.39 and 2.00 ns) are reached by a
-       balance on the routed extraction (specification, section 13.7).
-     - Sign-off slack, constrained and sdc checks in ``func`` in runs R21,
-       R27 and R29; ``scan_en`` and reset slack in the path-class tables of runs R18
-       to R20 and R22 to R26
+       balance on the routed extraction (specification, section 13.7). The
+       sign-off's ``func`` constraints hold ``scan_en`` and ``test_mode`` at
+       0, so the signoff command times the resets' bounds but not theirs. The
+       own target check times both pins against 6.25 ns
+       (``scan_enable_bound``).
+     - Sign-off slack, constrained and sdc checks in ``func`` in run R32,
+       with the core reset's recovery at +2.474 ns; own target check
+       ``scan_enable_bound`` in R32 (+3.928 ns at ``scan_en``, +2.895 ns at
+       ``test_mode``) and its fault ``scan_enable_tree_missing``, caught in
+       R32's release bars; path classes in the run record *R30 to R32:
+       synthesis for delay and release 1.2*
    * - SG-7
      - minor
      - The configuration was named ``sifaka_rpe_160``, and the frozen pins
        item skips the TopMetal1 supply straps that the chip's straps land on.
      - Fixed. Names are ``sifaka_rpe_a160`` throughout, and the grade's
        ``[frozen]`` table keeps ``layers = ["TopMetal1"]``.
-     - Lock check and the grade's frozen check (5 of 5) in runs R21, R27 and
-       R29
+     - Lock check and the grade's frozen check (5 of 5) in runs R21, R27,
+       R29 and R32
 
 The views stage of revisions A, B and B1 changed in release 1.2. Comparing the
 reset ports showed the models 37 to 110 ps optimistic at ``rst_n`` and

@@ -524,7 +524,7 @@ name ``sifaka_rpe``. Its Liberty models are written one corner at a time as
 section 2 describes, from the grade's constraints with ``clk`` at 6.25 ns,
 and its constraint files are the grade's. Both sets carry the same macro
 name, so a chip must take every view from the same set. The grade's views
-were built and compared with the block in runs R21, R27 and R29.
+were built and compared with the block in runs R21, R27, R29 and R32.
 
 Three differences from revision A inside the block matter to the chip, and
 they are listed in the following table.
@@ -549,8 +549,9 @@ they are listed in the following table.
        the block.
    * - ``clk`` pin
      - The pin drives one ``sg13g2_buf_16`` beside it, which drives the
-       tree's root buffers. The clock wire arcs of section 2.1 are revision
-       A's and were not measured on the grade.
+       tree's root buffers. The pin's only load is that buffer's input, so
+       the clock wire arc of section 2.1 is between -0.2 and +0.6 ps at the
+       three corners instead of down to -15 ps.
 
 The ``clk`` figures of the grade, measured by the project's target check on
 the flow's extraction at the slow corner, are given in the following table
@@ -583,23 +584,24 @@ grade's own timing models.
 10 What was run
 ===============
 
-For revisions A, B and B1 the signoff command ran every check on the final
-layout, and the project's own scripts (scan shift, four-state reset run,
-target check, floorplan and scan check, timing models against the block at
-the data ports) ran on it, as the README and the run records give. The kit's
-density deck was run on R17's GDS by a project script that has since been
-removed (section 3). The comparison of the models at the reset and scan ports
-was added after R17. It was run on revision A's rebuilt final database, where
-the resets failed with the views script of release 1.1 and agreed within
-0.1 ps once the script lifted the reset bound, and on revision B1's final
-database with the script of release 1.1, where it failed at the resets
-(section 2.2).
+For revisions A, B and B1 and the speed grade the signoff command ran every
+check on the final layout in run R32, with the release bars, and the
+project's own scripts ran on each: scan shift, four-state reset run, target
+check, floorplan and scan check, the timing models against the block at the
+data, reset and scan ports, and the SRAM path list. In release 1.1 (run R17)
+the models were compared at the data ports only. The comparison at the reset
+and scan ports was added after R17 and was first run on revision A's rebuilt
+final database, where the resets failed with the views script of release 1.1
+and agreed within 0.1 ps once the script lifted the reset bound, and on
+revision B1's final database with the script of release 1.1, where it failed
+at the resets (section 2.2). The kit's density deck was run on R17's GDS by a
+project script that has since been removed (section 3).
 
-The speed grade's layout was built in trials R18 to R20 and R22 to R26, and
-in the sign-off runs R21 and R27 to R29. R27 ran the signoff command's
-checks without the release bars. In R29 the signoff command ran every check
-on the four configurations with the release bars, faults included, and the
-project's own scripts ran on each.
+The speed grade's layout was built in trials R18 to R20 and R22 to R26, with
+revision A's netlist, and in trials R30 and R31 with netlists mapped for
+delay, which were not used (specification, section 13.8). It was signed off
+in runs R21 and R27 to R29 and in run R32, which gave the four configurations
+SIGNOFF PASS with the release bars.
 
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the

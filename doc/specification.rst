@@ -1528,19 +1528,21 @@ those of revision A. Its functional constraints are revision A's with the
 Revisions A, B and B1 are not changed by the grade and stay at 140 MHz. The
 grade is built as the configuration ``sifaka_rpe_a160``.
 
-Synthesis at a period of 6,250 ps gives the same netlist as at 7,140 ps.
-The ABC script of synthesis maps for minimum delay with area
-recovery and holds no delay target, so the period does not reach the mapper.
-The grade is therefore closed in the layout alone. Revision A's layout of
-release 1.1, timed with the grade's constraints in the run record of trials
-R18 to R20, fails setup by 0.70 ns, worst at
-``u_cand_out.m_axis_cand_tdata[47]``.
+The grade keeps revision A's netlist. The shared synthesis script maps for
+minimum delay with area recovery and gives the mapper no delay target, so a
+period of 6,250 ps leaves the netlist as it is at 7,140 ps. Mapping against
+the grade's period was built to a routed layout twice and ended short of
+revision A's netlist both times (section 13.8), so the grade is closed in the
+layout. Revision A's layout of release 1.1, timed with the grade's
+constraints, fails setup by 0.708 ns, worst at
+``u_cand_out.m_axis_cand_tdata[47]`` (section 13.8).
 
 The layout is built in the steps of the following list, in flow order. Steps 4,
 6 and 8 are the grade's own, and the others run the stage scripts that
 revisions A and B use, with the grade's constraints and settings.
 
-1. Synthesis, with ``sg13g2_buf_1`` barred from synthesis and every repair.
+1. Synthesis, as for revision A, with ``sg13g2_buf_1`` barred from the
+   mapping and from every repair.
 2. Start from revision A's grid database, which holds the outline, the pins,
    the SRAMs and the supply grid.
 3. Placement and its repair.
@@ -1741,8 +1743,8 @@ input of that buffer up the tree, one buffer level at a time, on the
 placement estimate of the parasitics. It keeps the level whose offset lies
 nearest the aim without falling below the aim less 0.05 ns, and no clock net
 is given more than 8 loads. The read slack of every macro at the slow corner
-in run R20, on the flow's extraction, is given in the following table with
-its budget.
+in run R32, as the signoff command times it, is given in the following table
+with its budget (``make REVISION=a160 sram-paths``).
 
 .. list-table::
    :header-rows: 1
@@ -1751,7 +1753,7 @@ its budget.
    * - Macro
      - Size
      - Budget, offset 0.30 ns
-     - Read slack, run R20
+     - Read slack, run R32
    * - LB0
      - 256x64
      - 0.32 to 0.41 ns
@@ -1781,7 +1783,7 @@ its budget.
      - 0.49 to 0.58 ns
      - 0.792 ns
 
-Every read keeps more than its budget. The offsets of run R20 lie between
+Every read keeps more than its budget. The offsets of run R32 lie between
 0.277 ns (LB0) and 0.489 ns (LB1), and the budget takes the access at 34 fF.
 
 13.3 SRAM inputs and hold
@@ -1857,7 +1859,7 @@ layout of run R17.
 
 The hold cells in front of the macros are placed by placement repair with
 ideal clocks and by the clock tree stage before the advance. The tree step
-removes every hold cell that feeds SRAM inputs only (315 in run R20) once the
+removes every hold cell that feeds SRAM inputs only (315 in run R32) once the
 clocks are advanced, and hold repair then puts back what the advanced clocks
 still need.
 
@@ -1867,9 +1869,13 @@ shortest access in the fast tables is 1.797 ns (256x16) to 1.850 ns (256x64),
 -0.11 ns in the kit's fast tables. With an offset of 0.13 ns and the 0.05 ns
 hold uncertainty the hold slack is about 1.6 ns (1.61 to 1.66 ns).
 
-In run R20, on the flow's extraction, the worst enable path (LB1, ``A_MEN``)
-keeps 3.751 ns of setup at the slow corner. At the fast corner the enables
-keep at least 0.101 ns of hold and the read data 1.577 ns.
+In run R32, as the signoff command times it, the worst enable path (LB1,
+``A_MEN``) keeps 3.752 ns of setup at the slow corner, against the 4.77 to
+5.09 ns less a flop's clock-to-output delay and wire that the budget leaves.
+At the fast corner the enables keep at least 0.101 ns of hold and the read
+data 1.578 ns, against about 1.6 ns by the budget. The run record *R30 to
+R32: synthesis for delay and release 1.2* lists every macro's read, enable
+and input slacks at both corners.
 
 13.4 SRAM clock offset by corner
 --------------------------------
@@ -1891,7 +1897,7 @@ the following table.
    * - Corner
      - Aim
      - Window
-     - Run R20
+     - Run R32
    * - Slow
      - 0.30 ns
      - 0.25 to 0.55 ns
@@ -1906,7 +1912,7 @@ clock in whole buffer levels, so an offset can land well above the aim, and
 the slow window therefore reaches up to 0.55 ns. At the low end of the slow
 window the 256x64 read keeps 0.28 to 0.37 ns by the budget. At 0.55 ns an
 enable path keeps 4.52 ns at the table's worst setup before its launching
-flop and wire, and the worst enable path of run R20 (LB1, at 0.489 ns) would
+flop and wire, and the worst enable path of run R32 (LB1, at 0.489 ns) would
 keep about 3.7 ns. At the top of the fast window the read data keeps 1.49 ns
 of hold.
 
@@ -1934,8 +1940,9 @@ from the leaves up. The trees have no trunk. The top buffers stand at the
 centres of their parts of the core, and the net's own driver (the output gate
 of a reset synchronizer, or the ``scan_en`` pin) reaches them over a long
 wire, which later repair can buffer like any other. The ``scan_en`` pin's own
-input buffer is removed with its repair tree. The trees of run R20 are given
-in the following table.
+input buffer is removed with its repair tree. The trees are given in the
+following table, as built in run R32 and in every run of the grade since
+R20.
 
 .. list-table::
    :header-rows: 1
@@ -1966,13 +1973,16 @@ in the following table.
      - 25
      - 27
 
-The flow's own timing leaves ``scan_en`` switching and bounds it by one core
-period from the pin. The ``func`` constraints of the sign-off hold it at 0,
-so this bound is checked in the flow only. In run R20 the scan enables arrive
-2.76 ns after the pin at placement. The trees are checked against their
-bounds in the following table, at the slow corner on the flow's extraction.
-Revision A's layout timed with the grade's constraints and run R18, which
-kept the repair trees, are given for comparison.
+The flow's own timing leaves ``scan_en`` and ``test_mode`` switching and
+bounds each by one core period from its pin. The ``func`` constraints of the
+sign-off hold both at 0, so the signoff command does not time this bound.
+The project's own target check times it on the final layout
+(``scan_enable_bound``) and fails the grade if any scan enable
+or reset bypass arrives late or is not timed. The core reset is timed by the
+signoff command as a recovery check. Both are given in the following table at
+the slow corner on the flow's extraction, for revision A's layout timed with
+the grade's constraints, for run R18, which kept the repair trees, and for the
+grade's final layout of run R32.
 
 .. list-table::
    :header-rows: 1
@@ -1982,17 +1992,22 @@ kept the repair trees, are given for comparison.
      - Bound
      - Revision A at 6.25 ns
      - Run R18
-     - Run R20
+     - Run R32
    * - ``scan_en``
      - 6.25 ns from the pin to the ``SCE`` pins, less their setup
-     - +0.177 ns
+     - +0.178 ns
      - +0.088 ns
-     - +4.552 ns
+     - +3.928 ns
+   * - ``test_mode``
+     - 6.25 ns from the pin through the reset bypass
+     - +1.380 ns
+     - Not measured
+     - +2.895 ns
    * - Core reset
      - Recovery at the ``RESET_B`` pins within one ``clk`` period
-     - +0.887 ns
+     - +0.870 ns
      - +1.400 ns
-     - +2.898 ns
+     - +2.474 ns
 
 The reset slack is timed with the propagated clock at the synchronizer and at
 every flop, so it includes the clock spread of section 13.7.
@@ -2003,61 +2018,94 @@ every flop, so it includes the clock spread of section 13.7.
 The placed cells of the grade must take at most 61.5 % of the core less the
 SRAMs (section 10.9). The core of 2,479.68 x 619.92 um is 1,537,203 um^2, and
 less the SRAMs' 478,465 um^2 it leaves 1,058,738 um^2, of which 61.5 % is
-651,124 um^2. Revision A placed 634,566 um^2 (59.94 %) in run R17, which
-leaves 16,558 um^2, 2.6 % of its cell area. The cells that the grade adds to
-revision A's layout were estimated before the grade was built, and the
-estimate is compared with run R20 in the following table. The cell areas are
-the kit's LEF sizes (``sg13g2_buf_2`` 9.0720 um^2, ``buf_4`` 14.5152 um^2,
-``buf_8`` 23.5872 um^2, ``buf_16`` 45.3600 um^2).
+651,124 um^2. Revision A placed 634,476 um^2 (59.93 %) in run R29, which
+leaves 16,648 um^2, 2.6 % of its cell area. The cell areas are the kit's LEF
+sizes (``sg13g2_buf_2`` 9.0720 um^2, ``buf_4`` 14.5152 um^2, ``buf_8``
+23.5872 um^2, ``buf_16`` 45.3600 um^2).
+
+Before the grade was built, its slew sizing was estimated from revision A's
+layout of run R17: every ``sg13g2_buf_1`` (4,014, of which 3,831 come from
+placement and fanout repair) becomes a ``sg13g2_buf_2``, 1.8144 um^2 larger,
+which adds 7,283 um^2 and puts the grade at 60.62 %. Timing and hold repair
+at the shorter period were not estimated.
+
+The measured budget is given in the following table. It is read by
+``make area-budget`` from the final databases of revision A (run R29) and
+of the grade (run R32). Each cell added after synthesis is counted by the step
+that added it, from its name, and each change of a synthesized cell's size by
+the stage in which it happened.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 18 22
+   :widths: 40 20 20 20
 
    * - Line
-     - Basis
-     - Estimate
-     - Run R20
-   * - Slew sizing
-     - Every ``sg13g2_buf_1`` of run R17 (4,014, of which 3,831 come from
-       placement and fanout repair) becomes a ``sg13g2_buf_2``, 1.8144 um^2
-       larger
-     - 7,283 um^2
-     - Not measured apart
-   * - Reset and ``scan_en`` trees
-     - The planned trees replace repair trees of larger area
+     - Revision A, R29
+     - Speed grade, R32
+     - Grade less revision A
+   * - Synthesized cells at their mapped size
+     - 535,163 um^2
+     - 535,165 um^2
+     - +2 um^2
+   * - Slew sizing: placement's fanout, slew and load repair
+     - 31,667 um^2
+     - 26,178 um^2
+     - -5,489 um^2
+   * - Slew sizing: planned ``scan_en`` and reset trees
      - 0
-     - 1,472 buffers, 14,686 um^2, in place of 1,777 repair buffers of at
-       least 16,121 um^2
-   * - Synthesis at 6.25 ns
-     - Netlist mapped for the grade's period
-     - Not estimated
-     - 0, revision A's netlist
-   * - Clock tree step
-     - Five clock gate buffers, the ``clk`` pin's buffer and 175 leaf
-       buffers
-     - Not estimated
-     - 1,751 um^2
-   * - Timing and hold repair
-     - Repair at the shorter period, with the hold cells in front of the
-       SRAMs removed (section 13.3)
-     - Not estimated
-     - Not measured apart
-   * - Added to run R17
-     -
-     - At least 7,283 um^2
-     - 14,370 um^2
+     - 14,686 um^2
+     - +14,686 um^2
+   * - Slew sizing: port buffers
+     - 1,207 um^2
+     - 1,497 um^2
+     - +290 um^2
+   * - Timing repair: setup buffers
+     - 51 um^2
+     - 1,998 um^2
+     - +1,947 um^2
+   * - Timing repair: resized cells
+     - 16 um^2
+     - 615 um^2
+     - +599 um^2
+   * - Hold repair
+     - 23,545 um^2
+     - 24,378 um^2
+     - +833 um^2
+   * - Clock tree
+     - 36,531 um^2
+     - 38,144 um^2
+     - +1,613 um^2
+   * - Spare cells, scan port buffers, antenna diodes
+     - 6,296 um^2
+     - 6,252 um^2
+     - -44 um^2
+   * - Placed cells
+     - 634,476 um^2
+     - 648,913 um^2
+     - +14,437 um^2
    * - Placed utilization
-     -
-     - At least 60.62 %
+     - 59.93 %
      - 61.29 %
-   * - Room to the bound
+     - +1.36 points
+   * - Room to the 61.5 % bound
+     - 16,648 um^2
+     - 2,211 um^2
      -
-     - At most 9,275 um^2
-     - 2,188 um^2 (0.21 points)
 
-Run R20 places 648,936 um^2 of cells. The estimated line accounts for about
-half of the added area, and the rest was not measured line by line.
+The three lines of the budget are therefore slew sizing (+9,487 um^2, of
+which the planned trees replace 1,777 repair buffers), timing repair
+(+2,546 um^2) and hold repair (+833 um^2), with 1,613 um^2 more in the clock
+tree (section 13.7). Slew sizing came out 2,204 um^2 above its estimate,
+because the planned trees are built of ``sg13g2_buf_2`` to ``buf_16`` and
+not only of ``buf_2``. Hold repair grew little, because the hold cells in
+front of the macros that the advanced SRAM clocks no longer need are taken
+out (section 13.3). Resizing is
+counted as timing repair, although placement repair and hold repair can
+resize cells too, because nearly all of it happens in the repair at global
+routing (494 um^2), where setup repair resized 191 cells up.
+
+The grade's placed utilization of 61.29 % lies inside the bound with
+0.21 points to spare, so no higher bound was needed.
 
 13.7 Clock tree targets
 -----------------------
@@ -2086,7 +2134,7 @@ wires.
    ``sg13g2_buf_16`` beside the ``clk`` pin drives that wire instead.
 3. Every leaf net whose flops arrive more than 0.12 ns ahead of the 75th
    percentile of the leaf means gets one ``sg13g2_buf_2`` between its driver
-   and its flops (175 nets in run R20). Leaf nets that clock an SRAM, an SRAM
+   and its flops (175 nets in runs R20 to R32). Leaf nets that clock an SRAM, an SRAM
    capture flop or a cell other than a scan flop or a dummy load are left
    alone.
 4. Once the layout is routed, the route step measures each ``clk`` flop's
@@ -2114,7 +2162,7 @@ spread (0.353 ns) and raised the mean insertion to 2.025 ns, and a stronger
 trunk (run R24) came out later once routed.
 
 The targets are compared with revision A's figures of run R17 and the grade's
-of run R27 in the following table.
+of run R32 in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2123,7 +2171,7 @@ of run R27 in the following table.
    * - Figure
      - Revision A, R17
      - Speed grade, target
-     - Speed grade, R27
+     - Speed grade, R32
    * - Spread over the ``clk`` flops
      - 0.397 ns
      - At most 0.39 ns
@@ -2135,6 +2183,112 @@ of run R27 in the following table.
 
 Both targets are met, and the SRAM offsets of section 13.4 stay inside their
 windows, since the SRAM clocks hang below the same chain as their capture
-flops. Run R27 ends with a flop-to-flop setup slack of +0.024 ns at the slow
+flops. Run R32 ends with a flop-to-flop setup slack of +0.024 ns at the slow
 corner and a hold slack of +0.088 ns at the fast corner, as the signoff
 command reads them.
+
+13.8 Path classes and synthesis for delay
+-----------------------------------------
+
+The worst setup slack of each class of path is given in the following table
+for revision A's final layout of run R29 timed with the grade's constraints
+and for the grade's final layout of run R32. Both are read by
+``make REVISION=a160 path-classes`` at the slow corner on the flow's
+extraction, with ``scan_en`` and ``test_mode`` left free as in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Revision A at 6.25 ns
+     - Speed grade, run R32
+   * - Tile accumulator sums (``acc_sxx``, ``acc_syy``, ``acc_sxy``)
+     - -0.442 ns
+     - +0.024 ns
+   * - Merger sums (``merged_sum``)
+     - -0.296 ns
+     - +0.161 ns
+   * - Merger row-end close (``sweep_close1``)
+     - -0.620 ns
+     - +0.652 ns
+   * - Ranker output multiplexer (``read_pointer`` to ``m_axis_cand_tdata``)
+     - -0.708 ns
+     - +1.114 ns
+   * - SRAM read data
+     - +0.122 ns
+     - +0.459 ns
+   * - SRAM enables
+     - +3.549 ns
+     - +3.752 ns
+   * - Core reset recovery
+     - +0.870 ns
+     - +2.474 ns
+   * - ``scan_en`` and ``test_mode`` against 6.25 ns
+     - +0.178 ns
+     - +3.928 ns
+   * - Input ports
+     - -0.153 ns
+     - +0.411 ns
+   * - Output ports
+     - +0.117 ns
+     - +0.612 ns
+
+The ranker's output multiplexer and the row-end close are closed by the
+placement and routed repair once ``sg13g2_buf_1`` is barred, so that their
+fanout trees are built of stronger buffers. The tile accumulator's tensor sums
+stay the grade's worst path. Their adders are mapped as chains of about 20
+NAND stages behind the operand select.
+
+Mapping for delay against the period was tried in two layouts built with the
+grade's other settings unchanged. In run R30 the mapper was given the period
+as its delay target (``map -D 6250`` followed by sizing against the same
+target). In run R31 the adders and comparators were also built as Sklansky
+prefix trees before mapping. The results are compared with run R32 in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run R32, revision A's netlist
+     - Run R30, delay target
+     - Run R31, target and prefix adders
+   * - Synthesized cell area with SRAMs
+     - 965,371 um^2
+     - 960,678 um^2
+     - 961,791 um^2
+   * - Setup slack after the routed repair, flow's figure
+     - +0.024 ns
+     - -0.043 ns
+     - -0.614 ns
+   * - Tile accumulator sums
+     - +0.024 ns
+     - +0.067 ns
+     - +0.184 ns
+   * - Merger sums
+     - +0.161 ns
+     - +0.149 ns
+     - -0.614 ns
+   * - Worst path
+     - ``acc_sxy[20]``
+     - ``u_ranker`` descriptor
+     - ``merged_sum[30]``
+   * - Placed utilization
+     - 61.29 %
+     - 61.19 %
+     - 61.00 %
+
+A delay target at the period is loose for most of each unit, because the
+mapper times each unit alone without wires or clock skew. Its area recovery
+then gives back speed where the target allows it, and in run R31 it turned
+the merger's 32-bit sum into a chain of 38 gates that lost 0.78 ns against
+run R32. The prefix adders gained 0.16 ns at the tensor sums. A netlist-level
+comparison also showed that the mapping of one unit can change when another
+unit changes: building only the tile accumulator's adders as prefix trees
+changed the cell count of the merger, the classifier and the gradient unit
+and moved the merger's sums by 0.64 ns in an unplaced timing without wires.
+No mapping that was tried closed the grade with more margin than revision
+A's netlist, so the grade keeps it.
+

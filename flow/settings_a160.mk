@@ -29,7 +29,7 @@ GRADE_PLACE_SETTINGS := GRADE_TREES
 
 # SRAM clock advance: each macro's clock pin is moved up the clock tree until
 # it arrives this far ahead of the mean of its own capture flops at the slow
-# corner (section 13.2 of the specification's derivation)
+# corner
 SRAM_CLOCK_ADVANCE   := 0.30
 GRADE_CTS_FILES      := flow/grade_cts.tcl
 GRADE_CTS_SETTINGS   := SRAM_CLOCK_ADVANCE
@@ -63,7 +63,7 @@ export GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER BALANCE_PERC
 # ROUTE_BALANCE_ROUNDS rounds of incremental routing, with the predicted mean
 # arrival held within ROUTE_BALANCE_INSERTION where a window allows it. The
 # spread goal keeps 0.05 ns for the routed repair and the own check's
-# extraction against the specification's 0.39 ns.
+# extraction against the 0.39 ns target.
 ROUTE_BALANCE_SPREAD  := 0.34
 ROUTE_BALANCE_INSERTION := 2.00
 ROUTE_BALANCE_BUFFER  := sg13g2_buf_2

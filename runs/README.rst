@@ -29,6 +29,7 @@ corner. A dash means the stage was not reached.
    R27  1fbc5bb    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r15_release_1_2.rst
    R28  86e626a    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r16_release_1_2_bars.rst
+   R32  f3a0452    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -48,6 +49,7 @@ corner. A dash means the stage was not reached.
    R27  1fbc5bb    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r15_release_1_2.rst
    R28  86e626a    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
+   R32  f3a0452    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -60,6 +62,7 @@ corner. A dash means the stage was not reached.
    R27  1fbc5bb    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r15_release_1_2.rst
    R28  86e626a    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
+   R32  f3a0452    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -67,33 +70,45 @@ corner. A dash means the stage was not reached.
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
    Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
-   R18  b2163dc    final       31,515   +0.051       0.000      +0.054    0         --     648,650      r12_speed_grade.rst
-   R19  b2163dc    final       31,515   +0.025       0.000      +0.053    0         --     647,851      r12_speed_grade.rst
-   R20  bee61bd    final       31,515   +0.024       0.000      +0.071    0         --     648,936      r12_speed_grade.rst
+   R18  b2163dc+   final       31,515   +0.051       0.000      +0.054    0         --     648,650      r12_speed_grade.rst
+   R19  b2163dc+   final       31,515   +0.025       0.000      +0.053    0         --     647,851      r12_speed_grade.rst
+   R20  bee61bd+   final       31,515   +0.024       0.000      +0.071    0         --     648,936      r12_speed_grade.rst
    R21  00ffe6f    GDS         31,508   +0.024       0.000      +0.071    0         0      648,936      r13_release_1_2.rst
-   R22  b97d29b    final       31,508   +0.062       0.000      +0.070    0         --     649,207      r14_routed_balance.rst
+   R22  b97d29b+   final       31,508   +0.062       0.000      +0.070    0         --     649,207      r14_routed_balance.rst
+   R23  b97d29b+   route       31,508   --           --         --        0         --     --           r14_routed_balance.rst
+   R24  b97d29b+   route       31,508   --           --         --        0         --     --           r14_routed_balance.rst
+   R25  b97d29b+   route       31,508   --           --         --        0         --     --           r14_routed_balance.rst
    R26  708b80c    final       31,508   +0.024       0.000      +0.088    0         --     648,913      r14_routed_balance.rst
    R27  1fbc5bb    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r15_release_1_2.rst
    R28  86e626a    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r16_release_1_2_bars.rst
+   R30  e0ba7a1+   final       31,191   -0.043       -0.253     +0.053    0         --     647,815      r17_release_1_2_closure.rst
+   R31  e0ba7a1+   final       31,454   -0.614       -3.217     +0.056    0         --     645,828      r17_release_1_2_closure.rst
+   R32  f3a0452    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
-R18 to R20 ran on the working tree around commits b2163dc and bee61bd (runs/r12_speed_grade.rst
-says what each added). Their WNS and hold figures are the flow's own after the routed
+A commit followed by + means that the run was made on the working tree after
+that commit, with changes that its record gives, so that no commit holds its
+exact inputs. R18 to R20 ran on the working tree around commits b2163dc and
+bee61bd (the record *R18 to R20: closing the 160 MHz speed grade* says what each added). Their WNS and hold figures are the flow's own after the routed
 repair; R18's were confirmed by the signoff command's timing checks (setup +0.051 ns,
 hold +0.054 ns). The signoff command's whole run on R20 passed 30 checks, drc and lvs
 included, and failed only the record check, since runs/signoff.csv had no row for the
 grade yet; its faults are planted only at a release and were not run.
 
 R22 to R26 started from R21's routed database in a work folder of their own and ran
-the grade's route step and the finish stage (runs/r14_routed_balance.rst). R22 ran on
+the grade's route step and the finish stage (record *R22 to R26: clock balance on the routed wires*). R22 ran on
 the working tree after b97d29b with the step's first form, and R26 on the settings
 and step of commit 708b80c. Their WNS and hold figures are the flow's own. R23, R24 and
 R25 were stopped inside the route step and have no final figures.
 
-R28 and R29 are release runs with the release bars (runs/r16_release_1_2_bars.rst).
+R28 and R29 are release runs with the release bars (record *R28 and R29: release 1.2 with the release bars*).
 R28's grade failed only the faults check, on a fault that the signoff command refused;
-R29 gave all four configurations SIGNOFF PASS. Revision A's layout in R29 differs
+R29 gave all four configurations SIGNOFF PASS. R32 repeated R29's layouts byte for byte
+from a clean checkout of f3a0452, with the grade's ``scan_en`` check and the SRAM
+path list added, and gave all four configurations SIGNOFF PASS with the release bars
+(record *R30 to R32: synthesis for delay and release 1.2*). R30 and R31 built the grade with netlists mapped
+for delay at 6.25 ns in work folders of their own; their figures are the flow's own. Revision A's layout in R29 differs
 slightly from R27's and R28's from the same stage inputs, since the placer's mirroring
 step of the installed OpenROAD orders nets of equal wire length by memory address.
 
@@ -105,5 +120,5 @@ with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis row
 the placed standard-cell area without them (placement rows).
 
 R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
-spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17 and R27 to R29 is the signoff command's, on its own extraction. Their DRC
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29 and R32 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.
