@@ -2,12 +2,8 @@
 # path_classes.tcl : worst slack by path class, for the run records
 # ============================================================================
 
-# Reads DATABASE with the functional constraints of SDC_DIR, the scan
-# controls left free as in the flow, and either extracted parasitics
-# (SPEF_SLOW and SPEF_FAST) or the placement estimate. Prints one line per
-# class: setup at the slow corner and hold at the fast one. Any class that
-# matches no path fails the run, so that a renamed object is not read as a
-# pass.
+# A class that matches no path fails the run, so that a renamed object is
+# not read as a pass.
 
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 
