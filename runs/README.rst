@@ -30,6 +30,7 @@ corner. A dash means the stage was not reached.
    R28  86e626a    GDS         31,508   +0.187       0.000      +0.035    0         0      634,566      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r16_release_1_2_bars.rst
    R32  f3a0452    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
+   R33  198b2d2    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -50,6 +51,7 @@ corner. A dash means the stage was not reached.
    R28  86e626a    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
    R32  f3a0452    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
+   R33  198b2d2    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -63,6 +65,7 @@ corner. A dash means the stage was not reached.
    R28  86e626a    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
    R29  3e579bc    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
    R32  f3a0452    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
+   R33  198b2d2    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -85,6 +88,7 @@ corner. A dash means the stage was not reached.
    R30  e0ba7a1+   final       31,191   -0.043       -0.253     +0.053    0         --     647,815      r17_release_1_2_closure.rst
    R31  e0ba7a1+   final       31,454   -0.614       -3.217     +0.056    0         --     645,828      r17_release_1_2_closure.rst
    R32  f3a0452    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
+   R33  198b2d2    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 A commit followed by + means that the run was made on the working tree after
@@ -107,7 +111,10 @@ R28's grade failed only the faults check, on a fault that the signoff command re
 R29 gave all four configurations SIGNOFF PASS. R32 repeated R29's layouts byte for byte
 from a clean checkout of f3a0452, with the grade's ``scan_en`` check and the SRAM
 path list added, and gave all four configurations SIGNOFF PASS with the release bars
-(record *R30 to R32: synthesis for delay and release 1.2*). R30 and R31 built the grade with netlists mapped
+(record *R30 to R32: synthesis for delay and release 1.2*). R33 repeated R32 on a
+replaced machine from a clean checkout of 198b2d2, whose changes after f3a0452 are
+documents and one script header, with the same figures and SIGNOFF PASS for all four
+configurations (same record). R30 and R31 built the grade with netlists mapped
 for delay at 6.25 ns in work folders of their own; their figures are the flow's own. Revision A's layout in R29 differs
 slightly from R27's and R28's from the same stage inputs, since the placer's mirroring
 step of the installed OpenROAD orders nets of equal wire length by memory address.
@@ -120,5 +127,5 @@ with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis row
 the placed standard-cell area without them (placement rows).
 
 R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
-spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29 and R32 is the signoff command's, on its own extraction. Their DRC
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32 and R33 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.

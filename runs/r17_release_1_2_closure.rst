@@ -360,3 +360,51 @@ The picture is the grade's routed layout in R32.
 
 Not run: the grade's release bars were run only by the signoff command's
 faults check, and the trial netlists of R30 and R31 were not signed off.
+
+R33: the release on a replaced machine
+======================================
+
+The build machine was replaced after R32, with an empty cache. R33 ran ``make
+signoff THREADS=5 SIGNOFF_FLAGS=--release`` from a fresh clone of commit 198b2d2
+next to the locked limits, with an empty build folder and an empty home folder.
+The commits after f3a0452 change documents and the header of
+``scripts/path_classes.tcl`` only. The run took 115 minutes: 80 for revision A's
+grid and the four layouts, 35 for the sign-off and the own scripts. R32 took 82
+minutes on the earlier machine.
+
+.. list-table:: R33 against R32
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - R32 (f3a0452)
+     - R33 (198b2d2)
+   * - SIGNOFF PASS
+     - all four, with the release bars
+     - all four, with the release bars
+   * - Faults, frozen, record
+     - A 5/5, --, 17/17; B 5/5, 4/4, 17/17; B1 5/5, 5/5, 17/17; A160 7/7, 5/5, 17/17
+     - the same
+   * - Worst setup, slow corner (A, B, B1, A160)
+     - +0.182, +0.176, +0.170, +0.024 ns
+     - the same
+   * - Worst hold, fast corner (A, B, B1, A160)
+     - +0.036, +0.054, +0.051, +0.088 ns
+     - the same
+   * - A160 clock spread, mean insertion
+     - 0.348, 1.948 ns
+     - the same
+   * - A160 ``scan_en``, ``test_mode`` bound slack
+     - +3.928, +2.895 ns
+     - the same
+   * - Worst SRAM read setup (A, B, B1, A160)
+     - 1.012, 0.966, 0.967, 0.459 ns
+     - the same
+   * - Own scripts
+     - all passing on the four
+     - all passing on the four; models within 1.8 ps
+
+Every figure that runs/signoff.csv records for the four configurations equals
+R33's to the five digits that the signoff command prints, so runs/signoff.csv was
+not rewritten. The layouts of R32 were not kept on the replaced machine, so R33's
+databases were compared with R32's figures, not byte for byte.
