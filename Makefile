@@ -21,13 +21,18 @@ endif
 # 160 MHz speed grade of revision A (REVISION=a160) builds from rtl/ with the
 # settings of flow/settings_a160.mk and the constraints of constraints/a160/,
 # and its layout starts from revision A's grid database, as revision B's does.
+# The low-power revision LP of revision A (REVISION=lp) builds from a copy of
+# rtl/ and tb/ with its patch applied, with the clock tree of
+# flow/settings_lp.mk, and its layout starts from revision A's grid database.
 REVISION  ?= a
 A_BUILD   := build/$(DESIGN)
 B_BUILD   := build/$(DESIGN)_b
 B1_BUILD  := build/$(DESIGN)_b1
 A160_BUILD := build/$(DESIGN)_a160
+LP_BUILD   := build/$(DESIGN)_lp
 PATCHES_b  = eco/sifaka_rpe_b_rtl.patch eco/sifaka_rpe_b_tb.patch
 PATCHES_b1 = $(PATCHES_b) eco/sifaka_rpe_b1_rtl.patch eco/sifaka_rpe_b1_tb.patch
+PATCHES_lp = eco/sifaka_rpe_lp_rtl.patch
 
 ifeq ($(REVISION),a)
 BUILD     ?= $(A_BUILD)
@@ -42,8 +47,12 @@ else ifeq ($(REVISION),a160)
 BUILD     ?= $(A160_BUILD)
 RTL_DIR   ?= rtl
 include flow/settings_a160.mk
+else ifeq ($(REVISION),lp)
+BUILD     ?= $(LP_BUILD)
+SOURCE    := $(LP_BUILD)/source
+include flow/settings_lp.mk
 else
-$(error REVISION is a, b, b1 or a160)
+$(error REVISION is a, b, b1, a160 or lp)
 endif
 
 # A patch may add RTL files, so the list is read from the patches too
@@ -137,10 +146,10 @@ define run
 endef
 
 # ----------------------------------------------------------------------------
-# Sources of revisions B and B1
+# Sources of revisions B, B1 and LP
 # ----------------------------------------------------------------------------
 
-ifneq ($(filter b b1,$(REVISION)),)
+ifneq ($(filter b b1 lp,$(REVISION)),)
 source: $(SOURCE)/done
 
 $(SOURCE).key: FORCE
@@ -181,9 +190,9 @@ ifeq ($(REVISION),a)
 $(BUILD)/pdn.key: $(BUILD)/floorplan.odb FORCE
 	$(call key,$< flow/pdn.tcl flow/open.tcl, \
 	    OPENROAD_VERSION RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH)
-else ifneq ($(filter b a160,$(REVISION)),)
-# Revision B and the speed grade take outline, pins, SRAMs and grid from
-# revision A's grid database
+else ifneq ($(filter b a160 lp,$(REVISION)),)
+# Revisions B and LP and the speed grade take outline, pins, SRAMs and grid
+# from revision A's grid database
 $(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
 	$(call key,$(BUILD)/synth.v $(A_BUILD)/pdn.odb flow/eco_start.tcl flow/open.tcl $(SDC_FILES) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
@@ -191,10 +200,10 @@ $(BUILD)/pdn.key: $(BUILD)/synth.v $(A_BUILD)/pdn.odb FORCE
 endif
 
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$< flow/place.tcl flow/spares.tcl flow/open.tcl $(SDC_FILES) $(GRADE_PLACE_FILES) \
+	$(call key,$< flow/place.tcl flow/spares.tcl flow/open.tcl $(SDC_FILES) $(OWN_PLACE_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT \
-	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(GRADE_PLACE_SETTINGS))
+	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(OWN_PLACE_SETTINGS))
 
 $(BUILD)/scan.key: $(BUILD)/place.odb FORCE
 	$(call key,$< flow/scan.tcl flow/open.tcl $(SDC_FILES) \
@@ -202,10 +211,10 @@ $(BUILD)/scan.key: $(BUILD)/place.odb FORCE
 	    OPENROAD_VERSION DONT_USE_CELLS)
 
 $(BUILD)/cts.key: $(BUILD)/scan.odb FORCE
-	$(call key,$< flow/cts.tcl flow/open.tcl $(SDC_FILES) $(GRADE_CTS_FILES) \
+	$(call key,$< flow/cts.tcl flow/open.tcl $(SDC_FILES) $(OWN_CTS_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(GRADE_CTS_SETTINGS))
+	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(OWN_CTS_SETTINGS))
 
 $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 	$(call key,$< flow/grt.tcl flow/open.tcl $(SDC_FILES) \
@@ -214,9 +223,9 @@ $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT)
 
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
-	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) $(GRADE_ROUTE_FILES) \
+	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) $(OWN_ROUTE_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
-	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION $(GRADE_ROUTE_SETTINGS))
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION $(OWN_ROUTE_SETTINGS))
 
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/finish.tcl flow/open.tcl $(SDC_FILES) \
@@ -265,7 +274,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 ifeq ($(REVISION),a)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
-else ifneq ($(filter b a160,$(REVISION)),)
+else ifneq ($(filter b a160 lp,$(REVISION)),)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key
 	$(call run,eco_start,env START_DB=$(call STAGE_PATH,$(A_BUILD)/pdn.odb) $(STAGE_OPENROAD) flow/eco_start.tcl)
 
@@ -295,6 +304,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run,cts,$(STAGE_OPENROAD) flow/cts.tcl)
 	mv $(BUILD)/cts.odb $(BUILD)/cts_tree.odb
 	$(call run,grade_cts,$(STAGE_OPENROAD) flow/grade_cts.tcl)
+else ifeq ($(REVISION),lp)
+# Revision LP builds its clock tree for power inside the shared stage's steps
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(call run,cts,$(OPENROAD) flow/lp_tree.tcl)
 else
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -317,7 +330,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 endif
 
 # The final database, its netlist and its DEF come from one run
-ifneq ($(filter a a160,$(REVISION)),)
+ifneq ($(filter a a160 lp,$(REVISION)),)
 $(BUILD)/final.odb: $(BUILD)/finish.key
 	$(call run,finish,$(STAGE_OPENROAD) flow/finish.tcl)
 else ifeq ($(REVISION),b)
@@ -412,9 +425,18 @@ CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb SDC_DIR=$(SDC_DIR) \
              SRAM_OFFSET_SLOW="$(SRAM_OFFSET_SLOW)" SRAM_OFFSET_FAST="$(SRAM_OFFSET_FAST)" \
              CLOCK_SPREAD_MAX=$(CLOCK_SPREAD_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
              SCAN_ENABLE_BOUND=$(SCAN_ENABLE_BOUND)
+else ifeq ($(REVISION),lp)
+# Revision LP's clock targets (specification, revision LP, clock tree plan):
+# spread and mean insertion of clk at the slow corner, the full-rate clk
+# buffers, and the slew at the clock gates' outputs at the slow corner
+CLOCK_SPREAD_MAX    := 0.40
+CLOCK_INSERTION_MAX := 2.00
+GATE_SLEW_MAX       := 0.30
+CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb CLOCK_SPREAD_MAX=$(CLOCK_SPREAD_MAX) \
+             CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) GATE_SLEW_MAX=$(GATE_SLEW_MAX) FULL_RATE_REPORT=1
 endif
 
-.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs sram-paths area-budget path-classes
+.PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs sram-paths area-budget path-classes gate-check
 
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -430,6 +452,10 @@ check-targets:
 
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
+
+# Revision LP's map and search gates on the locked bench, with their counts
+gate-check: $(if $(SOURCE),$(SOURCE)/done)
+	CHECK_DIR=$(CHECK_DIR) RTL_DIR=$(RTL_DIR) scripts/gate_check.sh
 
 # Worst slack by path class on the final database and its extraction, or on
 # another database named by DATABASE with the placement estimate
@@ -452,11 +478,12 @@ sram-paths:
 # ============================================================================
 
 # The whole sign-off: revision A's grid, then the layouts of revisions A and B
-# and of the speed grade side by side, then revision B1's metal-only change of
-# revision B, then, again side by side, the signoff command on every check of
+# and of the speed grade side by side, then revision LP's once revision A's is
+# done and revision B1's metal-only change of revision B once revision B's is
+# done, so that no more than three layouts run at once; then, side by side, the signoff command on every check of
 # each configuration and the project's own scripts. Every part runs even when
-# an earlier one fails, and the target fails if any did. Revision B's and the
-# grade's frozen checks read revision A's final database, and revision B1's
+# an earlier one fails, and the target fails if any did. The frozen checks of
+# revisions B and LP and of the grade read revision A's final database, and revision B1's
 # reads revision B's. Each of the parallel jobs gets at most a third (layouts)
 # or a quarter (sign-off) of the machine's cores.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
@@ -467,7 +494,7 @@ cap             = $(shell echo $$(( $(THREADS) < $(1) ? $(THREADS) : $(1) > 1 ? 
 GRID_THREADS    = $(call cap,$(CORES))
 LAYOUT_THREADS  = $(call cap,$(CORES) / 3)
 SIGNOFF_THREADS = $(call cap,$(CORES) / 4)
-REVISIONS       = a b b1 a160
+REVISIONS       = a b b1 a160 lp
 
 .PHONY: signoff signoff-revision layouts
 
@@ -478,9 +505,11 @@ layouts:
 	$(MAKE) --no-print-directory REVISION=b THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b.log 2>&1 & b=$$!; \
 	$(MAKE) --no-print-directory REVISION=a160 THREADS=$(LAYOUT_THREADS) gds > build/make_gds_a160.log 2>&1 & g=$$!; \
 	wait $$a || { status=1; tail -n 20 $(A_BUILD)/make_gds.log; }; \
+	$(MAKE) --no-print-directory REVISION=lp THREADS=$(LAYOUT_THREADS) gds > build/make_gds_lp.log 2>&1 & l=$$!; \
 	wait $$b || { status=1; tail -n 20 build/make_gds_b.log; }; \
 	$(MAKE) --no-print-directory REVISION=b1 THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b1.log 2>&1 || { status=1; tail -n 20 build/make_gds_b1.log; }; \
 	wait $$g || { status=1; tail -n 20 build/make_gds_a160.log; }; \
+	wait $$l || { status=1; tail -n 20 build/make_gds_lp.log; }; \
 	exit $$status
 
 signoff:
@@ -503,4 +532,5 @@ signoff-revision:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory compare-models || status=1; \
 	$(MAKE) --no-print-directory sram-paths || status=1; \
+	$(if $(filter lp,$(REVISION)),$(MAKE) --no-print-directory gate-check || status=1;) \
 	exit $$status

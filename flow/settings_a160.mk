@@ -24,15 +24,15 @@ DONT_USE_CELLS       := $(DONT_USE_CELLS) sg13g2_buf_1
 GRADE_TREES          := scan_en    sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
                         core_rst_n sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
                         apb_rst_n  sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8
-GRADE_PLACE_FILES    := flow/grade_trees.tcl
-GRADE_PLACE_SETTINGS := GRADE_TREES
+OWN_PLACE_FILES    := flow/grade_trees.tcl
+OWN_PLACE_SETTINGS := GRADE_TREES
 
 # SRAM clock advance: each macro's clock pin is moved up the clock tree until
 # it arrives this far ahead of the mean of its own capture flops at the slow
 # corner
 SRAM_CLOCK_ADVANCE   := 0.30
-GRADE_CTS_FILES      := flow/grade_cts.tcl
-GRADE_CTS_SETTINGS   := SRAM_CLOCK_ADVANCE
+OWN_CTS_FILES      := flow/grade_cts.tcl
+OWN_CTS_SETTINGS   := SRAM_CLOCK_ADVANCE
 
 export SRAM_CLOCK_ADVANCE GRADE_TREES
 
@@ -51,7 +51,7 @@ BALANCE_ROUNDS       := 1
 
 # The clock port drives one strong buffer beside its pin
 CLOCK_PORT_BUFFER    := sg13g2_buf_16
-GRADE_CTS_SETTINGS   += GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER \
+OWN_CTS_SETTINGS   += GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER \
                         BALANCE_PERCENTILE BALANCE_WINDOW BALANCE_ROUNDS
 
 export GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER BALANCE_PERCENTILE \
@@ -77,8 +77,8 @@ ROUTE_BALANCE_ROUNDS  := 2
 # later, so the grade keeps its trunk as the tree stage built it.
 ROUTE_TRUNK_DEPTH     := -1
 ROUTE_TRUNK_BUFFER    := sg13g2_buf_16
-GRADE_ROUTE_FILES     := flow/grade_route.tcl
-GRADE_ROUTE_SETTINGS  := ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY \
+OWN_ROUTE_FILES     := flow/grade_route.tcl
+OWN_ROUTE_SETTINGS  := ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY \
                          ROUTE_BALANCE_ROUNDS ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER
 
 export ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY ROUTE_BALANCE_ROUNDS \
