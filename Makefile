@@ -433,7 +433,8 @@ CLOCK_SPREAD_MAX    := 0.40
 CLOCK_INSERTION_MAX := 2.00
 GATE_SLEW_MAX       := 0.30
 CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb CLOCK_SPREAD_MAX=$(CLOCK_SPREAD_MAX) \
-             CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) GATE_SLEW_MAX=$(GATE_SLEW_MAX) FULL_RATE_REPORT=1
+             CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) GATE_SLEW_MAX=$(GATE_SLEW_MAX) \
+             FULL_RATE_ACTIVITY=build/signoff/$(CONFIG)/activity/activity.tcl
 endif
 
 .PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs sram-paths area-budget path-classes gate-check

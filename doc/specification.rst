@@ -954,6 +954,16 @@ load condition and whose test enable is ``scan_en``. Synthesis adds a gate of
 the same kind, also with ``scan_en`` as test enable, to every other bank of
 four or more flops that share an enable. Other flops are clocked directly.
 
+Bit-addressed maps (revision LP only). A map whose bits are written one at a
+time under an address has no bank that shares an enable, so the rule above
+gates none of it. In revision LP such a map is clocked in banks of 16 bits,
+each through a gate of its own, and a bank's enable is the OR of every
+condition under which any of its bits can be written: the address's bank
+with the write's own qualifier, and each operation that writes the whole map.
+Each gate is then open in every cycle in which its bank's next value differs
+from its value. The region merger's label maps follow this rule as section
+14.3 gives, and the RTL asserts it for every bank in every functional cycle.
+
 9 Floorplan and clocking
 ========================
 

@@ -143,6 +143,30 @@ proc arrival {pin clock corner} {
 # Measurement
 # ----------------------------------------------------------------------------
 
+# Nets of one clock's tree, from its port through buffers and clock gates
+proc clock_nets_of {clock} {
+    set nets [list [[ord::get_db_block] findNet $clock]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach term [[lindex $nets $index] getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match sg13g2_buf_* $master]} {
+                set output [$inst findITerm X]
+            } elseif {$master eq "sg13g2_slgcp_1" && [[$term getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 proc measure {} {
     global clocks corners
     cd $::root
@@ -153,6 +177,7 @@ proc measure {} {
     set targets(CLOCK_SPREAD_MAX)    [clock_target CLOCK_SPREAD_MAX 1]
     set targets(CLOCK_INSERTION_MAX) [clock_target CLOCK_INSERTION_MAX 1]
     set targets(SCAN_ENABLE_BOUND)   [clock_target SCAN_ENABLE_BOUND 1]
+    set targets(GATE_SLEW_MAX)       [clock_target GATE_SLEW_MAX 1]
 
     # Flow settings, as make reads them
     set names {DESIGN CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST KIT_RC RCX_RULES}
@@ -390,6 +415,10 @@ proc measure {} {
                 figure sram_offset_${tail}_${corner}_ns [format %.3f $own]
                 lappend own_offsets($corner) [list $tail $own]
             }
+            if {$clock eq "clk" && $corner eq "fast"} {
+                set fast_spread    [expr {$high - $low}]
+                set fast_insertion $level
+            }
             if {$clock eq "clk" && $corner eq "slow"} {
                 set clk_spread    [expr {$high - $low}]
                 set clk_insertion $level
@@ -466,6 +495,112 @@ proc measure {} {
                     $clk_insertion $clk_flops $targets(CLOCK_INSERTION_MAX)]
         } else {
             result 0 clock_insertion "clk is not measured at the slow corner"
+        }
+    }
+
+    # Spread and insertion of the core clock at the fast corner, as figures
+    if {[info exists fast_spread]} {
+        note clock_fast [format "clk spread %.3f ns, mean insertion %.3f ns, early at the fast corner" \
+            $fast_spread $fast_insertion]
+    }
+
+    # Output slew of every clock gate on clk at the slow corner
+    if {[llength $targets(GATE_SLEW_MAX)]} {
+        set slews {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/GCLK"]
+            lappend slews [list [$inst getName] [tcl::mathfunc::max \
+                [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]]
+        }
+        if {![llength $slews]} {
+            result 0 gate_output_slew "no sg13g2_slgcp_1 in $database"
+        } else {
+            set slews [lsort -real -index 1 $slews]
+            set over  0
+            foreach entry $slews {
+                if {[lindex $entry 1] > $targets(GATE_SLEW_MAX)} {
+                    incr over
+                }
+            }
+            lassign [lindex $slews end] worst_name worst
+            figure gate_output_slew_slow_ns [format %.3f $worst]
+            result [expr {$over == 0}] gate_output_slew [format \
+                "%d clock gates, output slew at the slow corner up to %.3f ns (%s), median %.3f ns, %d over, target at most %.3f ns" \
+                [llength $slews] $worst $worst_name [lindex $slews [expr {[llength $slews] / 2}] 1] $over \
+                $targets(GATE_SLEW_MAX)]
+        }
+    }
+
+    # Full-rate buffers of clk: clock buffers whose input toggles at least
+    # 90 % as often as the clock port in the sign-off's workload activity
+    if {[info exists ::env(FULL_RATE_ACTIVITY)]} {
+        set activity_file $::env(FULL_RATE_ACTIVITY)
+        if {![file isfile $activity_file]} {
+            result 0 full_rate_buffers "missing $activity_file (run the signoff command first)"
+        } else {
+            set rates [dict create]
+            set input [open $activity_file]
+            # The file is a table of settings followed by the code that
+            # applies them; the table must come first and be read whole
+            set rest 0
+            while {[gets $input line] >= 0} {
+                if {$rest} {
+                    incr rest
+                } elseif {[regexp {^set "::so::activity\((.*)\)" \{(\S+) \S+\}$} $line -> key rate]} {
+                    dict set rates $key $rate
+                } elseif {[string match {set "::so::activity(*} $line]} {
+                    close $input
+                    error "unread activity line in $activity_file: $line"
+                } else {
+                    incr rest
+                }
+            }
+            close $input
+            note activity "[dict size $rates] pins and ports from $activity_file, $rest lines of code after the table"
+            if {![dict exists $rates clk]} {
+                error "$activity_file has no activity for clk"
+            }
+            set clock_rate [dict get $rates clk]
+            set count 0
+            set cells [dict create]
+            set switched 0.0
+            set unannotated 0
+            set scene [sta::find_scene slow]
+            set switched [[get_nets clk] capacitance $scene max]
+            foreach net [clock_nets_of clk] {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set inst [$driver getInst]
+                set cell [[$inst getMaster] getName]
+                if {![string match sg13g2_buf_* $cell]} {
+                    continue
+                }
+                set key "[$inst getName].A"
+                if {![dict exists $rates $key]} {
+                    incr unannotated
+                    continue
+                }
+                if {[dict get $rates $key] < 0.9 * $clock_rate} {
+                    continue
+                }
+                incr count
+                dict incr cells $cell
+                set switched [expr {$switched + [[get_nets [$net getName]] capacitance $scene max]}]
+            }
+            if {$unannotated} {
+                result 0 full_rate_buffers "$unannotated clock buffers have no activity in $activity_file"
+            } else {
+                set list [join [lmap {cell number} $cells {string cat "$number $cell"}] ", "]
+                figure full_rate_buffers $count
+                figure full_rate_switched_pf [format %.2f [expr {$switched * 1e12}]]
+                note full_rate_buffers [format "%d on clk (%s), switching %.2f pF with the clock net (slow corner, wire x1.12)" \
+                    $count $list [expr {$switched * 1e12}]]
+            }
         }
     }
 
