@@ -425,3 +425,82 @@ reset ports showed the models 37 to 110 ps optimistic at ``rst_n`` and
 ``apb_presetn``, because the derate shift was taken under the resets'
 maximum-delay bound, which ignores the capture clock. ``flow/views.tcl`` now
 lifts that bound before the shift. No layout stage of these revisions changed.
+
+5 Release 1.3
+=============
+
+Release 1.3 adds the low-power revision LP of revision A, in revision A's
+outline and pinout, with a workload power goal of 25.0 mW at the typical
+corner. The plan for it was reviewed against the requirements, the block as
+released at 1.2, revision A's per-instance power table and the merge
+pipeline's RTL. The cases are listed with the test or run that covers each.
+Revision LP is not signed off at the time of writing; each case says what has
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - PW-1
+     - serious
+     - The plan counted clock buffers as if each took the same power; the
+       full-rate part of the ``clk`` tree takes nearly all of it, so removing
+       buffers under closed gates saves almost nothing.
+     - Still open. The budget is by class and by full-rate buffer
+       (specification, section 14.2). The gated label maps took 5.13 mW off
+       the flops. The tree built for power took 2.84 mW off the clock
+       buffers in R34, against 5.7 mW planned, and the total is 25.488 mW,
+       over the goal; R35 sizes the tree's buffers down.
+     - Power by class of revision A (R33) and revision LP (R34, R35) from the
+       signoff command's per-instance tables; full-rate buffers from the own
+       target check; run record *R34 and R35: the low-power revision LP*.
+       The signoff goal on ``power_mw`` has not passed.
+   * - PW-2
+     - moderate
+     - Gates opened by the decision's cycle, a late search gate, or an
+       ``is_child`` gate opened from the root's bank lose writes or hand out
+       a label in use.
+     - Fixed in the RTL. Enables by cycle as section 14.3 states, each bank
+       by its own write's qualifier and address, every gate on
+       ``row_end_commit`` and ``map_clear``, the search gate from a flop
+       loaded with the OR of the ``in_use`` enables. Immediate assertions in
+       a clocked block check every bank in every functional cycle.
+     - Locked bench on LP's RTL (16 of 16); ``make REVISION=lp gate-check``
+       (5 of 5, 17 unions across banks) and its fault
+       ``map_gate_opened_early``, seen to fail. Still open: no case of the
+       locked bench has a decision in the cycle of a row-end commit or a
+       clear (0 in every case); there every enable is forced open by the OR.
+       Mutation score on LP's RTL 80 % (pending).
+   * - PW-3
+     - moderate
+     - ``sg13g2_slgcp_1`` drives like ``buf_1``; a gate on eight flops and
+       its wire breaks the clock slew bar.
+     - Still open. The new gates are placed by the tree builder, not by the
+       plan's rule of four flops or two ``buf_2`` leaves. The own target
+       check measures every gate's output slew at the slow corner against
+       0.30 ns: R34 has 5 of 133 gates over (worst 0.496 ns,
+       ``u_tile_accum.u_term_gate``), revision A 3 of 84 (0.475 ns).
+     - Own target check ``gate_output_slew`` (R34); the signoff clock slew
+       check has not run on revision LP.
+   * - PW-4
+     - moderate
+     - The balance of gated and free branches has no budget and failed once
+       in this outline.
+     - Still open. The tree builder's balance stands; no planned delay
+       chains. R34 reaches 0.542 ns of spread and 2.390 ns of mean
+       insertion at the slow corner, against 0.40 and 2.00 ns.
+     - Own target check at both corners (R34); tree trials e1 to e11 in the
+       run record. Hold from the sign-off has not run on revision LP.
+   * - PW-5
+     - moderate
+     - A concurrent assertion stops the Icarus four-state check.
+     - Fixed. The exactness checks are immediate assertions in a clocked
+       block.
+     - ``make REVISION=lp four-state`` on LP's RTL: 4 passed, 0 failed, 540
+       assertion messages before the checks start not counted (revision A:
+       99, the difference being the map and search assertions on unknown values before reset has acted); the gate check compiles them with Verilator.

@@ -2302,3 +2302,151 @@ and moved the merger's sums by 0.64 ns in an unplaced timing without wires.
 No mapping that was tried closed the grade with more margin than revision
 A's netlist, so the grade keeps it.
 
+
+14 Revision LP
+==============
+
+Revision LP is revision A with a quarter less workload power: revision A's
+function, register map and identification value at 140 MHz, in revision A's
+outline, pins, pin order and TopMetal1 supply straps, so that it replaces
+revision A in new chips without a change of software or floorplan. Its
+sign-off configuration is ``signoff/sifaka_rpe_lp.toml`` (revision A's limits
+and a goal of at most 25.0 mW on ``power_mw``), its make variable
+``REVISION=lp``, its build folder ``build/sifaka_rpe_lp/`` and its RTL patch
+``eco/sifaka_rpe_lp_rtl.patch``. Its layout starts from revision A's grid
+database, and its ``[frozen]`` table keeps revision A's ports, pins, pin order,
+outline and TopMetal1. Revision LP is not signed off: the figures below name
+the runs that made them, and the targets that no run has met are marked open.
+
+14.1 Power of revision A by class
+---------------------------------
+
+The signoff command's power check of revision A (run R33, per-instance table,
+workload at the typical corner, 7.14 ns) gives 33.37 mW: flops 14.97 mW
+(5,127), clock buffers 10.97 mW (1,786 instances of the tree builder and the
+tree stage), SRAMs 4.92 mW (7), logic and data buffers 2.24 mW, clock gates
+0.28 mW (84). The own target check counts 556 full-rate ``clk`` buffers in
+R33, all ``sg13g2_buf_8``, switching 24.49 pF with the clock net (slow
+corner, wire x1.12), where a buffer is full-rate when its input toggles at
+least 90 % as often as the clock port in the sign-off's workload activity.
+The region merger's label maps and free-label search (848 flops) are clocked
+every cycle, although a bit changes only on a decision's write, a row-end
+commit or a clear.
+
+14.2 Targets and budget
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Revision A (R33)
+     - Budget or target
+     - Revision LP (R34)
+   * - Workload power, typical corner (``power_mw``)
+     - 33.37 mW
+     - 25.0 mW max
+     - 25.49 mW (open)
+   * - Flops
+     - 14.97 mW
+     - 9.9 mW
+     - 9.84 mW
+   * - Clock buffers
+     - 10.97 mW
+     - 5.5 mW
+     - 8.13 mW (open)
+   * - Clock gates
+     - 0.28 mW
+     - 0.4 mW
+     - 0.39 mW
+   * - SRAMs
+     - 4.92 mW
+     - 4.92 mW
+     - 4.92 mW
+   * - Logic and data buffers
+     - 2.24 mW
+     - 2.3 mW
+     - 2.22 mW
+   * - Sum of the budget lines
+     -
+     - 23.0 mW
+     -
+   * - ``clk`` spread, slow corner
+     - 0.398 ns
+     - 0.40 ns max
+     - 0.542 ns (open)
+   * - ``clk`` mean insertion, slow corner
+     - 2.085 ns
+     - 2.00 ns max
+     - 2.390 ns (open)
+   * - Clock gate output slew, slow corner
+     - 0.475 ns worst
+     - 0.30 ns max
+     - 0.496 ns worst (open)
+
+The budget lines add up to 23.0 mW, which leaves 2.0 mW for timing and hold
+repair and for the difference between a tree-stage estimate and the layout.
+The flop line is revision A's less the map flops' 5.09 mW, and R34 measured
+9.84 mW. The clock buffer line is the plan's; R34's
+tree, built for power by the tree builder alone, reached 8.13 mW. Period,
+uncertainty, port budgets, modes, supply drop, layers, outline, throughput,
+latency and the 61.5 % placed bound are revision A's.
+
+14.3 Gated label maps
+---------------------
+
+The one RTL change gates the region merger's label maps by the rule for
+bit-addressed maps of section 8.3. Each of ``in_use``, ``extended`` and
+``is_child`` is held in 16 banks of 16 labels, each bank behind its own
+``rpe_clock_gate`` (48 gates), and ``group_full`` and ``group_zero`` behind
+one more. The decision is made in cycle 3 and the maps are written at the end
+of cycle 4 (section 10.6), so the enables are:
+
+* ``in_use`` bank g: ``stage_valid[4]`` and ``decided_new`` with
+  ``decided_root`` in bank g;
+* ``extended`` bank g: ``stage_valid[4]`` and ``decided_keep`` with
+  ``decided_root`` in bank g;
+* ``is_child`` bank g: ``stage_valid[4]`` and ``decided_union`` with
+  ``decided_child`` in bank g, which can be another bank than the root's;
+* every bank, in addition: ``row_end_commit`` or ``map_clear``;
+* the search: a flop loaded every cycle with the OR of the ``in_use``
+  enables, so that the search flops, which follow ``in_use`` one cycle late,
+  are clocked in the cycle after any ``in_use`` bank was, the free label is
+  settled in cycle 6 as in revision A, and the next decision in cycle 7
+  sees it.
+
+Each bank's next value is the value that revision A's always-clocked logic
+would load. A bank's bits change only in a cycle in which that logic writes
+one of them, and every such cycle is one of the conditions of its enable, so
+each gate is open in every cycle in which its bank's next value differs from
+its value. The RTL asserts this for every bank and for the search in every
+functional cycle (immediate assertions in a clocked block), and the gate
+check runs the locked bench under those assertions (``make REVISION=lp
+gate-check``). Throughput and latency are revision A's (run R34's bench:
+2,000 pixels per thousand cycles and a 45-cycle list latency in the workload).
+
+14.4 Clock tree
+---------------
+
+Revision LP's tree is built by the shared tree stage with its own cells
+(``flow/lp_tree.tcl``): tree levels ``sg13g2_buf_8``, leaf clusters of at most
+eight sinks on ``sg13g2_buf_2``, the root ``sg13g2_buf_8``, then each clock
+buffer sized down, from the leaves up, to the smallest cell of
+``LP_SIZE_CELLS`` that keeps the slew at its output and loads within
+``LP_SLEW_LIMIT`` at the slow corner. The tree builder balances the branches
+with its own delay buffers. R34 (no sizing) has 467 full-rate ``clk``
+buffers (349 ``sg13g2_buf_8``, 118 ``sg13g2_buf_2``) switching 19.14 pF, a
+spread of 0.542 ns and a mean insertion of 2.390 ns at the slow corner, and
+0.206 and 0.875 ns at the fast corner. The plan's tree (gates at their flops'
+centroid driving at most four flops or ``sg13g2_buf_2`` leaves of at most
+eight, delay for the balance in single-fanout chains at the roots of
+branches) is not built; spread, insertion and gate slew are open.
+
+14.5 Cell area
+--------------
+
+Revision LP adds 49 clock gates and a flop to revision A's netlist and
+changes the tree's cells; its placed utilization is checked against the same
+61.5 % bound by the floorplan and scan check (35 of 35 on LP's scan
+database).

@@ -4,7 +4,7 @@ Sifaka-RPE implementation runs
 
 Each row is one run of the flow. Figures come from the stage reports under
 ``build/sifaka_rpe/reports/`` (revision A), ``build/sifaka_rpe_b/reports/``
-(revision B) or ``build/sifaka_rpe_a160/reports/`` (speed grade) of that run. Timing is at the slow corner
+(revision B), ``build/sifaka_rpe_a160/reports/`` (speed grade) or ``build/sifaka_rpe_lp/reports/`` (revision LP) of that run. Timing is at the slow corner
 (1.08 V, 125 C) with the specification's uncertainty and 5 % derates, hold at the fast
 corner. A dash means the stage was not reached.
 
@@ -99,6 +99,19 @@ repair; R18's were confirmed by the signoff command's timing checks (setup +0.05
 hold +0.054 ns). The signoff command's whole run on R20 passed 30 checks, drc and lvs
 included, and failed only the record check, since runs/signoff.csv had no row for the
 grade yet; its faults are planted only at a release and were not run.
+
+.. table:: Runs of revision LP
+
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+   R34  41e377b    GDS         31,667   +0.093       0.000      +0.051    0         --     639,973      r18_revision_lp.rst
+   ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
+
+R34 built revision LP to GDS with ``THREADS=5``; its WNS and hold figures are the
+flow's own, and the signoff command ran only its power check on it (25.488 mW).
+The tree trials e1 to e11 of the same record ran the tree stage alone on R34's scan
+database and have no row.
 
 R22 to R26 started from R21's routed database in a work folder of their own and ran
 the grade's route step and the finish stage (record *R22 to R26: clock balance on the routed wires*). R22 ran on

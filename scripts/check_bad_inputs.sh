@@ -116,6 +116,13 @@ expect_failure "scan_shift_sim on the small netlist with a rewired scan input" "
     '^FAIL chain 2: .*comes out after 1 cycles, not 2'
 
 # ----------------------------------------------------------------------------
+# Gate check on an RTL without the map gates (revision A's)
+# ----------------------------------------------------------------------------
+
+RTL_DIR=rtl CHECK_DIR=$out scripts/gate_check.sh > "$out/gate_check.log" 2>&1
+expect_failure "gate_check on revision A's RTL" "$out/gate_check.log" $? '^FAIL rtl/rpe_region_merge.sv has no map gates'
+
+# ----------------------------------------------------------------------------
 # Target figures without a database
 # ----------------------------------------------------------------------------
 
