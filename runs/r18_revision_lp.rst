@@ -140,5 +140,13 @@ R35: layout with trial e10's sizing
 every clock buffer sized to ``sg13g2_buf_4`` or ``sg13g2_buf_8`` at a
 0.20 ns slew limit at the slow corner).
 
-R35 was still routing when this record was first written; its results are
-added below when it ends.
+The sizing pass turned 1,458 ``sg13g2_buf_8`` and 111 ``sg13g2_buf_2`` into
+``sg13g2_buf_4``. At the tree stage the ``clk`` flops' arrivals were 2.764 /
+3.225 / 3.667 ns (min / mean / max, late, slow corner, placement parasitics),
+and the stage's repair ended at +0.010 ns of setup and +0.088 ns of hold at the
+fast corner. At global routing, after antenna repair, setup was -0.334 ns
+(TNS -3.747 ns) and hold at the slow corner -0.238 ns, against R34's -0.147 ns
+and +0.088 ns there: the longer, wider tree costs both. The run had been started
+as one ``make gds`` and went on into detailed routing.
+
+R35_END
