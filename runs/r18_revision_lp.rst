@@ -149,4 +149,4 @@ fast corner. At global routing, after antenna repair, setup was -0.334 ns
 and +0.088 ns there: the longer, wider tree costs both. The run had been started
 as one ``make gds`` and went on into detailed routing.
 
-R35_END
+R35 was in its finish stage when this part of the record was written.
