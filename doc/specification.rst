@@ -2343,31 +2343,31 @@ commit or a clear.
    * - Item
      - Revision A (R33)
      - Budget or target
-     - Revision LP (R34)
+     - Revision LP (R34; R35)
    * - Workload power, typical corner (``power_mw``)
      - 33.37 mW
      - 25.0 mW max
-     - 25.49 mW (open)
+     - 25.49 mW; 23.64 mW
    * - Flops
      - 14.97 mW
      - 9.9 mW
-     - 9.84 mW
+     - 9.84 mW; 9.85 mW
    * - Clock buffers
      - 10.97 mW
      - 5.5 mW
-     - 8.13 mW (open)
+     - 8.13 mW; 6.22 mW (open)
    * - Clock gates
      - 0.28 mW
      - 0.4 mW
-     - 0.39 mW
+     - 0.39 mW; 0.36 mW
    * - SRAMs
      - 4.92 mW
      - 4.92 mW
-     - 4.92 mW
+     - 4.92 mW; 4.92 mW
    * - Logic and data buffers
      - 2.24 mW
      - 2.3 mW
-     - 2.22 mW
+     - 2.22 mW; 2.29 mW
    * - Sum of the budget lines
      -
      - 23.0 mW
@@ -2375,15 +2375,15 @@ commit or a clear.
    * - ``clk`` spread, slow corner
      - 0.398 ns
      - 0.40 ns max
-     - 0.542 ns (open)
+     - 0.542 ns; 0.990 ns (open)
    * - ``clk`` mean insertion, slow corner
      - 2.085 ns
      - 2.00 ns max
-     - 2.390 ns (open)
+     - 2.390 ns; 3.048 ns (open)
    * - Clock gate output slew, slow corner
      - 0.475 ns worst
      - 0.30 ns max
-     - 0.496 ns worst (open)
+     - 0.496 ns; 0.382 ns worst (open)
 
 The budget lines add up to 23.0 mW, which leaves 2.0 mW for timing and hold
 repair and for the difference between a tree-stage estimate and the layout.
@@ -2441,7 +2441,12 @@ spread of 0.542 ns and a mean insertion of 2.390 ns at the slow corner, and
 0.206 and 0.875 ns at the fast corner. The plan's tree (gates at their flops'
 centroid driving at most four flops or ``sg13g2_buf_2`` leaves of at most
 eight, delay for the balance in single-fanout chains at the roots of
-branches) is not built; spread, insertion and gate slew are open.
+branches) is not built; spread, insertion and gate slew are open. R35 sizes
+every clock buffer to ``sg13g2_buf_4`` or ``sg13g2_buf_8`` at a 0.20 ns slew
+limit at the slow corner: its 467 full-rate buffers are all ``sg13g2_buf_4``
+and switch 18.01 pF, the clock buffers take 6.22 mW, and the tree, no longer
+balanced after sizing, spreads over 0.990 ns with a mean insertion of
+3.048 ns at the slow corner (0.322 and 1.075 ns at the fast corner).
 
 14.5 Cell area
 --------------

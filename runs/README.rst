@@ -106,10 +106,12 @@ grade yet; its faults are planted only at a release and were not run.
    Run  Commit     Stage       Cells    WNS (ns)     TNS (ns)   Hold ns   Overflow  DRC    Area (um2)   Record
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
    R34  41e377b    GDS         31,667   +0.093       0.000      +0.051    0         --     639,973      r18_revision_lp.rst
+   R35  93bb19d    GDS         31,667   +0.055       0.000      +0.018    0         --     632,327      r18_revision_lp.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
-R34 built revision LP to GDS with ``THREADS=5``; its WNS and hold figures are the
-flow's own, and the signoff command ran only its power check on it (25.488 mW).
+R34 built revision LP to GDS with ``THREADS=5`` and R35 with ``THREADS=10``; their WNS
+and hold figures are the flow's own, and the signoff command ran only its power check
+on them (25.488 and 23.635 mW).
 The tree trials e1 to e11 of the same record ran the tree stage alone on R34's scan
 database and have no row.
 

@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 R34 and R35: the low-power revision LP, first layouts and power
-==============================================================
+===============================================================
 
 Revision LP is revision A with the region merger's label maps and free-label
 search behind clock gates of their own (``eco/sifaka_rpe_lp_rtl.patch``) and a
@@ -149,4 +149,28 @@ fast corner. At global routing, after antenna repair, setup was -0.334 ns
 and +0.088 ns there: the longer, wider tree costs both. The run had been started
 as one ``make gds`` and went on into detailed routing.
 
-R35 was in its finish stage when this part of the record was written.
+After the finish stage, the flow's final timing was +0.055 ns of setup at the
+slow corner and +0.018 ns of hold at the fast corner, with no router DRC. The
+signoff command's power check alone (``--only power``) then gave:
+
+* Power: **23.635 mW**, 1.37 mW under the 25.0 mW goal: flops 9.853 mW,
+  clock buffers 6.220 mW (1,994), SRAMs 4.915 mW, logic and data buffers
+  2.287 mW, clock gates 0.359 mW (133). Against R34 the clock buffers take
+  1.905 mW less.
+* Own target check on R35's final database with R35's activity: 467
+  full-rate ``clk`` buffers, all ``sg13g2_buf_4``, switching 18.01 pF; clk
+  spread 0.990 ns and mean insertion 3.048 ns late at the slow corner
+  (targets 0.40 and 2.00 ns), 0.322 and 1.075 ns early at the fast corner;
+  clock gate output slew up to 0.382 ns (``u_gradient.u_hold_gate``),
+  median 0.053 ns, 3 of 133 gates over 0.30 ns.
+* Placed standard-cell area 632,327 um2.
+
+R35 meets the power goal with the tree's balance lost: the sizing pass made
+every full-rate buffer ``sg13g2_buf_4`` after the tree builder had balanced
+the branches for ``sg13g2_buf_8``, and nothing balanced them again. Its
+signoff timing, clock and electrical checks have not run; a spread of
+0.99 ns is likely to fail the sign-off's port-register bound (300 ps of the
+mean, 500 ps with macros), which was not checked. The next step is a balance
+after sizing, with delay in single-fanout chains at the roots of the early
+branches as the plan of section 14.4 asks, judged at the tree stage and at
+global routing before detailed routing.
