@@ -454,12 +454,15 @@ run.
      - Still open. The budget is by class and by full-rate buffer
        (specification, section 14.2). The gated label maps took 5.13 mW off
        the flops. The tree built for power took 2.84 mW off the clock
-       buffers in R34, against 5.7 mW planned, and the total is 25.488 mW,
-       over the goal; R35 sizes the tree's buffers down.
+       buffers in R34, against 5.7 mW planned, and the total was 25.488 mW,
+       over the goal. R35 sized every clock buffer to ``sg13g2_buf_4`` or
+       ``sg13g2_buf_8`` (all 467 full-rate buffers ``sg13g2_buf_4``, 18.01 pF)
+       and measured 23.635 mW, with the tree's balance lost (PW-4).
      - Power by class of revision A (R33) and revision LP (R34, R35) from the
        signoff command's per-instance tables; full-rate buffers from the own
        target check; run record *R34 and R35: the low-power revision LP*.
-       The signoff goal on ``power_mw`` has not passed.
+       The signoff goal on ``power_mw`` is met by R35's power check alone;
+       no full sign-off of revision LP has run.
    * - PW-2
      - moderate
      - Gates opened by the decision's cycle, a late search gate, or an
@@ -484,7 +487,8 @@ run.
        plan's rule of four flops or two ``buf_2`` leaves. The own target
        check measures every gate's output slew at the slow corner against
        0.30 ns: R34 has 5 of 133 gates over (worst 0.496 ns,
-       ``u_tile_accum.u_term_gate``), revision A 3 of 84 (0.475 ns).
+       ``u_tile_accum.u_term_gate``), R35 3 of 133 (0.382 ns), revision A 3
+       of 84 (0.475 ns).
      - Own target check ``gate_output_slew`` (R34); the signoff clock slew
        check has not run on revision LP.
    * - PW-4
@@ -493,8 +497,9 @@ run.
        in this outline.
      - Still open. The tree builder's balance stands; no planned delay
        chains. R34 reaches 0.542 ns of spread and 2.390 ns of mean
-       insertion at the slow corner, against 0.40 and 2.00 ns.
-     - Own target check at both corners (R34); tree trials e1 to e11 in the
+       insertion at the slow corner, against 0.40 and 2.00 ns, and R35, sized
+       after the builder's balance, 0.990 and 3.048 ns.
+     - Own target check at both corners (R34, R35); tree trials e1 to e11 in the
        run record. Hold from the sign-off has not run on revision LP.
    * - PW-5
      - moderate
