@@ -82,22 +82,22 @@ not predict the sign-off's figure; the cause of the gap is not traced.
 
 .. table:: Tree trials (tree stage, placement parasitics)
 
-   =====  ====================================================  =====  =====  =====  ========  ========
-   Trial  Tree settings                                         Min    Mean   Max    WNS ns    Est. mW
-   =====  ====================================================  =====  =====  =====  ========  ========
-   A      revision A's database (R33's tree stage)              2.045  2.326  2.577  --        10.60
-   e1     buffers buf_2, buf_4, root buf_8                      2.474  2.842  3.130  +0.117    5.58
-   e2     levels buf_4, leaves buf_2                            2.557  2.927  3.271  +0.029    5.32
-   e3     levels buf_8, leaves buf_2                            2.264  2.629  2.918  +0.026    5.94
-   e4     levels buf_8, leaves buf_4                            2.180  2.548  2.812  +0.117    6.18
-   e5     e3 with root buf_16 and 150 um between buffers        2.828  3.206  3.400  +0.011    10.28
-   e6     e3 without the builder's insertion delay              1.559  2.491  3.044  +0.025    4.72
-   e7     e3, sized down to buf_2/4/8 at 0.24 ns slew          2.975  3.504  3.962  -0.202    3.03
-   e8     e4, sized down to buf_2/4/8 at 0.30 ns slew          2.909  3.466  4.257  -0.270    2.92
-   e9     e3, sized down to buf_2/4/8 at 0.15 ns slew          2.975  3.486  3.933  -0.168    3.17
-   e10    e3, sized to buf_4/8 at 0.20 ns slew                  2.764  3.225  3.667  +0.010    4.13
-   e11    buffers buf_2, buf_4, root buf_4, 150 um              3.199  3.495  3.871  +0.019    4.24
-   =====  ====================================================  =====  =====  =====  ========  ========
+   =====  ==============================================  =====  =====  =====  ======  =======
+   Trial  Tree settings                                   Min    Mean   Max    WNS ns  Est. mW
+   =====  ==============================================  =====  =====  =====  ======  =======
+   A      revision A's database (R33's tree stage)        2.045  2.326  2.577  --      10.60
+   e1     buffers buf_2, buf_4, root buf_8                2.474  2.842  3.130  +0.117  5.58
+   e2     levels buf_4, leaves buf_2                      2.557  2.927  3.271  +0.029  5.32
+   e3     levels buf_8, leaves buf_2                      2.264  2.629  2.918  +0.026  5.94
+   e4     levels buf_8, leaves buf_4                      2.180  2.548  2.812  +0.117  6.18
+   e5     e3 with root buf_16 and 150 um between buffers  2.828  3.206  3.400  +0.011  10.28
+   e6     e3 without the builder's insertion delay        1.559  2.491  3.044  +0.025  4.72
+   e7     e3, sized down to buf_2/4/8 at 0.24 ns slew     2.975  3.504  3.962  -0.202  3.03
+   e8     e4, sized down to buf_2/4/8 at 0.30 ns slew     2.909  3.466  4.257  -0.270  2.92
+   e9     e3, sized down to buf_2/4/8 at 0.15 ns slew     2.975  3.486  3.933  -0.168  3.17
+   e10    e3, sized to buf_4/8 at 0.20 ns slew            2.764  3.225  3.667  +0.010  4.13
+   e11    buffers buf_2, buf_4, root buf_4, 150 um        3.199  3.495  3.871  +0.019  4.24
+   =====  ==============================================  =====  =====  =====  ======  =======
 
 No trial reaches revision A's insertion. Sizing the builder's ``buf_8`` down
 after the tree is built (e7 to e10) lowers the power but lengthens the tree
