@@ -192,9 +192,10 @@ def split_stream(transfers, settings):
         elif frame is None:
             continue
 
-        # The check applies to the transfer that starts the frame as well.
+        # The tlast of a start transfer is not checked, because it is always
+        # the first of its frame.
         last_x = frame.settings.width // 2 - 1
-        if tlast != (1 if x == last_x else 0):
+        if not tuser and tlast != (1 if x == last_x else 0):
             frame.aborted = True
             frame.ended = True
             frame.end_transfer = index

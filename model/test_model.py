@@ -313,6 +313,19 @@ def test_framing():
     assert np.array_equal(frames[2].pixels, np.arange(1024, dtype=np.uint8).reshape(8, 128))
 
 
+def test_start_tlast_unchecked():
+    settings = RESET_SET.with_size(128, 8)
+    pixels = np.arange(1024, dtype=np.uint8).reshape(8, 128)
+    good = frame_transfers(pixels)
+    start_last = [(1, 1, good[0][2])] + good[1:]
+
+    frames = split_stream(start_last + good[:30] + start_last, [settings] * 3)
+    assert [(f.aborted, f.ended) for f in frames] == [(False, True), (True, True), (False, True)]
+    assert [f.first_transfer for f in frames] == [0, 512, 542]
+    assert [f.end_transfer for f in frames] == [511, 542, 1053]
+    assert np.array_equal(frames[0].pixels, pixels) and np.array_equal(frames[2].pixels, pixels)
+
+
 # ============================================================================
 # Region merger
 # ============================================================================
@@ -530,7 +543,8 @@ def test_list_stage_sequence():
 TESTS = [test_settings_pack, test_score_code, test_sobel_by_hand, test_tile_sums_round_down,
          test_classify_by_hand, test_painted_tiles, test_sector_boundaries,
          test_sector_degenerate, test_sector_extremes, test_sector_random, test_sector_circle,
-         test_tile_sector_scaling, test_front_end_sectors, test_framing, test_merger_shapes,
+         test_tile_sector_scaling, test_front_end_sectors, test_framing, test_start_tlast_unchecked,
+         test_merger_shapes,
          test_label_exhaustion, test_check_merge, test_sector_join, test_check_merge_revision_b,
          test_join_rule, test_sector_join_b1, test_case_revision, test_checkerboard_exhaustion,
          test_check_merge_revision_b1,

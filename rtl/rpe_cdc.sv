@@ -254,6 +254,7 @@ module rpe_cdc
   logic set_capture;
   logic ack_capture;
   logic st_capture;
+  logic st_ack_n_next;
 
   // Each ack stays asserted after a core reset until the request
   // synchronizers hold real values (core_ready_q) and show the request low.
@@ -262,6 +263,8 @@ module rpe_cdc
   assign set_capture = set_req_sync & set_ack_n_q;
   assign ack_capture = ack_req_sync & ack_ack_n_q;
   assign st_capture  = st_req_sync & st_ack_n_q;
+
+  assign st_ack_n_next = core_ready_q & ~st_req_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,7 +284,7 @@ module rpe_cdc
       end
       set_ack_n_q <= core_ready_q & ~set_req_sync;
       ack_ack_n_q <= core_ready_q & ~ack_req_sync;
-      st_ack_n_q  <= core_ready_q & ~st_req_sync;
+      st_ack_n_q  <= st_ack_n_next;
     end
   end
 
@@ -386,20 +389,36 @@ module rpe_cdc
     .gated_clk   (st_data_clk)
   );
 
-  always_ff @(posedge st_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      st_data_q <= 32'd0;
-    end else begin
-      st_data_q <= status_word;
+  // The held word and its valid flag take no core reset. The reset raises the
+  // ack, and a word that changed under it could reach the APB side torn. The
+  // flag is set with the word and cleared when the ack drops, so an ack raised
+  // by a reset before the capture carries no word and the read fails.
+  always_ff @(posedge st_data_clk) begin
+    st_data_q <= status_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (st_capture) begin
+      st_valid_q <= 1'b1;
+    end else if (st_ack_n_next) begin
+      st_valid_q <= 1'b0;
     end
   end
 
-  // An ack raised by a core reset carries no word, and the read then fails
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      st_valid_q <= 1'b0;
-    end else if (st_capture) begin
-      st_valid_q <= 1'b1;
+  // Held word stable under the ack. A cycle counts when the ack is asserted
+  // before its edge and stays asserted by its own logic, and the reset can
+  // only assert it later in the cycle.
+  logic        st_ack_held_q;
+  logic        st_valid_seen_q;
+  logic [31:0] st_data_seen_q;
+
+  always_ff @(posedge clk) begin
+    st_ack_held_q   <= ~st_ack_n_q & ~st_ack_n_next;
+    st_valid_seen_q <= st_valid_q;
+    st_data_seen_q  <= st_data_q;
+    if (st_ack_held_q) begin
+      assert (st_valid_q == st_valid_seen_q && st_data_q == st_data_seen_q)
+        else $error("status word or its valid flag changed while the status ack was asserted");
     end
   end
 

@@ -57,8 +57,6 @@ module rpe_pixel_in
   logic [10:0] last_y;
   logic        transfer;
   logic        start;
-  logic        start_pair;
-  logic        start_error;
   logic        at_line_end;
   logic        at_last_line;
   logic        continue_pair;
@@ -69,17 +67,15 @@ module rpe_pixel_in
   assign last_x    = {last_word, 2'b11};
   assign last_y    = {8'(frame_set[SET_HEIGHT_TILES_LSB +: 8] - 8'd1), 3'b111};
 
-  // The line check also applies to the start transfer, whose pair is never
-  // the last of a line, so a start with tlast set begins a frame and aborts it.
+  // The tlast of a start transfer is not checked, because the start pair is
+  // always the first of its frame.
   assign transfer      = s_axis_pix_tvalid & s_axis_pix_tready;
   assign start         = transfer & s_axis_pix_tuser;
-  assign start_pair    = start & ~s_axis_pix_tlast;
-  assign start_error   = start & s_axis_pix_tlast;
   assign at_line_end   = (x_count == last_x);
   assign at_last_line  = (y_count == last_y);
   assign continue_pair = transfer & in_frame & ~s_axis_pix_tuser & (s_axis_pix_tlast == at_line_end);
   assign frame_error   = transfer & in_frame & (s_axis_pix_tuser | (s_axis_pix_tlast != at_line_end));
-  assign accept        = start_pair | continue_pair;
+  assign accept        = start | continue_pair;
 
   // position of the next transfer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,7 +83,7 @@ module rpe_pixel_in
       in_frame <= 1'b0;
       x_count  <= '0;
       y_count  <= '0;
-    end else if (start_pair) begin
+    end else if (start) begin
       in_frame <= 1'b1;
       x_count  <= 10'd1;
       y_count  <= '0;
@@ -101,30 +97,9 @@ module rpe_pixel_in
       end else begin
         x_count <= x_count + 10'd1;
       end
-    end else if (frame_error | start_error) begin
+    end else if (frame_error) begin
       in_frame <= 1'b0;
     end
-  end
-
-  // ---------------------------------------------------------------- aborts
-  // A start with tlast set in a frame aborts two frames. The second abort
-  // waits one cycle, and since the input is then between frames, at most one
-  // abort is ever waiting.
-  logic [1:0] abort_count;
-  logic       abort_waiting;
-
-  assign abort_count = {1'b0, frame_error} + {1'b0, start_error} + {1'b0, abort_waiting};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      abort_waiting <= 1'b0;
-    end else begin
-      abort_waiting <= abort_count[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (abort_count != 2'd3) else $error("more than one frame abort waiting");
   end
 
   // ---------------------------------------------------------------- frame settings
@@ -183,7 +158,7 @@ module rpe_pixel_in
     end else begin
       pix_valid <= accept;
       pix_sof   <= start;
-      pix_abort <= (abort_count != 2'd0);
+      pix_abort <= frame_error;
     end
   end
 

@@ -31,6 +31,10 @@ module rpe_ranker
 
   localparam int POINTER_WIDTH = $clog2(RANK_DEPTH);
 
+  // Lost markers owed behind a held list are the difference of the two frame
+  // counts, so the counts are wide enough for any stall that can occur.
+  localparam int COUNT_WIDTH = 32;
+
   typedef enum logic [1:0] {
     SEND_ENTRIES = 2'd0,
     SEND_MARKER  = 2'd1,
@@ -197,12 +201,12 @@ module rpe_ranker
   logic                     sending_next;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer_next;
-  logic [15:0]              frame_count;
-  logic [15:0]              frame_count_next;
+  logic [COUNT_WIDTH-1:0]   frame_count;
+  logic [COUNT_WIDTH-1:0]   frame_count_next;
   logic [15:0]              list_frame;
   logic [15:0]              list_frame_next;
-  logic [15:0]              next_lost;
-  logic [15:0]              next_lost_next;
+  logic [COUNT_WIDTH-1:0]   next_lost;
+  logic [COUNT_WIDTH-1:0]   next_lost_next;
   logic [2:0]               marker_kind;
   logic [2:0]               marker_kind_next;
   logic                     list_incomplete;
@@ -227,14 +231,14 @@ module rpe_ranker
     marker_kind_next     = marker_kind;
     list_incomplete_next = list_incomplete;
     array_clear          = 1'b0;
-    frame_count_next     = frame_count + {15'd0, frame_end};
+    frame_count_next     = frame_count + COUNT_WIDTH'(frame_end);
 
     if (!sending) begin
       if (frame_end) begin
         sending_next      = 1'b1;
         read_pointer_next = '0;
-        list_frame_next   = frame_count;
-        next_lost_next    = frame_count + 16'd1;
+        list_frame_next   = frame_count[15:0];
+        next_lost_next    = frame_count + COUNT_WIDTH'(1);
         if (incoming_aborted) begin
           phase_next       = SEND_MARKER;
           marker_kind_next = MARK_ABORTED;
@@ -278,8 +282,8 @@ module rpe_ranker
         end
         SEND_LOST: begin
           if (list_take) begin
-            next_lost_next = next_lost + 16'd1;
-            if (next_lost + 16'd1 == frame_count_next) begin
+            next_lost_next = next_lost + COUNT_WIDTH'(1);
+            if (next_lost + COUNT_WIDTH'(1) == frame_count_next) begin
               phase_next = SEND_WAIT;
             end
           end
@@ -340,7 +344,7 @@ module rpe_ranker
         list_last = entry_last && !list_incomplete;
       end
       SEND_LOST: begin
-        list_data = marker(MARK_LOST, next_lost);
+        list_data = marker(MARK_LOST, next_lost[15:0]);
         list_last = 1'b1;
       end
       default: begin
