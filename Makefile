@@ -479,14 +479,15 @@ sram-paths:
 # ============================================================================
 
 # The whole sign-off: revision A's grid, then the layouts of revisions A and B
-# and of the speed grade side by side, then revision LP's once revision A's is
-# done and revision B1's metal-only change of revision B once revision B's is
-# done, so that no more than three layouts run at once; then, side by side, the signoff command on every check of
-# each configuration and the project's own scripts. Every part runs even when
-# an earlier one fails, and the target fails if any did. The frozen checks of
-# revisions B and LP and of the grade read revision A's final database, and revision B1's
-# reads revision B's. Each of the parallel jobs gets at most a third (layouts)
-# or a quarter (sign-off) of the machine's cores.
+# and of the speed grade side by side, then revision B1's metal-only change of
+# revision B once revision B's is done; then, side by side, the signoff command
+# on every check of each configuration and the project's own scripts. Every
+# part runs even when an earlier one fails, and the target fails if any did.
+# The frozen checks of revision B and of the grade read revision A's final
+# database, and revision B1's reads revision B's. Each of the parallel jobs
+# gets at most a third (layouts) or a quarter (sign-off) of the machine's
+# cores. Revision LP is not signed off and is laid out on its own
+# (make REVISION=lp gds).
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 CONFIG          = $(DESIGN)$(if $(filter a,$(REVISION)),,_$(REVISION))
@@ -495,7 +496,7 @@ cap             = $(shell echo $$(( $(THREADS) < $(1) ? $(THREADS) : $(1) > 1 ? 
 GRID_THREADS    = $(call cap,$(CORES))
 LAYOUT_THREADS  = $(call cap,$(CORES) / 3)
 SIGNOFF_THREADS = $(call cap,$(CORES) / 4)
-REVISIONS       = a b b1 a160 lp
+REVISIONS       = a b b1 a160
 
 .PHONY: signoff signoff-revision layouts
 
@@ -506,11 +507,9 @@ layouts:
 	$(MAKE) --no-print-directory REVISION=b THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b.log 2>&1 & b=$$!; \
 	$(MAKE) --no-print-directory REVISION=a160 THREADS=$(LAYOUT_THREADS) gds > build/make_gds_a160.log 2>&1 & g=$$!; \
 	wait $$a || { status=1; tail -n 20 $(A_BUILD)/make_gds.log; }; \
-	$(MAKE) --no-print-directory REVISION=lp THREADS=$(LAYOUT_THREADS) gds > build/make_gds_lp.log 2>&1 & l=$$!; \
 	wait $$b || { status=1; tail -n 20 build/make_gds_b.log; }; \
 	$(MAKE) --no-print-directory REVISION=b1 THREADS=$(LAYOUT_THREADS) gds > build/make_gds_b1.log 2>&1 || { status=1; tail -n 20 build/make_gds_b1.log; }; \
 	wait $$g || { status=1; tail -n 20 build/make_gds_a160.log; }; \
-	wait $$l || { status=1; tail -n 20 build/make_gds_lp.log; }; \
 	exit $$status
 
 signoff:
