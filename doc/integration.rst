@@ -412,9 +412,9 @@ early ones at the fast corner).
 
 Both resets are asynchronous in assertion and are synchronized inside the
 block, so the chip can drive them from any clock or from none. The core
-reset ``rst_n`` must be held low for at least three ``apb_pclk`` cycles, the
-shortest core reset that the interface description allows (section 7 of
-*Sifaka-RPE interface*). A shorter one may go unseen on the APB side.
+reset ``rst_n`` must be held low for at least four ``clk`` cycles and at least
+three ``apb_pclk`` cycles, as section 7 of *Sifaka-RPE interface* requires. A
+shorter one may go unseen on the APB side.
 
 6 Port timing
 =============

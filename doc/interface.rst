@@ -248,7 +248,11 @@ stays 1 until the word with ``tlast`` has been taken, and ``tdata`` and
 only exception. The DMA may hold ``m_axis_cand_tready`` low for any time. A
 list that waits does not hold up the pixel input. Regions of the next frames
 are then dropped, and frames that end meanwhile are counted as lost and
-produce one marker of kind lost each, sent after the waiting list.
+produce one marker of kind lost each, sent after the waiting list. Up to
+2^32 - 1 frames may end while one list waits, which is more than 30 s at
+140 MHz even with a frame in every clock cycle. Past that figure the number
+of lost markers sent is the number of lost frames modulo 2^32, and later lists
+still carry their own frame numbers.
 
 4 Interrupt
 ===========
@@ -259,7 +263,8 @@ taken since the core reset, and it reads in STATUS[23:16].
 ``lists_acked`` is the core's copy of LIST_ACK. The interrupt follows a
 change of either value at the next clock edge. It rises one edge after the
 handshake of a word with ``tlast``, and it falls one edge after the core has
-captured a LIST_ACK value equal to ``lists_done``.
+captured a LIST_ACK value equal to ``lists_done``. At most 255 lists may
+wait: with 256 waiting the two counts are equal and the interrupt is low.
 
 Software handles the interrupt by processing the lists that the DMA has
 received and writing their count since the core reset, modulo 256, to
@@ -280,7 +285,10 @@ with no response outstanding. Local registers complete in the first access
 cycle, with no wait state. STATUS, FRAME_COUNT, DROP_COUNT and LOST_COUNT are
 held in the core and are read through a handshake across the clocks, which
 takes four to six wait states at the specified clock frequencies, depending on
-their phase. A COMMIT that meets a settings transfer in flight is held with
+their phase. A read that starts while an acknowledge transfer is owed or in
+flight (XFER_STATUS[1] = 1) waits for it to end, so that it returns the flags
+that every earlier STATUS_CLEAR has reached, and then takes up to 12 wait
+states. A COMMIT that meets a settings transfer in flight is held with
 wait states until the transfer has ended.
 
 A local register is written at the end of the setup phase. ``apb_prdata`` is
@@ -597,9 +605,10 @@ from the next start of frame.
 
 Each reset input is synchronized to its own clock by four flops, both at
 assertion and at release, and must be held low for at least four cycles of
-that clock while the clock runs. Edges are counted from the first rising edge
-of the domain's clock after the reset input changes. The behaviour at the
-ports is given in the following table.
+that clock while the clock runs. ``rst_n`` must also be held low for at least
+three ``apb_pclk`` cycles, so that the APB side sees every core reset. Edges
+are counted from the first rising edge of the domain's clock after the reset
+input changes. The behaviour at the ports is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -621,21 +630,17 @@ ports is given in the following table.
        from edge 5. ``s_axis_pix_tready`` rises in the cycle after a settings
        set has arrived from the APB side, and then stays 1.
    * - ``apb_presetn`` falls
-     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from edge 3,
-       and the APB side is cleared right after edge 4. An access in progress
-       is abandoned without a response.
+     - An access can still be answered at edges 1 and 2, also after the
+       master has left it. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+       are 0 from edge 3, and an access not answered by then is abandoned
+       without a response. The APB side is cleared right after edge 4.
    * - ``apb_presetn`` rises
-     - The APB side leaves reset right after edge 4. An access that has
-       started by then is held with wait states and answered from edge 6 on.
+     - The APB side leaves reset right after edge 4. An access whose setup
+       phase is at edge 5 or earlier is held with wait states and answered
+       right after edge 6.
 
-A core reset is long enough to be seen on the APB side when ``rst_n`` is
-held low for at least three ``apb_pclk`` cycles, and the outcomes of section 8
-assume this. A shorter core reset may go unseen there. A status read in
-flight can then return 0 without error, and an acknowledge transfer owed at
-the reset can reach the core after it.
-
-A core reset clears everything that the core holds (specification,
-section 7). Frame numbers, ``lists_done`` and the status counters restart at
+A core reset clears everything that the core holds but the word of a status
+read in flight (specification, section 7). Frame numbers, ``lists_done`` and the status counters restart at
 0, and the first list is a single reset marker, which closes a list that the
 DMA had open. Software then counts lists from 0 again, the reset marker's
 list being the first, and the LIST_ACK register keeps its old value until it
@@ -694,12 +699,14 @@ register, channel or port, or states that their order is free.
    * - Status read while the core is in reset
      - PSLVERR in the first access cycle, ``apb_prdata`` 0.
    * - Core reset during a status read
-     - A read that has not completed when the APB side sees the reset ends
-       with PSLVERR at that time.
+     - The read returns the whole word that the core captured before the
+       reset, or ends with PSLVERR and ``apb_prdata`` 0. A read that has not
+       completed when the APB side sees the reset ends with PSLVERR at that
+       time.
    * - APB reset during a status read
-     - The read is abandoned and never completes. The core drops its side of
-       the handshake, and the first read after the reset returns its own
-       word.
+     - A read not answered at edges 1 and 2 is abandoned and never
+       completes. The core drops its side of the handshake, and the first
+       read after the reset returns its own word.
    * - APB reset during an acknowledge transfer
      - The transfer is abandoned. The core keeps its copy of LIST_ACK, which
        is the old or the new value depending on whether it had captured the

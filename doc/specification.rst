@@ -840,7 +840,8 @@ Each clock domain has its own reset input (``rst_n`` for ``clk``,
 so both the assertion and the release are synchronized and no asynchronous
 edge of the reset input reaches any other flop. The second stage is the
 synchronous reset of the domain's port flops, and the fourth stage is the
-asynchronous reset of every other flop. The port flops therefore clear one
+asynchronous reset of every other flop but the held status word and its valid
+flag (section 8.1). The port flops therefore clear one
 clock before the rest of the domain, and no port accepts a transfer while the
 logic behind it is in reset. The clock must run while a reset is held
 (interface document, section 7). In scan modes (``test_mode`` = 1) both outputs follow the
@@ -899,9 +900,13 @@ the rising edge of ``apb_pclk``. Every path between the clocks passes through
 ``rpe_cdc``. Each request, acknowledge and state signal that crosses goes
 through a two-flop synchronizer (``rpe_sync``) whose first stage feeds only
 the second. The data that crosses (settings, acknowledge value, status word)
-is held stable by a four-phase handshake while it is sampled. These crossing paths and the
-paths from the asynchronous reset inputs are bounded by a maximum delay of one
-core clock period.
+is held stable by a four-phase handshake while it is sampled. The status word
+and its valid flag take no core reset, because a core reset raises the status
+acknowledge and a word cleared under it could be sampled torn. The flag is set
+when the word is captured and cleared when the acknowledge falls, so an
+acknowledge raised by a reset before the capture ends the read with PSLVERR.
+These crossing paths and the paths from the asynchronous reset inputs are
+bounded by a maximum delay of one core clock period.
 
 The crossings are listed in the following table.
 
