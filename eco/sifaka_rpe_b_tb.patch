@@ -74,7 +74,7 @@
  
    // ==========================================================================
    // Frame jobs
-@@ -489,6 +506,7 @@
+@@ -499,6 +516,7 @@
  
    int          lists_done       = 0;
    int          list_position    = 0;
@@ -82,7 +82,7 @@
    realtime     done_change_time = 0.0;
  
    function automatic void expect_either(logic [64:0] word, logic [64:0] alternate, int frame);
-@@ -502,13 +520,20 @@
+@@ -512,13 +530,20 @@
    endfunction
  
    function automatic void expect_job(FrameJob job, int frame);
@@ -105,7 +105,7 @@
      end else if (job.marker_kind != 0) begin
        for (int list = 0; list < job.marker_lists; list++)
          if (job.alternate_kind != 0)
-@@ -705,6 +730,8 @@
+@@ -715,6 +740,8 @@
  
      descriptors++;
      last_progress = now;
@@ -114,7 +114,7 @@
      if (expect_queue.size() == 0) begin
        fail($sformatf("unexpected descriptor after %0d lists: %s", lists_done, describe({last, data})));
      end else begin
-@@ -1098,6 +1125,7 @@
+@@ -1108,6 +1135,7 @@
        int    count;
  
        directory = {CASE_ROOT, name, "/"};
@@ -122,7 +122,7 @@
        counts_memory[0] = '0;
        $readmemh({directory, "counts.hex"}, counts_memory);
        case_frames      = int'(counts_memory[0][63:40]);
-@@ -1450,14 +1478,30 @@
+@@ -1471,14 +1499,30 @@
    // Case runs
    // ==========================================================================
  
@@ -156,7 +156,7 @@
        "ranker": begin
          dma_mode = DMA_PERIODIC;
          dma_on   = 3;
-@@ -1476,9 +1520,11 @@
+@@ -1497,9 +1541,11 @@
        default: dma_mode = DMA_READY;
      endcase
  
@@ -169,7 +169,7 @@
      for (int frame = 0; frame < case_frames; frame++)
        enqueue(case_job(frame));
      fork
-@@ -1488,17 +1534,21 @@
+@@ -1509,19 +1555,23 @@
      Step::wait_source_idle();
      Step::drain_lists();
      if (straddle && straddled == 0)
@@ -184,9 +184,11 @@
        abort_behind_close_out(1'b0);
        abort_behind_close_out(1'b1);
      end
--    if (test_name == CHECKER_CASE)
-+    if (case_name == CHECKER_CASE)
+-    if (test_name == CHECKER_CASE) begin
++    if (case_name == CHECKER_CASE) begin
        line_after_checkerboard();
+       tlast_on_start();
+     end
 -    Step::final_acknowledge();
 -    end_run();
 +    if (case_name == EXHAUST_CASE)
@@ -196,7 +198,7 @@
    endtask
  
    // ==========================================================================
-@@ -1642,10 +1692,88 @@
+@@ -1723,10 +1773,88 @@
    endtask
  
    // ==========================================================================
@@ -286,7 +288,7 @@
    // case, writes FRAME_SIZE with the size of its own frame and commits again
    // while the first set is in flight. The frame then runs with the model's
    // list. Only the FRAME_SIZE write and at most one idle cycle come between
-@@ -1658,8 +1786,8 @@
+@@ -1739,8 +1867,8 @@
    localparam int COMMIT_WAIT_LIMIT = 12;
  
    task automatic commit_during_transfer();
@@ -297,7 +299,7 @@
      int          idle[4]   = '{0, 1, 0, 1};
      set_t        second;
      set_t        first;
-@@ -1669,7 +1797,7 @@
+@@ -1750,7 +1878,7 @@
      int          waits_min = APB_WAIT_LIMIT;
      int          waits_max = 0;
  
