@@ -122,7 +122,7 @@
        counts_memory[0] = '0;
        $readmemh({directory, "counts.hex"}, counts_memory);
        case_frames      = int'(counts_memory[0][63:40]);
-@@ -1471,14 +1499,30 @@
+@@ -1517,14 +1545,30 @@
    // Case runs
    // ==========================================================================
  
@@ -156,7 +156,7 @@
        "ranker": begin
          dma_mode = DMA_PERIODIC;
          dma_on   = 3;
-@@ -1497,9 +1541,11 @@
+@@ -1543,9 +1587,11 @@
        default: dma_mode = DMA_READY;
      endcase
  
@@ -169,7 +169,7 @@
      for (int frame = 0; frame < case_frames; frame++)
        enqueue(case_job(frame));
      fork
-@@ -1509,19 +1555,23 @@
+@@ -1555,19 +1601,23 @@
      Step::wait_source_idle();
      Step::drain_lists();
      if (straddle && straddled == 0)
@@ -198,7 +198,7 @@
    endtask
  
    // ==========================================================================
-@@ -1723,10 +1773,88 @@
+@@ -1769,10 +1819,88 @@
    endtask
  
    // ==========================================================================
@@ -288,7 +288,7 @@
    // case, writes FRAME_SIZE with the size of its own frame and commits again
    // while the first set is in flight. The frame then runs with the model's
    // list. Only the FRAME_SIZE write and at most one idle cycle come between
-@@ -1739,8 +1867,8 @@
+@@ -1785,8 +1913,8 @@
    localparam int COMMIT_WAIT_LIMIT = 12;
  
    task automatic commit_during_transfer();
@@ -299,7 +299,7 @@
      int          idle[4]   = '{0, 1, 0, 1};
      set_t        second;
      set_t        first;
-@@ -1750,7 +1878,7 @@
+@@ -1796,7 +1924,7 @@
      int          waits_min = APB_WAIT_LIMIT;
      int          waits_max = 0;
  
