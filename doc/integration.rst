@@ -394,6 +394,21 @@ early ones at the fast corner).
      - 0.562 ns
      - 0.753 ns
      - 0.198 ns
+   * - ``clk``, A (R36)
+     - 2.207 ns
+     - 0.746 ns
+     - 0.801 ns
+     - 0.265 ns
+   * - ``clk``, B (R36)
+     - 2.150 ns
+     - 0.755 ns
+     - 0.784 ns
+     - 0.289 ns
+   * - ``clk``, B1 (R36)
+     - 2.150 ns
+     - 0.754 ns
+     - 0.784 ns
+     - 0.288 ns
    * - ``apb_pclk``, A (R17)
      - 0.914 ns
      - 0.150 ns
@@ -409,6 +424,19 @@ early ones at the fast corner).
      - 0.120 ns
      - 0.339 ns
      - 0.051 ns
+   * - ``apb_pclk``, A (R36)
+     - 0.891 ns
+     - 0.120 ns
+     - 0.337 ns
+     - 0.049 ns
+   * - ``apb_pclk``, B and B1 (R36)
+     - 0.896 ns
+     - 0.109 ns
+     - 0.338 ns
+     - 0.049 ns
+
+R17's rows are release 1.1's layouts, and R36's rows are the layouts of the RTL
+mended for three defects at the ports after release 1.2.
 
 Both resets are asynchronous in assertion and are synchronized inside the
 block, so the chip can drive them from any clock or from none. The core

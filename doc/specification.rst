@@ -2255,6 +2255,11 @@ fanout trees are built of stronger buffers. The tile accumulator's tensor sums
 stay the grade's worst path. Their adders are mapped as chains of about 20
 NAND stages behind the operand select.
 
+On the mended RTL of run R36 the merger's sums became the worst class at
+-0.303 ns, mapped as a carry chain of about 40 gates, with the tile
+accumulator's sums at +0.180 ns and the list stage's 32-bit lost-count compare
+at -0.12 ns. The grade is not closed on the mended RTL.
+
 Mapping for delay against the period was tried in two layouts built with the
 grade's other settings unchanged. In run R30 the mapper was given the period
 as its delay target (``map -D 6250`` followed by sizing against the same

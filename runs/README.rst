@@ -31,6 +31,7 @@ corner. A dash means the stage was not reached.
    R29  3e579bc    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r16_release_1_2_bars.rst
    R32  f3a0452    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
+   R36  3f43542    GDS         31,805   +0.064       0.000      +0.053    0         0      637,792      r19_port_defects.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -52,6 +53,7 @@ corner. A dash means the stage was not reached.
    R29  3e579bc    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r16_release_1_2_bars.rst
    R32  f3a0452    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
+   R36  3f43542    GDS         33,052   +0.076       0.000      +0.051    0         0      646,318      r19_port_defects.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -66,6 +68,7 @@ corner. A dash means the stage was not reached.
    R29  3e579bc    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r16_release_1_2_bars.rst
    R32  f3a0452    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
+   R36  3f43542    GDS         33,032   +0.078       0.000      +0.052    --        0      646,318      r19_port_defects.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -89,6 +92,7 @@ corner. A dash means the stage was not reached.
    R31  e0ba7a1+   final       31,454   -0.614       -3.217     +0.056    0         --     645,828      r17_release_1_2_closure.rst
    R32  f3a0452    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
+   R36  3f43542    GDS         31,805   -0.303       -2.221     +0.052    0         0      657,956      r19_port_defects.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 A commit followed by + means that the run was made on the working tree after
@@ -133,6 +137,11 @@ configurations (same record). R30 and R31 built the grade with netlists mapped
 for delay at 6.25 ns in work folders of their own; their figures are the flow's own. Revision A's layout in R29 differs
 slightly from R27's and R28's from the same stage inputs, since the placer's mirroring
 step of the installed OpenROAD orders nets of equal wire length by memory address.
+
+R36 laid out the mended RTL of commit b543a1f in the working checkout of commit
+3f43542 at five threads a layout; its figures are the signoff command's, from runs at
+commit 3e68864 (record *R36: three port defects mended, layouts redone*). The grade's
+sign-off failed its slack and clocks checks.
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
