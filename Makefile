@@ -223,9 +223,23 @@ $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
 	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT)
 
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
-	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) $(OWN_ROUTE_FILES) \
+	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
-	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION $(OWN_ROUTE_SETTINGS))
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ANTENNA_CELL ROUTE_END_ITERATION)
+
+ifeq ($(REVISION),a160)
+$(BUILD)/grade_route.key: $(BUILD)/route_tree.odb FORCE
+	$(call key,$< $(BUILD)/route_tree.spef flow/open.tcl $(SDC_FILES) $(OWN_ROUTE_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ROUTE_END_ITERATION \
+	    $(OWN_ROUTE_SETTINGS))
+
+$(BUILD)/grade_size.key: $(BUILD)/route_balanced.odb FORCE
+	$(call key,$< $(BUILD)/route_balanced.spef flow/grade_size.tcl flow/open.tcl $(SDC_FILES) \
+	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
+	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ROUTE_END_ITERATION \
+	    $(OWN_SIZE_SETTINGS))
+endif
 
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 	$(call key,$< flow/finish.tcl flow/open.tcl $(SDC_FILES) \
@@ -318,12 +332,21 @@ $(BUILD)/grt.odb: $(BUILD)/grt.key
 
 ifeq ($(REVISION),a160)
 # The speed grade's clock tree is balanced once more on the routed wires'
-# extraction once the shared stage has routed the design
-$(BUILD)/route.odb: $(BUILD)/route.key
+# extraction once the shared stage has routed the design, and its clock gates
+# are skewed and its cells sized on that extraction. Both steps have keys of
+# their own, so that a change to either does not route the design again.
+$(BUILD)/route_tree.odb: $(BUILD)/route.key
 	$(call run,route,$(STAGE_OPENROAD) flow/route.tcl)
-	mv $(BUILD)/route.odb $(BUILD)/route_tree.odb
 	mv $(BUILD)/route.spef $(BUILD)/route_tree.spef
+	mv $(BUILD)/route.odb $(BUILD)/route_tree.odb
+
+$(BUILD)/route_balanced.odb: $(BUILD)/grade_route.key
 	$(call run,grade_route,$(STAGE_OPENROAD) flow/grade_route.tcl)
+	mv $(BUILD)/route.spef $(BUILD)/route_balanced.spef
+	mv $(BUILD)/route.odb $(BUILD)/route_balanced.odb
+
+$(BUILD)/route.odb: $(BUILD)/grade_size.key
+	$(call run,grade_size,$(STAGE_OPENROAD) flow/grade_size.tcl)
 else
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run,route,$(STAGE_OPENROAD) flow/route.tcl)

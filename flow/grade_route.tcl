@@ -9,11 +9,15 @@
 # works on the routed database with the route stage's extraction read for
 # each corner, in up to ROUTE_BALANCE_ROUNDS rounds:
 #
-#  1. The late arrival of each clk flop at the slow corner is measured, SRAMs
-#     and clock gates left out, as the own target check measures the spread.
+#  1. Clock buffers with an output slew over ROUTE_CLOCK_SLEW at the slow
+#     corner take the next size. The late arrival of each clk flop at the
+#     slow corner is measured, SRAMs and clock gates left out, as the own
+#     target check measures the spread, with the worst setup and hold slack
+#     of the paths that each flop launches and captures.
 #  2. A window of ROUTE_BALANCE_SPREAD ns is chosen: of those whose edits
-#     (3.) bring every group inside with the predicted mean arrival within
-#     ROUTE_BALANCE_INSERTION, the one with the fewest edits. A group is the
+#     (3.) bring every group inside, the one with the least predicted setup
+#     shortfall, then with the predicted mean arrival within
+#     ROUTE_BALANCE_INSERTION, then with the fewest edits. A group is the
 #     flops behind one clock gate, where one shift brings all of them inside;
 #     else the flops of one leaf net. Delaying early groups alone would raise
 #     the mean insertion over its target, so late groups are moved up too.
@@ -30,7 +34,10 @@
 #     predicted mean is over its goal, balance buffers whose flops stay
 #     inside the window are taken out too, latest first. A pin moves up only
 #     through buffers, never across a clock gate, and only onto a net with
-#     fewer than 8 loads.
+#     fewer than 8 loads. No edit may take a group's setup slack below
+#     ROUTE_BALANCE_SLACK (or its own, where lower) or its hold slack below
+#     zero, and a group with negative setup slack inside the window takes
+#     the edit that raises it most while it stays inside.
 #  4. The new buffers are legalized with every other cell locked, the wires of
 #     each changed net are removed, and the nets are routed again with the
 #     incremental global router and the detailed router. The routed database
@@ -49,6 +56,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set spread_goal   $::env(ROUTE_BALANCE_SPREAD)
+set slack_floor   $::env(ROUTE_BALANCE_SLACK)
+set hold_ratio    $::env(ROUTE_BALANCE_HOLD_RATIO)
 set buffer_delay  $::env(ROUTE_BALANCE_DELAY)
 set buffer_master [[ord::get_db] findMaster $::env(ROUTE_BALANCE_BUFFER)]
 set max_fanout    8
@@ -112,15 +121,64 @@ proc term_pin {term} {
 # (or none), as lists of {pin arrival}
 proc measure {} {
     set leaves [dict create]
+    set ::slack_of [dict create]
     foreach pin [all_registers -clock_pins -clock clk] {
-        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        set cell [get_cells -of_objects $pin]
+        set ref  [get_property $cell ref_name]
         if {[string match RM_IHPSG13_* $ref] || [string match sg13g2_*lgcp_* $ref]} {
             continue
         }
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         dict lappend leaves $net [late_arrival $pin]
+        set name [get_full_name $cell]
+        set slacks [list [pin_slack $name/D max] [pin_slack $name/Q max] [pin_slack $name/D min] [pin_slack $name/Q min]]
+        if {[dict exists $::slack_of $net]} {
+            set slacks [lmap a $slacks b [dict get $::slack_of $net] {expr {min($a, $b)}}]
+        }
+        dict set ::slack_of $net $slacks
     }
     return $leaves
+}
+
+# Worst setup (max) or hold (min) slack through a flop pin; an unconstrained
+# pin counts as a large slack
+proc pin_slack {name check} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 1e3
+    }
+    set value [get_property $pin slack_$check]
+    return [expr {[string is double -strict $value] && abs($value) < 1e3 ? $value : 1e3}]
+}
+
+# Slacks of a group of leaf nets, as {capture launch capture_hold launch_hold}
+proc group_slacks {nets} {
+    set slacks {1e3 1e3 1e3 1e3}
+    foreach net $nets {
+        if {[dict exists $::slack_of $net]} {
+            set slacks [lmap a $slacks b [dict get $::slack_of $net] {expr {min($a, $b)}}]
+        }
+    }
+    return $slacks
+}
+
+# Predicted worst setup slack of a group shifted by shift ns at the slow
+# corner, or an empty string where the shift would take the group's setup
+# slack below ROUTE_BALANCE_SLACK (or below its own, where that is lower) or
+# its hold slack below zero (or below its own). Hold moves by
+# ROUTE_BALANCE_HOLD_RATIO of the slow-corner shift.
+proc shifted_slack {slacks shift} {
+    lassign $slacks capture launch capture_hold launch_hold
+    set now  [expr {min($capture, $launch)}]
+    set new  [expr {min($capture + $shift, $launch - $shift)}]
+    set hold [expr {min($capture_hold - $::hold_ratio * $shift, $launch_hold + $::hold_ratio * $shift)}]
+    if {$new < min($now, $::slack_floor) - 1e-6} {
+        return ""
+    }
+    if {$hold < min($capture_hold, $launch_hold, 0.0) - 1e-6} {
+        return ""
+    }
+    return $new
 }
 
 proc gate_above {net} {
@@ -141,7 +199,8 @@ proc gate_above {net} {
     return NULL
 }
 
-# Window scores {missed over edits}: fewer leaf nets left outside first,
+# Window scores {missed short over edits}: fewer leaf nets left outside
+# first, then the least predicted setup shortfall summed over the groups,
 # then less of the predicted mean over its goal, then fewer edits
 proc compare_scores {a b} {
     foreach x $a y $b {
@@ -201,10 +260,19 @@ proc candidates {term} {
     return $list
 }
 
+# A net that takes no further load from a move up
+proc target_full {target} {
+    if {![dict exists $::load_cache $target]} {
+        dict set ::load_cache $target [load_count $target]
+    }
+    set planned [expr {[dict exists $::planned_loads $target] ? [dict get $::planned_loads $target] : 0}]
+    return [expr {[dict get $::load_cache $target] + $planned >= $::max_fanout}]
+}
+
 # The candidate that lands a group of late arrivals low..high nearest the
 # centre of the window, or an empty list where none improves on staying.
 # Candidates are cached for the round in ::candidate_cache.
-proc choose {term low high window_low window_high} {
+proc choose {term low high window_low window_high slacks} {
     if {![dict exists $::candidate_cache $term]} {
         dict set ::candidate_cache $term [candidates $term]
     }
@@ -214,14 +282,11 @@ proc choose {term low high window_low window_high} {
     set best_distance 1e9
     foreach candidate [dict get $::candidate_cache $term] {
         lassign $candidate kind shift target
-        if {$kind eq "up"} {
-            if {![dict exists $::load_cache $target]} {
-                dict set ::load_cache $target [load_count $target]
-            }
-            set planned [expr {[dict exists $::planned_loads $target] ? [dict get $::planned_loads $target] : 0}]
-            if {[dict get $::load_cache $target] + $planned >= $::max_fanout} {
-                continue
-            }
+        if {$kind eq "up" && [target_full $target]} {
+            continue
+        }
+        if {[shifted_slack $slacks $shift] eq ""} {
+            continue
         }
         set new_low  [expr {$low + $shift}]
         set new_high [expr {$high + $shift}]
@@ -236,43 +301,94 @@ proc choose {term low high window_low window_high} {
     return $best
 }
 
+# The candidate that raises a group's predicted setup slack most while it
+# stays inside the window, or an empty list where none gains
+# ROUTE_BALANCE_DELAY / 4 or more
+proc choose_skew {term low high window_low window_high slacks} {
+    if {![dict exists $::candidate_cache $term]} {
+        dict set ::candidate_cache $term [candidates $term]
+    }
+    lassign $slacks capture launch
+    set best {}
+    set best_slack [expr {min($capture, $launch) + $::buffer_delay / 4.0}]
+    foreach candidate [dict get $::candidate_cache $term] {
+        lassign $candidate kind shift target
+        if {$kind eq "up" && [target_full $target]} {
+            continue
+        }
+        if {$low + $shift < $window_low - 1e-6 || $high + $shift > $window_high + 1e-6} {
+            continue
+        }
+        set new [shifted_slack $slacks $shift]
+        if {$new ne "" && $new > $best_slack} {
+            set best $candidate
+            set best_slack $new
+        }
+    }
+    return $best
+}
+
 # The edits that bring the groups of ::groups into a window, each as
 # {term kind shift target flops}, with the count of leaf nets that no edit
 # brings inside
 proc plan_window {window_low window_high} {
     set edits {}
     set missed 0
+    set short 0.0
     set ::planned_loads [dict create]
     foreach group $::groups {
         lassign $group gate nets low high count
+        set slacks [group_slacks $nets]
         if {$low >= $window_low && $high <= $window_high} {
+            if {$gate ne "NULL"} {
+                set term [clock_input $gate]
+            } elseif {[llength $nets] == 1 && [[lindex $nets 0] getFirstOutput] ne "NULL" &&
+                      [is_buffer [[[lindex $nets 0] getFirstOutput] getInst]]} {
+                set term [clock_input [[[lindex $nets 0] getFirstOutput] getInst]]
+            } else {
+                set short [expr {$short + max(0.0, -min([lindex $slacks 0], [lindex $slacks 1]))}]
+                continue
+            }
+            set choice [choose_skew $term $low $high $window_low $window_high $slacks]
+            if {[llength $choice]} {
+                lappend edits [list $term {*}$choice $count]
+                plan_load $choice
+                set short [expr {$short + max(0.0, -[shifted_slack $slacks [lindex $choice 1]])}]
+            } else {
+                set short [expr {$short + max(0.0, -min([lindex $slacks 0], [lindex $slacks 1]))}]
+            }
             continue
         }
         if {$gate ne "NULL"} {
             set term [clock_input $gate]
-            set choice [choose $term $low $high $window_low $window_high]
+            set choice [choose $term $low $high $window_low $window_high $slacks]
             if {[llength $choice] && $low + [lindex $choice 1] >= $window_low &&
                 $high + [lindex $choice 1] <= $window_high} {
                 lappend edits [list $term {*}$choice $count]
                 plan_load $choice
+                set short [expr {$short + max(0.0, -[shifted_slack $slacks [lindex $choice 1]])}]
                 continue
             }
         }
         foreach net $nets {
             set values [dict get $::leaves $net]
+            set slacks [group_slacks [list $net]]
             lassign [bounds $values] leaf_low leaf_high
             if {$leaf_low >= $window_low && $leaf_high <= $window_high} {
+                set short [expr {$short + max(0.0, -min([lindex $slacks 0], [lindex $slacks 1]))}]
                 continue
             }
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
                 incr missed
+                set short [expr {$short + max(0.0, -min([lindex $slacks 0], [lindex $slacks 1]))}]
                 continue
             }
             set term [clock_input [$driver getInst]]
-            set choice [choose $term $leaf_low $leaf_high $window_low $window_high]
+            set choice [choose $term $leaf_low $leaf_high $window_low $window_high $slacks]
             if {![llength $choice]} {
                 incr missed
+                set short [expr {$short + max(0.0, -min([lindex $slacks 0], [lindex $slacks 1]))}]
                 continue
             }
             set shift [lindex $choice 1]
@@ -281,6 +397,7 @@ proc plan_window {window_low window_high} {
             }
             lappend edits [list $term {*}$choice [llength $values]]
             plan_load $choice
+            set short [expr {$short + max(0.0, -[shifted_slack $slacks $shift])}]
         }
     }
 
@@ -306,26 +423,27 @@ proc plan_window {window_low window_high} {
                 continue
             }
             lassign [bounds [dict get $::leaves $net]] leaf_low leaf_high
-            lappend removable [list $term $leaf_low $leaf_high [llength [dict get $::leaves $net]]]
+            lappend removable [list $term $leaf_low $leaf_high [llength [dict get $::leaves $net]] \
+                [group_slacks [list $net]]]
         }
     }
     foreach entry [lsort -real -decreasing -index 2 $removable] {
         if {$shifted / $::flop_count <= $::insertion_goal} {
             break
         }
-        lassign $entry term leaf_low leaf_high count
+        lassign $entry term leaf_low leaf_high count slacks
         if {![dict exists $::candidate_cache $term]} {
             dict set ::candidate_cache $term [candidates $term]
         }
         foreach candidate [dict get $::candidate_cache $term] {
             lassign $candidate kind shift target
-            if {$kind eq "remove" && $leaf_low + $shift >= $window_low} {
+            if {$kind eq "remove" && $leaf_low + $shift >= $window_low && [shifted_slack $slacks $shift] ne ""} {
                 lappend edits [list $term $kind $shift $target $count]
                 set shifted [expr {$shifted + $shift * $count}]
             }
         }
     }
-    return [list $edits $missed [expr {$shifted / $::flop_count}]]
+    return [list $edits $missed [expr {$shifted / $::flop_count}] $short]
 }
 
 # A planned move up adds one load to its target net
@@ -354,6 +472,7 @@ set removed_total 0
 set removed_chain 0
 set trunk_insts {}
 set trunk_total 0
+set resized_total 0
 for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
     global_route -start_incremental
 
@@ -391,6 +510,30 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
         }
     }
 
+    # Clock buffers whose output slew is over ROUTE_CLOCK_SLEW at the slow
+    # corner take the next size, ahead of the measure: the tree step's
+    # sg13g2_buf_2 balance buffers on eight spread loads came out at 0.25 ns
+    # there, over the sign-off limit of the typical corner.
+    foreach net [clock_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set size [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} \
+            [expr {[is_buffer $inst] ? [[$inst getMaster] getName] : "sg13g2_buf_16"}]]
+        if {$size eq ""} {
+            continue
+        }
+        set slew [get_property [get_pins [$inst getName]/X] slew_max]
+        if {$slew > $::env(ROUTE_CLOCK_SLEW)} {
+            say [format "  %-60s %s to %s, output slew %.3f ns" [$inst getName] [[$inst getMaster] getName] $size $slew]
+            replace_cell [$inst getName] $size
+            lappend trunk_insts $inst
+            incr resized_total
+        }
+    }
+
     set leaves [measure]
     set all {}
     dict for {net values} $leaves {
@@ -399,8 +542,8 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
     lassign [bounds $all] low high
     set spread [expr {$high - $low}]
     set mean   [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
-    say [format "Round %d: %d flops, clk late arrival %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" \
-        $round [llength $all] $low $high $spread $mean]
+    say [format "Round %d: %d flops, clk late arrival %.3f to %.3f ns, spread %.3f ns, mean %.3f ns, setup WNS %.3f ns" \
+        $round [llength $all] $low $high $spread $mean [expr {1e9 * [sta::worst_slack_scene slow max]}]]
     if {$spread <= $spread_goal && $mean <= $insertion_goal && ![llength $trunk_insts]} {
         global_route -end_incremental
         break
@@ -490,18 +633,18 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
         for {set window_low [expr {$scenario_low - 0.0001}]} {$window_low + $spread_goal <= $scenario_high + 0.005} \
             {set window_low [expr {$window_low + 0.005}]} {
             set window_high [expr {$window_low + $spread_goal}]
-            lassign [plan_window $window_low $window_high] edits missed predicted
+            lassign [plan_window $window_low $window_high] edits missed predicted short
             set edits [concat $first $edits]
             set over [expr {max(0.0, $predicted - $insertion_goal)}]
-            set score [list $missed $over [llength $edits]]
+            set score [list $missed [expr {round($short * 100) / 100.0}] $over [llength $edits]]
             if {![llength $best] || [lindex [lsort -command compare_scores [list $score [lindex $best 0]]] 0] eq $score} {
                 set best [list $score $window_low $window_high $edits $predicted]
             }
         }
     }
     lassign $best score window_low window_high edits predicted
-    say [format "  window %.3f to %.3f ns, %d edits, %d leaf nets left outside, predicted mean %.3f ns" \
-        $window_low $window_high [llength $edits] [lindex $score 0] $predicted]
+    say [format "  window %.3f to %.3f ns, %d edits, %d leaf nets left outside, predicted mean %.3f ns, predicted group setup shortfall %.3f ns" \
+        $window_low $window_high [llength $edits] [lindex $score 0] $predicted [lindex $score 1]]
     if {![llength $edits] && ![llength $trunk_insts]} {
         global_route -end_incremental
         break
@@ -517,8 +660,10 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
         lassign $edit term kind shift target flops
         set inst [$term getInst]
         set net  [$term getNet]
-        if {$kind eq "up" && [dict exists $replaced [$target getName]]} {
-            set target [dict get $replaced [$target getName]]
+        # A target net whose driver was taken out in this round is gone: its
+        # loads went to the net above, which is looked up by handle
+        while {$kind eq "up" && [dict exists $replaced $target]} {
+            set target [dict get $replaced $target]
         }
         if {$kind eq "up" && [load_count $target] >= $max_fanout} {
             say [format "  %-60s not moved: %s has %d loads" \
@@ -545,7 +690,9 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
             } else {
                 incr removed_chain
             }
-            dict set replaced [$output getName] $net
+            dict set replaced $output $net
+            dict unset touched [$output getName]
+            set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
         } else {
@@ -634,9 +781,10 @@ dict for {net values} [measure] {
     lappend final_values {*}$values
 }
 lassign [bounds $final_values] low high
-say [format "Final: %d flops, clk late arrival %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" \
+say [format "Final: %d flops, clk late arrival %.3f to %.3f ns, spread %.3f ns, mean %.3f ns, setup WNS %.3f ns" \
     [llength $final_values] $low $high [expr {$high - $low}] \
-    [expr {[tcl::mathop::+ {*}$final_values] / double([llength $final_values])}]]
+    [expr {[tcl::mathop::+ {*}$final_values] / double([llength $final_values])}] \
+    [expr {1e9 * [sta::worst_slack_scene slow max]}]]
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -660,6 +808,8 @@ puts $report [format "Edits         %6d (%d new %s, %d balance buffers and %d ch
     $edits_total $buffers_total $::env(ROUTE_BALANCE_BUFFER) $removed_total $removed_chain]
 puts $report [format "Trunk         %6d buffers up to level %d made %s" \
     $trunk_total $::env(ROUTE_TRUNK_DEPTH) $::env(ROUTE_TRUNK_BUFFER)]
+puts $report [format "Slew          %6d clock buffers resized for an output slew over %.3f ns" \
+    $resized_total $::env(ROUTE_CLOCK_SLEW)]
 puts $report [format "Spread goal   %6.3f ns" $spread_goal]
 puts $report [format "Mean goal     %6.3f ns" $insertion_goal]
 puts $report ""

@@ -63,12 +63,26 @@ export GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER BALANCE_PERC
 # ROUTE_BALANCE_ROUNDS rounds of incremental routing, with the predicted mean
 # arrival held within ROUTE_BALANCE_INSERTION where a window allows it. The
 # spread goal keeps 0.05 ns for the routed repair and the own check's
-# extraction against the 0.39 ns target.
+# extraction against the 0.39 ns target. The detailed router of a second
+# round stopped on a segmentation fault in its pin access step, twice at
+# the same point, so the grade balances in one round.
 ROUTE_BALANCE_SPREAD  := 0.34
 ROUTE_BALANCE_INSERTION := 2.00
 ROUTE_BALANCE_BUFFER  := sg13g2_buf_2
 ROUTE_BALANCE_DELAY   := 0.14
-ROUTE_BALANCE_ROUNDS  := 2
+ROUTE_BALANCE_ROUNDS  := 1
+
+# No balance edit may take a group's setup slack below ROUTE_BALANCE_SLACK
+# ns (or below its own, where that is lower) or its hold slack below zero,
+# with hold predicted to move by ROUTE_BALANCE_HOLD_RATIO of the slow-corner
+# shift. The mended RTL's merger sums, launched from leaves that the balance
+# had delayed, missed by 0.30 ns in run R36.
+ROUTE_BALANCE_SLACK      := 0.03
+ROUTE_BALANCE_HOLD_RATIO := 0.6
+
+# Clock buffers with an output slew over this at the slow corner take the
+# next size
+ROUTE_CLOCK_SLEW      := 0.20
 
 # Before the first round, the sg13g2_buf_8 of the top ROUTE_TRUNK_DEPTH + 1
 # levels of the tree may become ROUTE_TRUNK_BUFFER (-1: none). With four
@@ -79,7 +93,27 @@ ROUTE_TRUNK_DEPTH     := -1
 ROUTE_TRUNK_BUFFER    := sg13g2_buf_16
 OWN_ROUTE_FILES     := flow/grade_route.tcl
 OWN_ROUTE_SETTINGS  := ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY \
-                         ROUTE_BALANCE_ROUNDS ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER
+                         ROUTE_BALANCE_ROUNDS ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER ROUTE_BALANCE_SLACK \
+                         ROUTE_BALANCE_HOLD_RATIO ROUTE_CLOCK_SLEW
 
 export ROUTE_BALANCE_SPREAD ROUTE_BALANCE_INSERTION ROUTE_BALANCE_BUFFER ROUTE_BALANCE_DELAY ROUTE_BALANCE_ROUNDS \
-       ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER
+       ROUTE_TRUNK_DEPTH ROUTE_TRUNK_BUFFER ROUTE_BALANCE_SLACK ROUTE_BALANCE_HOLD_RATIO ROUTE_CLOCK_SLEW
+
+# Gate sizing on the routed extraction: in up to SIZE_PASSES passes over the
+# SIZE_PATHS worst endpoints with less than SIZE_MARGIN ns of setup slack,
+# each cell whose stage takes SIZE_MIN_DELAY ns or more tries the next drive
+# strength
+SIZE_PASSES          := 4
+SIZE_PATHS           := 300
+SIZE_MARGIN          := 0.05
+SIZE_MIN_DELAY       := 0.12
+
+# Ahead of the sizing, a clock gate whose flops capture with negative setup
+# slack gets up to SKEW_STEPS SKEW_BUFFERs (SKEW_DELAY ns each at the slow
+# corner) at its clock input, where its flops launch with room for them
+SKEW_BUFFER          := sg13g2_buf_2
+SKEW_DELAY           := 0.14
+SKEW_STEPS           := 2
+OWN_SIZE_SETTINGS    := SIZE_PASSES SIZE_PATHS SIZE_MARGIN SIZE_MIN_DELAY SKEW_BUFFER SKEW_DELAY SKEW_STEPS
+
+export SIZE_PASSES SIZE_PATHS SIZE_MARGIN SIZE_MIN_DELAY SKEW_BUFFER SKEW_DELAY SKEW_STEPS

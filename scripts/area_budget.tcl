@@ -5,11 +5,12 @@
 set placed_bound 61.5
 
 # Stage databases, oldest first
-set stages {pdn place_repaired place scan cts_tree cts grt route_tree route final}
+set stages {pdn place_repaired place scan cts_tree cts grt route_tree route_balanced route final}
 
-# Labels of the resizing rows. The speed grade adds a second step to the
-# place, cts and route stages, so there the first step writes the
-# *_repaired or *_tree database and the label of the second is set below.
+# Labels of the resizing rows. The speed grade adds steps to the place, cts
+# and route stages, so there the first step writes the *_repaired or *_tree
+# database, the route stage's balance writes route_balanced, and the labels
+# of the later steps are set below.
 set labels {
     place_repaired  "placement repair"
     place           "placement repair"
@@ -33,6 +34,7 @@ set classes {
     clock    "Clock tree"                       {{^clkbuf_} {^clkload\d+$} {^delaybuf_\d+_}
                                                  {^sram_clock_buffer\d+$} {^clk_port_buffer$}
                                                  {^clock_balance_\d+_\d+$} {^clock_route_balance_\d+_\d+$}
+                                                 {^clock_skew_\d+$}
                                                  {_out_buffer$} {_copy\d+$}}
     scan     "Scan port buffers"                {{^scan_(in|out)_buffer\d+$}}
     spare    "Spare cells"                      {{^spare_\d+_}}
@@ -57,6 +59,10 @@ if {"cts_tree" in $present} {
 }
 if {"route_tree" in $present} {
     dict set labels route "routed clock balance"
+}
+if {"route_balanced" in $present} {
+    dict set labels route_balanced "routed clock balance"
+    dict set labels route "skew and sizing"
 }
 
 proc square_microns {area} {
