@@ -388,8 +388,8 @@ following table, with the test or run that covers each.
      - minor
      - The SRAM clock advance contradicts the rule that SRAM clocks are
        balanced with the flops.
-     - Fixed. The advance is named as the grade's one exception (specification,
-       section 13.4).
+     - Fixed. The advance is named as an exception to the balanced tree
+       (specification, section 13.4).
      - Specification, section 13.4
    * - SG-6
      - minor

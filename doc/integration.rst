@@ -552,7 +552,7 @@ name ``sifaka_rpe``. Its Liberty models are written one corner at a time as
 section 2 describes, from the grade's constraints with ``clk`` at 6.25 ns,
 and its constraint files are the grade's. Both sets carry the same macro
 name, so a chip must take every view from the same set. The grade's views
-were built and compared with the block in runs R21, R27, R29 and R32.
+were built and compared with the block in runs R21, R27, R29, R32 and R37.
 
 Three differences from revision A inside the block matter to the chip, and
 they are listed in the following table.
@@ -565,9 +565,15 @@ they are listed in the following table.
      - Speed grade
    * - SRAM clocks
      - Every SRAM is clocked ahead of its own capture flops, by 0.277 to
-       0.489 ns at the slow corner and 0.116 to 0.178 ns at the fast corner
-       in runs R20 and R27. This is the one exception to the balance of the SRAM
-       clocks with the flops, and it lies wholly inside the block.
+       0.524 ns at the slow corner and 0.100 to 0.190 ns at the fast corner
+       in run R37. This is an exception to the balance of the SRAM clocks
+       with the flops, and it lies wholly inside the block.
+   * - Clock gates
+     - Five clock gates (the merger's sum gate and the gates of rank entries
+       4, 5, 11 and 15) take one or two ``sg13g2_buf_2`` at their clock
+       input in run R37, so that their flops capture up to about 0.28 ns
+       later than the tree builder placed them. This skew lies wholly inside
+       the block and is timed by the sign-off.
    * - Reset and ``scan_en`` trees
      - The two synchronized resets and ``scan_en`` are driven through
        planned buffer trees of at most 8 loads a buffer. The ``scan_en``
@@ -587,27 +593,31 @@ beside revision A's and the grade's targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Figure
      - Revision A, R17
      - Speed grade, target
      - Speed grade, R27 and R29
+     - Speed grade, R37
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
      - 1.948 ns
+     - 2.081 ns
    * - Spread
      - 0.397 ns
      - At most 0.39 ns
      - 0.348 ns
+     - 0.776 ns
 
-Both meet their targets (specification, section 13.7). The grade's tree is
-balanced once more after routing: a delay buffer of the register tree is
-taken out and some clock gates hang one or two levels higher than the tree
-builder put them. At the fast corner the early arrivals have a mean of 0.746 ns and a spread of 0.147 ns (R27). The chip's clock tree
-should balance the grade's ``clk`` pin against the insertion delay in the
-grade's own timing models.
+Release 1.2's layouts (R27 and R29) met both targets. The layout of the
+mended RTL (R37) misses both (specification, section 13.7): its tree is
+balanced once more after routing in one round, with no edit allowed to cost
+setup or hold, and the skew at the five gates above makes their flops the
+latest. At the fast corner the early arrivals have a mean of 0.791 ns and a
+spread of 0.302 ns (R37). The chip's clock tree should balance the grade's
+``clk`` pin against the insertion delay in the grade's own timing models.
 
 10 What was run
 ===============
@@ -630,6 +640,12 @@ revision A's netlist, and in trials R30 and R31 with netlists mapped for
 delay, which were not used (specification, section 13.8). It was signed off
 in runs R21 and R27 to R29 and in run R32, which gave the four configurations
 SIGNOFF PASS with the release bars.
+
+The RTL was mended after release 1.2. On the mended RTL, revisions A, B and
+B1 were signed off in run R36 and the speed grade in run R37, each with the
+signoff command's SIGNOFF PASS and the own scripts above, without the release
+bars and not from a clean checkout. The grade's own clock spread, insertion
+and placed utilization targets are missed in R37.
 
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the

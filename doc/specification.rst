@@ -1553,7 +1553,7 @@ constraints, fails setup by 0.708 ns, worst at
 ``u_cand_out.m_axis_cand_tdata[47]`` (section 13.8).
 
 The layout is built in the steps of the following list, in flow order. Steps 4,
-6 and 8 are the grade's own, and the others run the stage scripts that
+6, 8 and 9 are the grade's own, and the others run the stage scripts that
 revisions A and B use, with the grade's constraints and settings.
 
 1. Synthesis, as for revision A, with ``sg13g2_buf_1`` barred from the
@@ -1572,8 +1572,26 @@ revisions A and B use, with the grade's constraints and settings.
    (section 13.3), repairs setup without new buffers and repairs hold.
 7. Routing.
 8. The route step. It balances the ``clk`` flops once more on the routed
-   wires' extraction, in two rounds of incremental routing (section 13.7).
-9. Routed repair and GDS.
+   wires' extraction, in one round of incremental routing (section 13.7).
+9. The skew and sizing step, on the route step's extraction. A clock gate
+   whose flops capture with negative setup slack, and launch with at least
+   0.28 ns more, gets up to two ``sg13g2_buf_2`` (about 0.14 ns each) at its
+   clock input, each kept only where the timer sees the total negative
+   setup slack fall with no loss of worst setup slack and no hold slack
+   taken below zero. Then each cell of a path with less than 0.05 ns of
+   setup slack whose stage takes 0.12 ns or more tries the next drive
+   strength of its own cell, and keeps it only where the timer sees the
+   path's endpoint gain at least 2 ps with no loss of worst setup slack,
+   total negative slack or hold slack. The new and resized cells are
+   legalized around locked cells and their nets routed again.
+10. Routed repair and GDS.
+
+The routed repair of step 10 re-estimates the nets of a cell that it
+resizes without their wires, so on the grade it counted gains that the
+extraction did not give back (-0.317 to -0.303 ns in run R36, where the
+repair expected -0.161 ns). Step 9 reads the extraction of every wire, since
+a cell of the next drive strength leaves the wires as they are; only the
+short nets of its new clock buffers are without wires until they are routed.
 
 Setup repair in the clock tree stage can string long chains of single-load
 buffers on one side path and then fail on it (38 buffers of 0.11 ns each on
@@ -1931,10 +1949,12 @@ flop and wire, and the worst enable path of run R32 (LB1, at 0.489 ns) would
 keep about 3.7 ns. At the top of the fast window the read data keeps 1.49 ns
 of hold.
 
-This offset is the grade's one exception to section 9, which places the SRAM
-clock pins on the register tree balanced with the flops, and to the balance
-that section 10.5 asks for. Every other rule of sections 8 and 9 holds for the
-grade.
+This offset is an exception to section 9, which places the SRAM clock pins
+on the register tree balanced with the flops, and to the balance that
+section 10.5 asks for. The grade's other exception to section 9 is the skew
+that its skew and sizing step (section 13, step 9) gives the clock gates of
+a few groups of flops that capture late paths. Every other rule of sections
+8 and 9 holds for the grade.
 
 13.5 Reset and scan-enable trees
 --------------------------------
@@ -2119,6 +2139,12 @@ counted as timing repair, although placement repair and hold repair can
 resize cells too, because nearly all of it happens in the repair at global
 routing (494 um^2), where setup repair resized 191 cells up.
 
+The grade of the mended RTL misses the bound. In run R37 its placed cells
+take 658,994 um^2 (62.24 %), 7,870 um^2 over it. The mended RTL adds
+4,049 um^2 of synthesized logic, and hold repair takes 28,530 um^2, 4,152 um^2
+more than in run R32. The layouts of runs R36 (62.1 %) and R37 (62.2 %)
+routed with no violation.
+
 The grade's placed utilization of 61.29 % lies inside the bound with
 0.21 points to spare, so no higher bound was needed.
 
@@ -2152,22 +2178,41 @@ wires.
    and its flops (175 nets in runs R20 to R32). Leaf nets that clock an SRAM, an SRAM
    capture flop or a cell other than a scan flop or a dummy load are left
    alone.
-4. Once the layout is routed, the route step measures each ``clk`` flop's
-   late arrival at the slow corner on the extraction and chooses a window of
+4. Once the layout is routed, the route step first gives every clock buffer
+   whose output slew is over 0.20 ns at the slow corner the next size: the
+   ``sg13g2_buf_2`` of item 3 on eight spread loads reached 0.25 ns there
+   in run R36, and 151.76 ps at the typical corner, over the sign-off limit
+   of 150 ps. It then measures each ``clk`` flop's late arrival at the slow
+   corner on the extraction, with the worst setup and hold slack of the
+   paths that each flop launches and captures, and chooses a window of
    0.34 ns. A group is the flops behind one clock gate, or those of one leaf
    net. Each group outside the window is moved by one edit: its gate's or
    leaf buffer's input pin moves one or two buffer levels up the tree, never
    across a clock gate and onto no net with 8 loads, or gets a
    ``sg13g2_buf_2`` of its own (+0.14 ns), or a balance buffer of item 3 is
-   taken out. Each window is also tried with one chain buffer of the tree
-   taken out, a buffer alone on its input net with 100 flops or more below
-   it, and of the windows that bring every group inside with a predicted
-   mean arrival of at most 2.00 ns the one with the fewest edits is taken.
-   The tree builder holds the register tree's 1,383 free flops behind a chain
-   of four delay buffers, which made them the late ones: taking one out moves
-   them 0.13 ns earlier. New buffers are legalized around locked cells, the
-   changed nets are routed again and extracted, and a second round corrects
-   what the first one's predictions missed.
+   taken out. No edit may take a group's setup slack below 0.03 ns (or
+   below its own, where that is lower) or its hold slack below zero, with
+   hold taken to move by 0.6 of the shift at the slow corner, so a group
+   that no edit can move within these bounds stays outside. A group inside
+   the window whose setup slack is negative takes the edit that raises it
+   most while it stays inside. Each window is also tried with one chain
+   buffer of the tree taken out, a buffer alone on its input net with 100
+   flops or more below it. Of the windows, the one that leaves the fewest
+   groups outside is taken, then the one with the least predicted setup
+   shortfall summed over the groups, then the one whose predicted mean
+   arrival is least over 2.00 ns, then the one with the fewest edits. The
+   tree builder holds the register tree's 1,383 free flops behind a chain of
+   four delay buffers, which made them the late ones: taking one out moves
+   them 0.13 ns earlier. New and resized buffers are legalized around locked
+   cells, and the changed nets are routed again and extracted. The step
+   makes one round, because the detailed router of a second round stopped
+   on a segmentation fault in its pin access step, three times at the same
+   point.
+
+In run R36 the route step had no setup bound and made two rounds. It moved
+the merger's gated sum flops about 0.4 ns earlier and delayed the region table's
+capture flops, which launch the sums, by about 0.3 ns, so the merger's sums failed
+by 0.303 ns after the routed repair.
 
 The balance of item 3 works on the placement estimate, which in run R20 read
 the spread at 0.74 ns where the extraction reads 0.53 ns, so item 4 works on
@@ -2177,77 +2222,100 @@ spread (0.353 ns) and raised the mean insertion to 2.025 ns, and a stronger
 trunk (run R24) came out later once routed.
 
 The targets are compared with revision A's figures of run R17 and the grade's
-of run R32 in the following table.
+of runs R32 (release 1.2) and R37 (the mended RTL) in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 20 32
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Revision A, R17
      - Speed grade, target
      - Speed grade, R32
+     - Speed grade, R37
    * - Spread over the ``clk`` flops
      - 0.397 ns
      - At most 0.39 ns
      - 0.348 ns
+     - 0.776 ns
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
      - 1.948 ns
+     - 2.081 ns
 
-Both targets are met, and the SRAM offsets of section 13.4 stay inside their
-windows, since the SRAM clocks hang below the same chain as their capture
-flops. Run R32 ends with a flop-to-flop setup slack of +0.024 ns at the slow
-corner and a hold slack of +0.088 ns at the fast corner, as the signoff
-command reads them.
+Run R32 met both targets with a flop-to-flop setup slack of +0.024 ns at the
+slow corner and a hold slack of +0.088 ns at the fast corner, as the signoff
+command reads them. Run R37 misses both. Its balance leaves 20 leaf nets
+outside the window, among them the merger's and the tile classifier's gated
+groups, which no edit within the setup and hold bounds can move, and the
+skew of step 9 of section 13 makes the merger's sum flops and four rank
+entries the latest (2.537 ns). It ends with a setup slack of +0.055 ns and a
+hold slack of +0.050 ns. In both runs the SRAM offsets of section 13.4 stay
+inside their windows, since the SRAM clocks hang below the same chain as
+their capture flops.
 
 13.8 Path classes and synthesis for delay
 -----------------------------------------
 
 The worst setup slack of each class of path is given in the following table
 for revision A's final layout of run R29 timed with the grade's constraints
-and for the grade's final layout of run R32. Both are read by
+and for the grade's final layouts of runs R32 and R37. All are read by
 ``make REVISION=a160 path-classes`` at the slow corner on the flow's
 extraction, with ``scan_en`` and ``test_mode`` left free as in the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Class
      - Revision A at 6.25 ns
      - Speed grade, run R32
+     - Speed grade, run R37
    * - Tile accumulator sums (``acc_sxx``, ``acc_syy``, ``acc_sxy``)
      - -0.442 ns
      - +0.024 ns
+     - +0.168 ns
    * - Merger sums (``merged_sum``)
      - -0.296 ns
      - +0.161 ns
+     - +0.097 ns
+   * - List stage's lost-count compare (``frame_count`` to ``entry_valid``)
+     - --
+     - --
+     - +0.055 ns
    * - Merger row-end close (``sweep_close1``)
      - -0.620 ns
+     - +0.652 ns
      - +0.652 ns
    * - Ranker output multiplexer (``read_pointer`` to ``m_axis_cand_tdata``)
      - -0.708 ns
      - +1.114 ns
+     - +0.901 ns
    * - SRAM read data
      - +0.122 ns
      - +0.459 ns
+     - +0.486 ns
    * - SRAM enables
      - +3.549 ns
      - +3.752 ns
+     - +3.132 ns
    * - Core reset recovery
      - +0.870 ns
      - +2.474 ns
+     - +2.618 ns
    * - ``scan_en`` and ``test_mode`` against 6.25 ns
      - +0.178 ns
      - +3.928 ns
+     - +3.913 ns
    * - Input ports
      - -0.153 ns
      - +0.411 ns
+     - +0.571 ns
    * - Output ports
      - +0.117 ns
      - +0.612 ns
+     - +0.886 ns
 
 The ranker's output multiplexer and the row-end close are closed by the
 placement and routed repair once ``sg13g2_buf_1`` is barred, so that their
@@ -2255,10 +2323,14 @@ fanout trees are built of stronger buffers. The tile accumulator's tensor sums
 stay the grade's worst path. Their adders are mapped as chains of about 20
 NAND stages behind the operand select.
 
-On the mended RTL of run R36 the merger's sums became the worst class at
--0.303 ns, mapped as a carry chain of about 40 gates, with the tile
-accumulator's sums at +0.180 ns and the list stage's 32-bit lost-count compare
-at -0.12 ns. The grade is not closed on the mended RTL.
+On the mended RTL the merger's sums are mapped as a carry chain of about 40
+gates, and the list stage compares two 32-bit frame counts. In run R36 the
+route step's balance, which had no setup bound then, made the sums the worst
+class at -0.303 ns, with the compare at -0.12 ns. Run R37 closes both with
+the bounded balance and the skew and sizing step of section 13 (steps 8 and
+9): the merger's sum gate and four rank entries' gates take a skew buffer or
+two, 86 cells of the failing paths take the next drive strength, and the
+compare is the grade's worst path at +0.055 ns.
 
 Mapping for delay against the period was tried in two layouts built with the
 grade's other settings unchanged. In run R30 the mapper was given the period

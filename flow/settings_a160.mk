@@ -64,8 +64,8 @@ export GATE_BUFFER GATE_SLEW_LIMIT CLOCK_PORT_BUFFER BALANCE_BUFFER BALANCE_PERC
 # arrival held within ROUTE_BALANCE_INSERTION where a window allows it. The
 # spread goal keeps 0.05 ns for the routed repair and the own check's
 # extraction against the 0.39 ns target. The detailed router of a second
-# round stopped on a segmentation fault in its pin access step, twice at
-# the same point, so the grade balances in one round.
+# round stopped on a segmentation fault in its pin access step, three times
+# at the same point, so the grade balances in one round.
 ROUTE_BALANCE_SPREAD  := 0.34
 ROUTE_BALANCE_INSERTION := 2.00
 ROUTE_BALANCE_BUFFER  := sg13g2_buf_2

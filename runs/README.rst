@@ -93,6 +93,7 @@ corner. A dash means the stage was not reached.
    R32  f3a0452    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
    R36  3f43542    GDS         31,805   -0.303       -2.221     +0.052    0         0      657,956      r19_port_defects.rst
+   R37  47570b3    GDS         31,805   +0.055       0.000      +0.050    0         0      658,994      r20_grade_closure.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 A commit followed by + means that the run was made on the working tree after
@@ -141,7 +142,11 @@ step of the installed OpenROAD orders nets of equal wire length by memory addres
 R36 laid out the mended RTL of commit b543a1f in the working checkout of commit
 3f43542 at five threads a layout; its figures are the signoff command's, from runs at
 commit 3e68864 (record *R36: three port defects mended, layouts redone*). The grade's
-sign-off failed its slack and clocks checks.
+sign-off failed its slack and clocks checks. R37 ran the grade's routed balance, its
+new skew and sizing step and the finish stage again on R36's routed database, at
+commit 47570b3, first at twelve threads and then at five with the same databases; its
+figures are the signoff command's, which gave it SIGNOFF PASS (record *R37: the speed
+grade closed on the mended RTL*).
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
@@ -151,5 +156,5 @@ with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis row
 the placed standard-cell area without them (placement rows).
 
 R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
-spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32 and R33 is the signoff command's, on its own extraction. Their DRC
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32, R33, R36 and R37 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.

@@ -16,19 +16,19 @@ sifaka_rpe,timed_endpoints,31852
 sifaka_rpe,wire_length_um,1.72981e+06
 sifaka_rpe_a160,bench_list_latency_cycles,45
 sifaka_rpe_a160,bench_pixels_per_kcycle,2000
-sifaka_rpe_a160,cell_area_um2,648913
+sifaka_rpe_a160,cell_area_um2,658994
 sifaka_rpe_a160,core_area_um2,1.5372e+06
 sifaka_rpe_a160,die_area_um2,1.6064e+06
-sifaka_rpe_a160,excepted_endpoints,10806
+sifaka_rpe_a160,excepted_endpoints,10804
 sifaka_rpe_a160,exceptions,10
-sifaka_rpe_a160,hold_slack_ns,0.087914
+sifaka_rpe_a160,hold_slack_ns,0.050204
 sifaka_rpe_a160,max_delays_ns,6.25
 sifaka_rpe_a160,period_ns,6.25
-sifaka_rpe_a160,power_mw,38.8816
-sifaka_rpe_a160,setup_slack_ns,0.024425
-sifaka_rpe_a160,synth_cells,31508
-sifaka_rpe_a160,timed_endpoints,31724
-sifaka_rpe_a160,wire_length_um,1.75447e+06
+sifaka_rpe_a160,power_mw,39.2969
+sifaka_rpe_a160,setup_slack_ns,0.055182
+sifaka_rpe_a160,synth_cells,31805
+sifaka_rpe_a160,timed_endpoints,31850
+sifaka_rpe_a160,wire_length_um,1.78333e+06
 sifaka_rpe_b,bench_list_latency_cycles,45
 sifaka_rpe_b,bench_pixels_per_kcycle,2000
 sifaka_rpe_b,cell_area_um2,646318
