@@ -643,9 +643,11 @@ SIGNOFF PASS with the release bars.
 
 The RTL was mended after release 1.2. On the mended RTL, revisions A, B and
 B1 were signed off in run R36 and the speed grade in run R37, each with the
-signoff command's SIGNOFF PASS and the own scripts above, without the release
-bars and not from a clean checkout. The grade's own clock spread, insertion
-and placed utilization targets are missed in R37.
+signoff command's SIGNOFF PASS and the own scripts above, not from a clean
+checkout. The grade's own clock spread, insertion and placed utilization
+targets are missed in R37. Under the release bars (run R38, on the same
+layouts) revisions A, B and B1 pass, and the grade fails, since four of its
+planted faults are caught only by the own checks that fail on it.
 
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the

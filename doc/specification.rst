@@ -1587,11 +1587,11 @@ revisions A and B use, with the grade's constraints and settings.
 10. Routed repair and GDS.
 
 The routed repair of step 10 re-estimates the nets of a cell that it
-resizes without their wires, so on the grade it counted gains that the
-extraction did not give back (-0.317 to -0.303 ns in run R36, where the
-repair expected -0.161 ns). Step 9 reads the extraction of every wire, since
-a cell of the next drive strength leaves the wires as they are; only the
-short nets of its new clock buffers are without wires until they are routed.
+resizes without their wires, so on the grade it counts gains that the
+extraction does not give back. Step 9 reads the extraction of every wire,
+since a cell of the next drive strength leaves the wires as they are; only
+the short nets of its new clock buffers are without wires until they are
+routed.
 
 Setup repair in the clock tree stage can string long chains of single-load
 buffers on one side path and then fail on it (38 buffers of 0.11 ns each on
@@ -2179,10 +2179,9 @@ wires.
    capture flop or a cell other than a scan flop or a dummy load are left
    alone.
 4. Once the layout is routed, the route step first gives every clock buffer
-   whose output slew is over 0.20 ns at the slow corner the next size: the
-   ``sg13g2_buf_2`` of item 3 on eight spread loads reached 0.25 ns there
-   in run R36, and 151.76 ps at the typical corner, over the sign-off limit
-   of 150 ps. It then measures each ``clk`` flop's late arrival at the slow
+   whose output slew is over 0.20 ns at the slow corner the next size, since
+   a ``sg13g2_buf_2`` of item 3 on eight spread loads can pass the sign-off
+   limit of 150 ps at the typical corner. It then measures each ``clk`` flop's late arrival at the slow
    corner on the extraction, with the worst setup and hold slack of the
    paths that each flop launches and captures, and chooses a window of
    0.34 ns. A group is the flops behind one clock gate, or those of one leaf
@@ -2208,11 +2207,6 @@ wires.
    makes one round, because the detailed router of a second round stopped
    on a segmentation fault in its pin access step, three times at the same
    point.
-
-In run R36 the route step had no setup bound and made two rounds. It moved
-the merger's gated sum flops about 0.4 ns earlier and delayed the region table's
-capture flops, which launch the sums, by about 0.3 ns, so the merger's sums failed
-by 0.303 ns after the routed repair.
 
 The balance of item 3 works on the placement estimate, which in run R20 read
 the spread at 0.74 ns where the extraction reads 0.53 ns, so item 4 works on
@@ -2324,13 +2318,11 @@ stay the grade's worst path. Their adders are mapped as chains of about 20
 NAND stages behind the operand select.
 
 On the mended RTL the merger's sums are mapped as a carry chain of about 40
-gates, and the list stage compares two 32-bit frame counts. In run R36 the
-route step's balance, which had no setup bound then, made the sums the worst
-class at -0.303 ns, with the compare at -0.12 ns. Run R37 closes both with
-the bounded balance and the skew and sizing step of section 13 (steps 8 and
-9): the merger's sum gate and four rank entries' gates take a skew buffer or
-two, 86 cells of the failing paths take the next drive strength, and the
-compare is the grade's worst path at +0.055 ns.
+gates, and the list stage compares two 32-bit frame counts. The bounded
+balance and the skew and sizing step of section 13 (steps 8 and 9) close
+both: in run R37 the merger's sum gate and four rank entries' gates take a
+skew buffer or two, 86 cells of the failing paths take the next drive
+strength, and the compare is the grade's worst path at +0.055 ns.
 
 Mapping for delay against the period was tried in two layouts built with the
 grade's other settings unchanged. In run R30 the mapper was given the period

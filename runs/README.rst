@@ -146,7 +146,9 @@ sign-off failed its slack and clocks checks. R37 ran the grade's routed balance,
 new skew and sizing step and the finish stage again on R36's routed database, at
 commit 47570b3, first at twelve threads and then at five with the same databases; its
 figures are the signoff command's, which gave it SIGNOFF PASS (record *R37: the speed
-grade closed on the mended RTL*).
+grade closed on the mended RTL*). R38 ran the signoff command with the release bars on
+R36's layouts of A, B and B1 and R37's grade at commit 0ea506a; it is a sign-off run
+with no layout and no row, and the same record gives its results.
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.

@@ -180,11 +180,35 @@ steps were then run again at five threads, the count that ``make layouts``
 gives a layout on this machine, from R36's routed database: the balanced and
 sized databases came out byte for byte the same.
 
+R38: the release bars
+=====================
+
+The signoff command then ran with ``--release`` on R36's layouts of
+revisions A, B and B1 and on R37's grade, at commit 0ea506a in the working
+checkout, three threads a configuration, each with the own scripts
+(``make SIGNOFF_FLAGS=--release signoff-revision``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sifaka_rpe: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sifaka_rpe_b: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS sifaka_rpe_b1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL sifaka_rpe_a160 (not signed off): 31 passed; failed: faults; not applicable: rebuilt, levels
+   ERROR faults       3 of 7 items passed, 257 s
+           error freeze_outline_from_the_layout: the command fails without the fault: make[1]: *** [Makefile:475: check-targets] Error 1
+           error floorplan_broken: the command fails without the fault: make[1]: *** [Makefile:466: check-floorplan] Error 1
+
+Revisions A, B and B1 pass the release bars, their five planted faults each
+caught and their figures equal to runs/signoff.csv. Four of the grade's
+seven faults are caught by the own target check or the floorplan check,
+which fail on the grade's clean layout (spread, insertion and utilization),
+so the signoff command cannot see them caught, and the grade fails the
+release bars. Its other checks, record included, pass.
+
 Not run
 =======
 
-No layout was built from a clean checkout and no ``--release`` run was made,
-so the faults were not planted on the mended RTL. The grade's spread,
-insertion and utilization targets stay open. A second balance round was not
+No layout was built from a clean checkout. The grade's spread, insertion
+and utilization targets stay open, and with them its release bars. A second balance round was not
 run, since it crashed, and the spread that skew at the gates costs was not
 traded against the setup that it buys.
