@@ -288,8 +288,15 @@ takes four to six wait states at the specified clock frequencies, depending on
 their phase. A read that starts while an acknowledge transfer is owed or in
 flight (XFER_STATUS[1] = 1) waits for it to end, so that it returns the flags
 that every earlier STATUS_CLEAR has reached, and then takes up to 12 wait
-states. A COMMIT that meets a settings transfer in flight is held with
-wait states until the transfer has ended.
+states, or up to 18 when a second acknowledge write is made while the first
+transfer is in flight. Each half of a handshake, from a change of the
+request to the acknowledge seen on the APB side, takes two or three
+``apb_pclk`` edges by the phase of the clocks. A read behind one transfer
+therefore takes 8 to 11 wait states and a read behind one transfer in flight
+and one owed 12 to 17, and each bound keeps one edge of margin, as the figure
+of six does. Any later write joins the owed transfer. A COMMIT that meets a
+settings transfer in flight is held with wait states until the transfer has
+ended.
 
 A local register is written at the end of the setup phase. ``apb_prdata`` is
 0 except in the cycle in which a read completes without error, and
