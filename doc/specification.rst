@@ -690,7 +690,10 @@ word of a list has ``tlast``.
   ``frame_done`` or ``frame_aborted`` that arrives in SEND makes its frame
   lost. The frame is counted, and its list is a single lost marker.
 * Lost markers are sent after the pending list, one list each, in frame
-  order, with consecutive frame numbers.
+  order, with consecutive frame numbers. The markers owed are counted in 32
+  bits, modulo 2^32, and the count carries registered flags for zero, one
+  and all ones, from which the list stage decides when to send a lost marker
+  and when the last one has been taken. Frame numbers are 16 bits.
 * After a core reset the list stage starts in SEND with the reset marker.
 
 The list stage returns to COLLECT when the last pending word, lost markers

@@ -31,9 +31,9 @@ module rpe_ranker
 
   localparam int POINTER_WIDTH = $clog2(RANK_DEPTH);
 
-  // Lost markers owed behind a held list are the difference of the two frame
-  // counts, so the counts are wide enough for any stall that can occur.
-  localparam int COUNT_WIDTH = 32;
+  // Lost markers owed behind a held list are counted in OWED_WIDTH bits, wide
+  // enough for any stall that can occur. Frame numbers are 16 bits.
+  localparam int OWED_WIDTH = 32;
 
   typedef enum logic [1:0] {
     SEND_ENTRIES = 2'd0,
@@ -201,12 +201,18 @@ module rpe_ranker
   logic                     sending_next;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer_next;
-  logic [COUNT_WIDTH-1:0]   frame_count;
-  logic [COUNT_WIDTH-1:0]   frame_count_next;
+  logic [15:0]              frame_count;
+  logic [15:0]              frame_count_next;
   logic [15:0]              list_frame;
   logic [15:0]              list_frame_next;
-  logic [COUNT_WIDTH-1:0]   next_lost;
-  logic [COUNT_WIDTH-1:0]   next_lost_next;
+  logic [15:0]              next_lost;
+  logic [15:0]              next_lost_next;
+  logic [OWED_WIDTH-1:0]    owed;
+  logic [OWED_WIDTH-1:0]    owed_next;
+  logic                     owed_zero;
+  logic                     owed_one;
+  logic                     owed_full;
+  logic                     lost_sent;
   logic [2:0]               marker_kind;
   logic [2:0]               marker_kind_next;
   logic                     list_incomplete;
@@ -231,14 +237,15 @@ module rpe_ranker
     marker_kind_next     = marker_kind;
     list_incomplete_next = list_incomplete;
     array_clear          = 1'b0;
-    frame_count_next     = frame_count + COUNT_WIDTH'(frame_end);
+    lost_sent            = 1'b0;
+    frame_count_next     = frame_count + 16'(frame_end);
 
     if (!sending) begin
       if (frame_end) begin
         sending_next      = 1'b1;
         read_pointer_next = '0;
         list_frame_next   = frame_count[15:0];
-        next_lost_next    = frame_count + COUNT_WIDTH'(1);
+        next_lost_next    = frame_count + 16'd1;
         if (incoming_aborted) begin
           phase_next       = SEND_MARKER;
           marker_kind_next = MARK_ABORTED;
@@ -282,15 +289,18 @@ module rpe_ranker
         end
         SEND_LOST: begin
           if (list_take) begin
-            next_lost_next = next_lost + COUNT_WIDTH'(1);
-            if (next_lost + COUNT_WIDTH'(1) == frame_count_next) begin
+            next_lost_next = next_lost + 16'd1;
+            lost_sent      = 1'b1;
+            // The marker taken was the last one owed and no frame ends now,
+            // or the count wrapped and a frame ends now
+            if ((owed_one && !frame_end) || (owed_zero && frame_end)) begin
               phase_next = SEND_WAIT;
             end
           end
         end
         default: begin
           // The last transfer sits in the output register until accepted
-          if (next_lost != frame_count_next) begin
+          if ((!owed_zero && !frame_end) || (frame_end && !owed_full)) begin
             phase_next = SEND_LOST;
           end
           else if (list_accepted) begin
@@ -300,6 +310,53 @@ module rpe_ranker
           end
         end
       endcase
+    end
+  end
+
+  // Lost markers owed: one more for each frame that ends while a list is
+  // sent, one less for each lost marker taken, modulo 2^OWED_WIDTH. The flags
+  // owed_zero, owed_one and owed_full (all ones) are registered with the
+  // count, so that the list stage's decisions read flops and not a wide
+  // compare. The next count and flags are chosen from values of the
+  // registered count alone, so that list_take and frame_end, which come
+  // late, only select among them.
+  logic                  owed_up;
+  logic                  owed_down;
+  logic                  owed_two;
+  logic                  owed_full_less_one;
+  logic [OWED_WIDTH-1:0] owed_plus;
+  logic [OWED_WIDTH-1:0] owed_minus;
+
+  assign owed_up            = sending && frame_end && !lost_sent;
+  assign owed_down          = lost_sent && !(sending && frame_end);
+  // The count plus and minus one come from a module of their own, which
+  // synthesis maps on its own, so that it neither shares one adder between
+  // them behind a late select of the operand nor moves the select into the
+  // chains
+  rpe_ranker_step #(
+    .WIDTH (OWED_WIDTH)
+  ) u_owed_step (
+    .count (owed),
+    .plus  (owed_plus),
+    .minus (owed_minus)
+  );
+
+  assign owed_two           = (owed == OWED_WIDTH'(2));
+  assign owed_full_less_one = (owed == ~OWED_WIDTH'(1));
+  assign owed_next          = owed_up ? owed_plus : owed_down ? owed_minus : owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed      <= '0;
+      owed_zero <= 1'b1;
+      owed_one  <= 1'b0;
+      owed_full <= 1'b0;
+    end
+    else begin
+      owed      <= owed_next;
+      owed_zero <= owed_up ? owed_full          : owed_down ? owed_one  : owed_zero;
+      owed_one  <= owed_up ? owed_zero          : owed_down ? owed_two  : owed_one;
+      owed_full <= owed_up ? owed_full_less_one : owed_down ? owed_zero : owed_full;
     end
   end
 
@@ -374,11 +431,32 @@ module rpe_ranker
         else $error("region and frame abort arrived together");
       assert (!(incoming_done && incoming_aborted))
         else $error("frame done and frame abort arrived together");
+      assert ((owed_zero == (owed == '0)) && (owed_one == (owed == OWED_WIDTH'(1))) && (owed_full == (owed == '1)))
+        else $error("owed-count flags disagree with the count %0d", owed);
+      assert (sending || owed == '0)
+        else $error("lost markers owed with no list pending");
       if (list_take) begin
         assert (list_valid)
           else $error("list item taken while none was offered");
       end
     end
   end
+
+endmodule
+
+// ============================================================================
+// rpe_ranker_step : a count plus one and minus one
+// ============================================================================
+
+module rpe_ranker_step #(
+  parameter int WIDTH = 32
+)(
+  input  logic [WIDTH-1:0] count,
+  output logic [WIDTH-1:0] plus,
+  output logic [WIDTH-1:0] minus
+);
+
+  assign plus  = count + WIDTH'(1);
+  assign minus = count - WIDTH'(1);
 
 endmodule
