@@ -206,7 +206,6 @@ module rpe_ranker
   logic [15:0]              list_frame;
   logic [15:0]              list_frame_next;
   logic [15:0]              next_lost;
-  logic [15:0]              next_lost_next;
   logic [OWED_WIDTH-1:0]    owed;
   logic [OWED_WIDTH-1:0]    owed_next;
   logic                     owed_zero;
@@ -233,7 +232,6 @@ module rpe_ranker
     phase_next           = phase;
     read_pointer_next    = read_pointer;
     list_frame_next      = list_frame;
-    next_lost_next       = next_lost;
     marker_kind_next     = marker_kind;
     list_incomplete_next = list_incomplete;
     array_clear          = 1'b0;
@@ -245,7 +243,6 @@ module rpe_ranker
         sending_next      = 1'b1;
         read_pointer_next = '0;
         list_frame_next   = frame_count[15:0];
-        next_lost_next    = frame_count + 16'd1;
         if (incoming_aborted) begin
           phase_next       = SEND_MARKER;
           marker_kind_next = MARK_ABORTED;
@@ -289,7 +286,6 @@ module rpe_ranker
         end
         SEND_LOST: begin
           if (list_take) begin
-            next_lost_next = next_lost + 16'd1;
             lost_sent      = 1'b1;
             // The marker taken was the last one owed and no frame ends now,
             // or the count wrapped and a frame ends now
@@ -326,6 +322,12 @@ module rpe_ranker
   logic                  owed_full_less_one;
   logic [OWED_WIDTH-1:0] owed_plus;
   logic [OWED_WIDTH-1:0] owed_minus;
+
+  // The frame number of the next lost marker is the frame count less the
+  // markers owed: a list starts with the count one past its own frame and
+  // nothing owed, and each frame that ends and each marker taken then moves
+  // the count and the owed markers, or the owed markers alone, by one
+  assign next_lost          = frame_count - owed[15:0];
 
   assign owed_up            = sending && frame_end && !lost_sent;
   assign owed_down          = lost_sent && !(sending && frame_end);
@@ -367,7 +369,6 @@ module rpe_ranker
       read_pointer         <= '0;
       frame_count          <= '0;
       list_frame           <= '0;
-      next_lost            <= '0;
       marker_kind          <= MARK_RESET;
       list_incomplete      <= 1'b0;
       frame_region_dropped <= 1'b0;
@@ -380,7 +381,6 @@ module rpe_ranker
       read_pointer         <= read_pointer_next;
       frame_count          <= frame_count_next;
       list_frame           <= list_frame_next;
-      next_lost            <= next_lost_next;
       marker_kind          <= marker_kind_next;
       list_incomplete      <= list_incomplete_next;
       frame_region_dropped <= !frame_end && (frame_region_dropped || record_dropped);
@@ -401,7 +401,7 @@ module rpe_ranker
         list_last = entry_last && !list_incomplete;
       end
       SEND_LOST: begin
-        list_data = marker(MARK_LOST, next_lost[15:0]);
+        list_data = marker(MARK_LOST, next_lost);
         list_last = 1'b1;
       end
       default: begin
