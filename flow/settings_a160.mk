@@ -18,6 +18,12 @@ SYNTH_PERIOD_PS      := 6250
 # of slew, because fanout repair buffers with the smallest cell.
 DONT_USE_CELLS       := $(DONT_USE_CELLS) sg13g2_buf_1
 
+# Hold is repaired to 0.05 ns before routing, where revision A keeps 0.1 ns,
+# and the finish stage's routed repair, which works on the extraction to
+# ECO_HOLD_MARGIN, mends what the extraction takes back. The grade's placed
+# cells must fit the 61.5 % bound of specification 13.6.
+HOLD_MARGIN          := 0.05
+
 # Planned trees for scan_en and the synchronized resets, after placement
 # repair: net, then the buffer of each level from the leaves up (the last one
 # serves every level above)
