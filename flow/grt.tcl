@@ -60,7 +60,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect
-global_route -end_incremental
+# The incremental pass may stop on congestion around the repair's cells
+# (GRT-0116), which the full pass below can clear; that pass decides
+global_route -end_incremental -allow_congestion
 
 # A full pass gives the final congestion table
 set overflow [route_globally -congestion_report_file $reports/grt_congestion_repair.rpt -verbose]
