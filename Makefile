@@ -247,9 +247,11 @@ $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
 	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
 
-# Revision B repairs its routed database a second time, on the first round's
-# extraction, because the first round's estimates of its new nets missed
-ifeq ($(REVISION),b)
+# Revisions A and B repair their routed database a second time, on the first
+# round's extraction, because the first round estimates the nets that it
+# changes without their wires and can miss by more than it gains (revision
+# B's new nets; a buffer of revision A's fanout repair at 0.87 ns of slew)
+ifneq ($(filter a b,$(REVISION)),)
 $(BUILD)/eco.key: $(BUILD)/repair.odb FORCE
 	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
@@ -353,12 +355,12 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 endif
 
 # The final database, its netlist and its DEF come from one run
-ifneq ($(filter a a160 lp,$(REVISION)),)
+ifneq ($(filter a160 lp,$(REVISION)),)
 $(BUILD)/final.odb: $(BUILD)/finish.key
 	$(call run,finish,$(STAGE_OPENROAD) flow/finish.tcl)
-else ifeq ($(REVISION),b)
+else ifneq ($(filter a b,$(REVISION)),)
 $(BUILD)/repair.odb: $(BUILD)/finish.key
-	$(call run,finish,env FINISH_TO=repair $(OPENROAD) flow/finish.tcl)
+	$(call run,finish,env FINISH_TO=repair $(STAGE_OPENROAD) flow/finish.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/eco.key
 	$(call run,eco,env FINISH_FROM=repair FINISH_TO=final FINISH_STAGE=eco $(OPENROAD) flow/finish.tcl)
