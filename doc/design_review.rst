@@ -342,9 +342,9 @@ following table, with the test or run that covers each.
        the placed bound, B1 no longer a metal-only change of B).
      - Fixed. The grade's changes are settings of its own
        (flow/settings_a160.mk), constraints of its own and steps of its own
-       after the shared placement and tree stages. The shared scripts are not
-       edited, and the stage keys of revisions A, B and B1 are those of
-       release 1.1 (the views stage excepted, see below). The grade's area is
+       after the shared placement and tree stages. None of them edits a
+       shared script or moves a stage key of revisions A, B and B1. The
+       grade's area is
        budgeted in section 13.6 of the specification, with a line each for
        slew sizing, timing repair and hold repair, measured on run R32.
      - ``make signoff`` in runs R29 and R32: revisions A, B and B1 rebuilt
@@ -478,7 +478,7 @@ run.
        ``map_gate_opened_early``, seen to fail. Still open: no case of the
        locked bench has a decision in the cycle of a row-end commit or a
        clear (0 in every case); there every enable is forced open by the OR.
-       Mutation score on LP's RTL 80 % (pending).
+       Mutation score on LP's RTL 83.3 % (pending).
    * - PW-3
      - moderate
      - ``sg13g2_slgcp_1`` drives like ``buf_1``; a gate on eight flops and

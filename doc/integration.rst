@@ -394,21 +394,21 @@ early ones at the fast corner).
      - 0.562 ns
      - 0.753 ns
      - 0.198 ns
-   * - ``clk``, A (R36)
-     - 2.207 ns
-     - 0.746 ns
-     - 0.801 ns
-     - 0.265 ns
-   * - ``clk``, B (R36)
-     - 2.150 ns
+   * - ``clk``, A (R40)
+     - 2.073 ns
+     - 0.643 ns
      - 0.755 ns
-     - 0.784 ns
-     - 0.289 ns
-   * - ``clk``, B1 (R36)
-     - 2.150 ns
-     - 0.754 ns
-     - 0.784 ns
-     - 0.288 ns
+     - 0.229 ns
+   * - ``clk``, B (R40)
+     - 2.108 ns
+     - 0.682 ns
+     - 0.766 ns
+     - 0.255 ns
+   * - ``clk``, B1 (R40)
+     - 2.107 ns
+     - 0.681 ns
+     - 0.766 ns
+     - 0.254 ns
    * - ``apb_pclk``, A (R17)
      - 0.914 ns
      - 0.150 ns
@@ -424,19 +424,20 @@ early ones at the fast corner).
      - 0.120 ns
      - 0.339 ns
      - 0.051 ns
-   * - ``apb_pclk``, A (R36)
-     - 0.891 ns
-     - 0.120 ns
+   * - ``apb_pclk``, A (R40)
+     - 0.907 ns
+     - 0.138 ns
+     - 0.342 ns
+     - 0.051 ns
+   * - ``apb_pclk``, B and B1 (R40)
+     - 0.894 ns
+     - 0.141 ns
      - 0.337 ns
-     - 0.049 ns
-   * - ``apb_pclk``, B and B1 (R36)
-     - 0.896 ns
-     - 0.109 ns
-     - 0.338 ns
-     - 0.049 ns
+     - 0.056 ns
 
-R17's rows are release 1.1's layouts, and R36's rows are the layouts of the RTL
-mended for three defects at the ports after release 1.2.
+R17's rows are release 1.1's layouts, and R40's rows are the layouts of the
+present RTL (mended for three defects at the ports after release 1.2, with
+the list stage changed after that).
 
 Both resets are asynchronous in assertion and are synchronized inside the
 block, so the chip can drive them from any clock or from none. The core
@@ -552,7 +553,7 @@ name ``sifaka_rpe``. Its Liberty models are written one corner at a time as
 section 2 describes, from the grade's constraints with ``clk`` at 6.25 ns,
 and its constraint files are the grade's. Both sets carry the same macro
 name, so a chip must take every view from the same set. The grade's views
-were built and compared with the block in runs R21, R27, R29, R32 and R37.
+were built and compared with the block in runs R21, R27, R29, R32, R37 and R40.
 
 Three differences from revision A inside the block matter to the chip, and
 they are listed in the following table.
@@ -564,16 +565,15 @@ they are listed in the following table.
    * - Item
      - Speed grade
    * - SRAM clocks
-     - Every SRAM is clocked ahead of its own capture flops, by 0.277 to
-       0.524 ns at the slow corner and 0.100 to 0.190 ns at the fast corner
-       in run R37. This is an exception to the balance of the SRAM clocks
+     - Every SRAM is clocked ahead of its own capture flops, by 0.449 to
+       0.574 ns at the slow corner and 0.165 to 0.207 ns at the fast corner
+       in run R40. This is an exception to the balance of the SRAM clocks
        with the flops, and it lies wholly inside the block.
    * - Clock gates
-     - Five clock gates (the merger's sum gate and the gates of rank entries
-       4, 5, 11 and 15) take one or two ``sg13g2_buf_2`` at their clock
-       input in run R37, so that their flops capture up to about 0.28 ns
-       later than the tree builder placed them. This skew lies wholly inside
-       the block and is timed by the sign-off.
+     - The merger's sum gate takes two ``sg13g2_buf_2`` at its clock input
+       in run R40, so that its flops capture about 0.28 ns later than the
+       tree builder placed them. This skew lies wholly inside the block and
+       is timed by the sign-off.
    * - Reset and ``scan_en`` trees
      - The two synchronized resets and ``scan_en`` are driven through
        planned buffer trees of at most 8 loads a buffer. The ``scan_en``
@@ -599,25 +599,26 @@ beside revision A's and the grade's targets.
      - Revision A, R17
      - Speed grade, target
      - Speed grade, R27 and R29
-     - Speed grade, R37
+     - Speed grade, R40
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
      - 1.948 ns
-     - 2.081 ns
+     - 2.035 ns
    * - Spread
      - 0.397 ns
      - At most 0.39 ns
      - 0.348 ns
-     - 0.776 ns
+     - 0.530 ns
 
 Release 1.2's layouts (R27 and R29) met both targets. The layout of the
-mended RTL (R37) misses both (specification, section 13.7): its tree is
+present RTL (R40) misses both (specification, section 13.7): its tree is
 balanced once more after routing in one round, with no edit allowed to cost
-setup or hold, and the skew at the five gates above makes their flops the
-latest. At the fast corner the early arrivals have a mean of 0.791 ns and a
-spread of 0.302 ns (R37). The chip's clock tree should balance the grade's
-``clk`` pin against the insertion delay in the grade's own timing models.
+setup or hold, and the skew at the merger's gate makes its flops the latest.
+At the fast corner the early arrivals have a mean of 0.778 ns and a spread
+of 0.176 ns (R40). The chip's clock tree should balance the grade's ``clk``
+pin against the insertion delay in the grade's own timing models. The grade
+is not signed off (section 10).
 
 10 What was run
 ===============
@@ -641,13 +642,15 @@ delay, which were not used (specification, section 13.8). It was signed off
 in runs R21 and R27 to R29 and in run R32, which gave the four configurations
 SIGNOFF PASS with the release bars.
 
-The RTL was mended after release 1.2. On the mended RTL, revisions A, B and
-B1 were signed off in run R36 and the speed grade in run R37, each with the
-signoff command's SIGNOFF PASS and the own scripts above, not from a clean
-checkout. The grade's own clock spread, insertion and placed utilization
-targets are missed in R37. Under the release bars (run R38, on the same
-layouts) revisions A, B and B1 pass, and the grade fails, since four of its
-planted faults are caught only by the own checks that fail on it.
+The RTL was mended after release 1.2, and its list stage was changed after
+that. On the present RTL, run R40 laid out revisions A, B and B1 and the
+speed grade from a clean checkout and ran the signoff command with the
+release bars and the project's own scripts above on each: revisions A, B
+and B1 got SIGNOFF PASS with the own scripts passing, and the grade SIGNOFF
+FAIL.
+The grade misses setup on the merger's sums, the slew limit at one SRAM
+address pin and its own clock spread, insertion and slow SRAM offset targets,
+which stand in signoff/pending.
 
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the

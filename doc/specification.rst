@@ -1589,6 +1589,11 @@ revisions A and B use, with the grade's constraints and settings.
    legalized around locked cells and their nets routed again.
 10. Routed repair and GDS.
 
+Hold is repaired to 0.05 ns of slack before routing (steps 3, 5 and 6 and
+the global route), where revision A repairs it to 0.1 ns, and the routed
+repair of step 10 repairs it to 0.05 ns on the extraction. This keeps the
+hold cells of the grade inside the area bound of section 13.6.
+
 The routed repair of step 10 re-estimates the nets of a cell that it
 resizes without their wires, so on the grade it counts gains that the
 extraction does not give back. Step 9 reads the extraction of every wire,
@@ -2142,14 +2147,11 @@ counted as timing repair, although placement repair and hold repair can
 resize cells too, because nearly all of it happens in the repair at global
 routing (494 um^2), where setup repair resized 191 cells up.
 
-The grade of the mended RTL misses the bound. In run R37 its placed cells
-take 658,994 um^2 (62.24 %), 7,870 um^2 over it. The mended RTL adds
-4,049 um^2 of synthesized logic, and hold repair takes 28,530 um^2, 4,152 um^2
-more than in run R32. The layouts of runs R36 (62.1 %) and R37 (62.2 %)
-routed with no violation.
-
-The grade's placed utilization of 61.29 % lies inside the bound with
-0.21 points to spare, so no higher bound was needed.
+On the present RTL the grade's placed cells take 642,651 um^2 (60.70 %) in run
+R40, inside the bound with 8,473 um^2 to spare. Its hold cells take
+15,154 um^2, since hold is repaired to 0.05 ns before routing (section 13);
+at the 0.1 ns of revision A they took 28,530 um^2 in run R37 and put the
+grade at 62.24 %.
 
 13.7 Clock tree targets
 -----------------------
@@ -2219,7 +2221,7 @@ spread (0.353 ns) and raised the mean insertion to 2.025 ns, and a stronger
 trunk (run R24) came out later once routed.
 
 The targets are compared with revision A's figures of run R17 and the grade's
-of runs R32 (release 1.2) and R37 (the mended RTL) in the following table.
+of runs R32 (release 1.2) and R40 (the present RTL) in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2229,35 +2231,36 @@ of runs R32 (release 1.2) and R37 (the mended RTL) in the following table.
      - Revision A, R17
      - Speed grade, target
      - Speed grade, R32
-     - Speed grade, R37
+     - Speed grade, R40
    * - Spread over the ``clk`` flops
      - 0.397 ns
      - At most 0.39 ns
      - 0.348 ns
-     - 0.776 ns
+     - 0.530 ns
    * - Mean insertion delay
      - 2.070 ns
      - At most 2.00 ns
      - 1.948 ns
-     - 2.081 ns
+     - 2.035 ns
 
 Run R32 met both targets with a flop-to-flop setup slack of +0.024 ns at the
 slow corner and a hold slack of +0.088 ns at the fast corner, as the signoff
-command reads them. Run R37 misses both. Its balance leaves 20 leaf nets
-outside the window, among them the merger's and the tile classifier's gated
-groups, which no edit within the setup and hold bounds can move, and the
-skew of step 9 of section 13 makes the merger's sum flops and four rank
-entries the latest (2.537 ns). It ends with a setup slack of +0.055 ns and a
-hold slack of +0.050 ns. In both runs the SRAM offsets of section 13.4 stay
-inside their windows, since the SRAM clocks hang below the same chain as
-their capture flops.
+command reads them. Run R40 misses both. The routed tree has a spread of
+0.609 ns and a mean of 2.058 ns before the balance; the balance plans every
+group inside a window of 0.34 ns and, once routed and extracted again, ends
+at a spread of 0.530 ns and a mean of 2.032 ns, and step 9 of
+section 13 then delays the merger's gate by two skew buffers, so that its sum
+flops are the latest. In run R40 the region table's SRAM clock leads its
+capture flops by 0.574 ns at the slow corner, outside the window of section
+13.4, since the balance moved those flops later after the tree step had set
+the offset.
 
 13.8 Path classes and synthesis for delay
 -----------------------------------------
 
 The worst setup slack of each class of path is given in the following table
 for revision A's final layout of run R29 timed with the grade's constraints
-and for the grade's final layouts of runs R32 and R37. All are read by
+and for the grade's final layouts of runs R32 and R40. All are read by
 ``make REVISION=a160 path-classes`` at the slow corner on the flow's
 extraction, with ``scan_en`` and ``test_mode`` left free as in the flow.
 
@@ -2268,51 +2271,47 @@ extraction, with ``scan_en`` and ``test_mode`` left free as in the flow.
    * - Class
      - Revision A at 6.25 ns
      - Speed grade, run R32
-     - Speed grade, run R37
+     - Speed grade, run R40
    * - Tile accumulator sums (``acc_sxx``, ``acc_syy``, ``acc_sxy``)
      - -0.442 ns
      - +0.024 ns
-     - +0.168 ns
+     - +0.226 ns
    * - Merger sums (``merged_sum``)
      - -0.296 ns
      - +0.161 ns
-     - +0.097 ns
-   * - List stage's lost-count compare (``frame_count`` to ``entry_valid``)
-     - --
-     - --
-     - +0.055 ns
+     - -0.169 ns
    * - Merger row-end close (``sweep_close1``)
      - -0.620 ns
      - +0.652 ns
-     - +0.652 ns
+     - +0.365 ns
    * - Ranker output multiplexer (``read_pointer`` to ``m_axis_cand_tdata``)
      - -0.708 ns
      - +1.114 ns
-     - +0.901 ns
+     - +0.745 ns
    * - SRAM read data
      - +0.122 ns
      - +0.459 ns
-     - +0.486 ns
+     - +0.554 ns
    * - SRAM enables
      - +3.549 ns
      - +3.752 ns
-     - +3.132 ns
+     - +3.727 ns
    * - Core reset recovery
      - +0.870 ns
      - +2.474 ns
-     - +2.618 ns
+     - +2.595 ns
    * - ``scan_en`` and ``test_mode`` against 6.25 ns
      - +0.178 ns
      - +3.928 ns
-     - +3.913 ns
+     - +3.846 ns
    * - Input ports
      - -0.153 ns
      - +0.411 ns
-     - +0.571 ns
+     - +0.287 ns
    * - Output ports
      - +0.117 ns
      - +0.612 ns
-     - +0.886 ns
+     - +1.009 ns
 
 The ranker's output multiplexer and the row-end close are closed by the
 placement and routed repair once ``sg13g2_buf_1`` is barred, so that their
@@ -2320,12 +2319,15 @@ fanout trees are built of stronger buffers. The tile accumulator's tensor sums
 stay the grade's worst path. Their adders are mapped as chains of about 20
 NAND stages behind the operand select.
 
-On the mended RTL the merger's sums are mapped as a carry chain of about 40
-gates, and the list stage compares two 32-bit frame counts. The bounded
-balance and the skew and sizing step of section 13 (steps 8 and 9) close
-both: in run R37 the merger's sum gate and four rank entries' gates take a
-skew buffer or two, 86 cells of the failing paths take the next drive
-strength, and the compare is the grade's worst path at +0.055 ns.
+The merger's sums are mapped as a score decode and a carry chain of about 35
+NAND stages, 4.4 to 4.7 ns in every form that was synthesized (run record
+*R39 and R40: owed-count flags, the grade's attempts, a clean release*), and
+the tree clocks their launching flops about 0.4 ns after the merger's gate.
+In run R40 the gate takes two skew buffers in step 9 of section 13, 28 cells
+take the next drive strength, and the sums remain the grade's only failing
+paths, at -0.169 ns on 4 endpoints. The list stage's decisions read
+registered flags of its owed count (section 4.13), so the rank array's clear
+is no longer a class of its own.
 
 Mapping for delay against the period was tried in two layouts built with the
 grade's other settings unchanged. In run R30 the mapper was given the period

@@ -32,6 +32,8 @@ corner. A dash means the stage was not reached.
    R32  f3a0452    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         31,508   +0.182       0.000      +0.036    0         0      634,476      r17_release_1_2_closure.rst
    R36  3f43542    GDS         31,805   +0.064       0.000      +0.053    0         0      637,792      r19_port_defects.rst
+   R39  21aa0d0    GDS         31,840   +0.104       0.000      +0.044    0         0      639,990      r21_owed_flags.rst
+   R40  39c06fa    GDS         31,545   +0.051       0.000      +0.054    0         0      636,590      r21_owed_flags.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -54,6 +56,7 @@ corner. A dash means the stage was not reached.
    R32  f3a0452    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
    R36  3f43542    GDS         33,052   +0.076       0.000      +0.051    0         0      646,318      r19_port_defects.rst
+   R40  39c06fa    GDS         32,773   +0.067       0.000      +0.053    0         0      647,230      r21_owed_flags.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -69,6 +72,7 @@ corner. A dash means the stage was not reached.
    R32  f3a0452    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
    R33  198b2d2    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
    R36  3f43542    GDS         33,032   +0.078       0.000      +0.052    --        0      646,318      r19_port_defects.rst
+   R40  39c06fa    GDS         32,767   +0.058       0.000      +0.053    --        0      647,230      r21_owed_flags.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -94,6 +98,8 @@ corner. A dash means the stage was not reached.
    R33  198b2d2    GDS         31,508   +0.024       0.000      +0.088    0         0      648,913      r17_release_1_2_closure.rst
    R36  3f43542    GDS         31,805   -0.303       -2.221     +0.052    0         0      657,956      r19_port_defects.rst
    R37  47570b3    GDS         31,805   +0.055       0.000      +0.050    0         0      658,994      r20_grade_closure.rst
+   R39  21aa0d0+   final       31,840   -0.245       -0.677     +0.050    0         --     644,154      r21_owed_flags.rst
+   R40  39c06fa    GDS         31,545   -0.169       -0.446     +0.050    0         0      642,650      r21_owed_flags.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 A commit followed by + means that the run was made on the working tree after
@@ -150,6 +156,16 @@ grade closed on the mended RTL*). R38 ran the signoff command with the release b
 R36's layouts of A, B and B1 and R37's grade at commit 0ea506a; it is a sign-off run
 with no layout and no row, and the same record gives its results.
 
+R39 built trial layouts of the ranker of commit 21aa0d0 at four threads in working
+checkouts, on a floorplan one step larger than revision A's outline: revision A to GDS
+(its figures the signoff command's, which failed it on the die-area goal and the record
+check), and the grade's first attempt to its final database (the flow's figures); its
+other attempts stopped earlier and have no row (record *R39 and R40: owed-count flags,
+the grade's attempts, a clean release*). R40 laid out the four configurations from a
+clean checkout of commit 39c06fa, with revision A's routed repair redone at commit
+0e74516; its figures are the signoff command's, from the release run at commit aae2bbd
+(the grade's at 440736a).
+
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
 
@@ -158,5 +174,5 @@ with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis row
 the placed standard-cell area without them (placement rows).
 
 R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
-spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32, R33, R36 and R37 is the signoff command's, on its own extraction. Their DRC
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32, R33, R36, R37, R39's revision A and R40 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.
