@@ -225,10 +225,10 @@ $(BUILD)/cts.key: $(BUILD)/scan.odb FORCE
 	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(OWN_CTS_SETTINGS))
 
 $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
-	$(call key,$< flow/grt.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/grt.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN \
-	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT)
+	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
 
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
 	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
@@ -250,10 +250,10 @@ $(BUILD)/grade_size.key: $(BUILD)/route_balanced.odb FORCE
 endif
 
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/finish.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/finish.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
 
 # Revisions A and B and the speed grade repair their routed database a second
 # time, on the first round's extraction, because the first round estimates
@@ -262,18 +262,18 @@ $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 # in revision A and in the speed grade)
 ifneq ($(filter a b a160,$(REVISION)),)
 $(BUILD)/eco.key: $(BUILD)/repair.odb FORCE
-	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
 endif
 
 ifeq ($(REVISION),b1)
 $(BUILD)/metal_eco.key: $(BUILD)/synth.v $(B_BUILD)/final.odb FORCE
 	$(call key,$(BUILD)/synth.v $(B_BUILD)/final.odb $(B_BUILD)/final_slow.spef $(B_BUILD)/final_fast.spef \
-	    flow/metal_eco.tcl flow/open.tcl $(SDC_FILES) \
+	    flow/metal_eco.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
-	    OPENROAD_VERSION ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION)
+	    OPENROAD_VERSION ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL SRAM_HALO)
 endif
 
 $(BUILD)/gds.key: $(BUILD)/final.def FORCE
@@ -476,6 +476,7 @@ CHECK_ENV  = FREEZE_DATABASE=$(A_BUILD)/floorplan.odb CLOCK_SPREAD_MAX=$(CLOCK_S
 endif
 
 .PHONY: check-floorplan four-state scan-shift check-targets check-bad-inputs sram-paths area-budget path-classes gate-check
+.PHONY: check-antenna check-antenna-cases
 
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -488,6 +489,15 @@ scan-shift:
 
 check-targets:
 	CHECK_DIR=$(CHECK_DIR) $(CHECK_ENV) $(OPENROAD) scripts/check_targets.tcl
+
+# Antenna ratios of the final GDS, macros included, with a driver or diode
+# counted only from the metal that joins it (a stricter copy of the kit's
+# deck, made at run time), and that check on its own three small layouts
+check-antenna:
+	THREADS=$(THREADS) scripts/antenna_strict.sh $(BUILD)/final.gds $(DESIGN) $(CHECK_DIR)/antenna
+
+check-antenna-cases:
+	CHECK_DIR=$(CHECK_DIR) CELL_GDS=$(CELL_GDS) THREADS=$(call cap,4) scripts/antenna_cases.sh
 
 check-bad-inputs:
 	CHECK_DIR=$(CHECK_DIR) scripts/check_bad_inputs.sh
@@ -570,5 +580,6 @@ signoff-revision:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory compare-models || status=1; \
 	$(MAKE) --no-print-directory sram-paths || status=1; \
+	$(MAKE) --no-print-directory check-antenna || status=1; \
 	$(if $(filter lp,$(REVISION)),$(MAKE) --no-print-directory gate-check || status=1;) \
 	exit $$status

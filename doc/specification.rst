@@ -1031,6 +1031,24 @@ belongs to the chip and is not used. The static drop is computed with feed
 points where the chip's TopMetal2 straps are assumed to cross, and the
 specification's limit is 3 % of the supply on each rail.
 
+The SRAMs' abstracts do not state all of the metal and gates inside the
+macros, so the router's antenna check cannot judge a net that crosses a
+macro's edge, and an SRAM input's own wire takes up to about 41 % of the
+antenna ratio limit. Every net across an SRAM's edge is therefore protected
+where its gates are. Each SRAM input pin, clock pins included, has an antenna
+diode (``sg13g2_antennanp``) of its own within the halo and 60 um of the pin,
+unless the cell that drives the net stands that near (most often the tie cell
+of a tied pin), whose output diffusion protects the pin in the same way. Each
+cell input that an SRAM output drives (the read flops) has a diode of its own
+within 45 um of its cell. The global-route stage places the diodes after its
+timing repair and before its last full routing pass, the routed repair adds
+those that its own changes need, and each stage fails if a gate is left
+without one. The reach is set by the first rows in front of the wider SRAMs,
+which hold their read flops, tie cells and hold cells, so that the legaliser
+finds a free site up to about 55 um away. The final GDS, macros included, is
+judged by ``make check-antenna``, which counts a driver or diode only from
+the metal that joins it.
+
 The core clock enters on the west edge and is distributed by a balanced tree
 along the long axis. The SRAM clock pins are on the register tree and balanced
 with the flops, because the SRAM read path has little margin (section 10.5).

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # The stage repairs the routed database FINISH_FROM and writes FINISH_TO.
 # Revision B runs it a second time, as stage eco, on its own output.
@@ -53,6 +54,10 @@ global_route -start_incremental
 repair_design -match_cell_footprint -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# A gate at an SRAM's edge that the repair, or an earlier step, moved onto a
+# net of its own gets its diode here; new diodes are routed with the repair
+set macro_diodes [macro_diodes_add $stage]
 
 # A resized cell is freed, so that the legaliser can move it off its locked
 # neighbours
@@ -135,6 +140,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_macros $stage
 check_supplies $stage
+lassign [macro_diodes_check $stage] diode_gates diode_count diode_drivers diode_farthest
 if {$antenna_nets} {
     stage_fail $stage "$antenna_nets nets over the antenna rule"
 }
@@ -166,6 +172,8 @@ puts $report [format "Changed cells %8d" $changed]
 puts $report [format "Rerouted nets %8d" [dict size $touched]]
 puts $report [format "Router DRC    %8d" $violations]
 puts $report [format "Antenna nets  %8d" $antenna_nets]
+puts $report [format "SRAM-edge gates %6d: %d with a diode of their own (%d new), %d with their driver beside them, farthest %.2f um" \
+    $diode_gates $diode_count [llength $macro_diodes] $diode_drivers $diode_farthest]
 puts $report ""
 puts $report "Before the routed repair"
 puts $report [join $before_eco "\n"]

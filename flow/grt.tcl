@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -64,6 +65,16 @@ global_connect
 # (GRT-0116), which the full pass below can clear; that pass decides
 global_route -end_incremental -allow_congestion
 
+# ----------------------------------------------------------------------------
+# Diodes at the SRAMs' edges
+# ----------------------------------------------------------------------------
+
+# Placed ahead of the full pass, so that every route joins them
+set macro_diodes [macro_diodes_add grt]
+macro_diodes_legalise $macro_diodes
+global_connect
+lassign [macro_diodes_check grt] diode_gates diode_count diode_drivers diode_farthest
+
 # A full pass gives the final congestion table
 set overflow [route_globally -congestion_report_file $reports/grt_congestion_repair.rpt -verbose]
 if {$overflow > 0} {
@@ -105,6 +116,8 @@ check_sram_outputs grt
 set report [open $reports/grt.txt w]
 puts $report [format "Overflow    %10d" $overflow]
 puts $report [format "Diodes      %10d" $diodes]
+puts $report [format "SRAM-edge gates %6d: %d with a diode of their own (%d new), %d with their driver beside them, farthest %.2f um" \
+    $diode_gates $diode_count [llength $macro_diodes] $diode_drivers $diode_farthest]
 puts $report ""
 puts $report "Before repair"
 puts $report [join $before_repair "\n"]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 set stage metal_eco
 set start $::env(START_DB)
@@ -467,6 +468,9 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_macros $stage
 check_supplies $stage
+# The change adds no cell, so each gate at an SRAM's edge keeps revision B's
+# diode
+lassign [macro_diodes_check $stage] diode_gates diode_count diode_drivers diode_farthest
 if {$violations || $antenna_nets} {
     stage_fail $stage "$violations router violations, $antenna_nets nets over the antenna rule"
 }
@@ -495,6 +499,8 @@ puts $report [format "Spare diodes     %6d" [llength $diodes]]
 puts $report [format "Rerouted nets    %6d" [dict size $touched]]
 puts $report [format "Router DRC       %6d" $violations]
 puts $report [format "Antenna nets     %6d" $antenna_nets]
+puts $report [format "SRAM-edge gates  %6d: %d with a diode of their own, %d with their driver beside them, farthest %.2f um" \
+    $diode_gates $diode_count $diode_drivers $diode_farthest]
 puts $report ""
 puts $report [format "%-28s %-36s %s" change net spares]
 foreach change $changes {

@@ -38,7 +38,7 @@ set classes {
                                                  {_out_buffer$} {_copy\d+$}}
     scan     "Scan port buffers"                {{^scan_(in|out)_buffer\d+$}}
     spare    "Spare cells"                      {{^spare_\d+_}}
-    antenna  "Antenna diodes"                   {{^ANTENNA_}}
+    antenna  "Antenna diodes"                   {{^ANTENNA_} {^macro_diode_\d+$}}
 }
 
 if {![info exists env(BUILD_DIR)]} {

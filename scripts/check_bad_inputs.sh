@@ -288,5 +288,23 @@ else
     not_run "$label" "no sign-off run of sifaka_rpe in build/signoff"
 fi
 
+# ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# A Metal2 plate on an inverter's input without a diode, and with a diode
+# joined only through Metal3, must both fail the check; the plate joined to
+# its diode on Metal2 must pass. antenna_cases.sh exits 0 only when all three
+# do so.
+label="antenna_strict on an unprotected plate and a late diode"
+if CHECK_DIR=$out scripts/antenna_cases.sh > "$out/antenna_cases.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $label"
+else
+    failed=$((failed + 1))
+    echo "FAIL $label (log $out/antenna_cases.log)"
+fi
+sed 's/^/    /' "$out/antenna_cases.log"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
