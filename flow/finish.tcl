@@ -55,10 +55,6 @@ repair_design -match_cell_footprint -cap_margin $::env(CAP_MARGIN) -slew_margin 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# A gate at an SRAM's edge that the repair, or an earlier step, moved onto a
-# net of its own gets its diode here; new diodes are routed with the repair
-set macro_diodes [macro_diodes_add $stage]
-
 # A resized cell is freed, so that the legaliser can move it off its locked
 # neighbours
 foreach inst $locked {
@@ -70,6 +66,13 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# A gate at an SRAM's edge that the repair, or an earlier step, moved onto a
+# net of its own gets its diode here, once the repair's cells are legal, so
+# that a new driver is judged where it stands; new diodes are routed with the
+# repair
+set macro_diodes [macro_diodes_add $stage]
+macro_diodes_legalise $macro_diodes
 
 # Wires of every net on a new or resized cell are removed for the router
 set touched [dict create]
