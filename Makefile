@@ -138,11 +138,16 @@ views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gd
 # A key holds the hash of a stage's input files and settings, and is rewritten
 # only when that hash changes. Each product depends on its key alone, so a
 # stage reruns when the content of an input changes and never for a date.
+# Parallel makes of revisions B and the grade each remake revision A's grid
+# keys, so each writes its list and hash to files of its own and renames
+# them into place
 define key
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))') && sha256sum $(1) | sed 's|$(BUILD)/||'; } > $@.inputs
-	@sha256sum < $@.inputs | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@tmp=$@.$$$$; \
+	{ printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))') && sha256sum $(1) | sed 's|$(BUILD)/||'; } > $$tmp.inputs && \
+	sha256sum < $$tmp.inputs | cut -d' ' -f1 > $$tmp.new && \
+	mv -f $$tmp.inputs $@.inputs && \
+	if cmp -s $$tmp.new $@; then rm -f $$tmp.new; else mv -f $$tmp.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Runs a stage's tool with its log, and shows the log's end if it fails
@@ -250,10 +255,10 @@ $(BUILD)/grade_size.key: $(BUILD)/route_balanced.odb FORCE
 endif
 
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/finish.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/finish.tcl flow/diodes.tcl flow/antenna_margin.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO ANTENNA_MARGIN)
 
 # Revisions A and B and the speed grade repair their routed database a second
 # time, on the first round's extraction, because the first round estimates
@@ -262,10 +267,10 @@ $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 # in revision A and in the speed grade)
 ifneq ($(filter a b a160,$(REVISION)),)
 $(BUILD)/eco.key: $(BUILD)/repair.odb FORCE
-	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/diodes.tcl flow/antenna_margin.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO ANTENNA_MARGIN)
 endif
 
 ifeq ($(REVISION),b1)

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] antenna_margin.tcl]
 
 # The stage repairs the routed database FINISH_FROM and writes FINISH_TO.
 # Revision B runs it a second time, as stage eco, on its own output.
@@ -104,6 +105,41 @@ if {$changed} {
     detailed_route -output_drc $reports/${stage}_drc.rpt {*}$route_options
 }
 
+# The router's antenna check measures the wires by the abstracts' model,
+# which can read a little under the ratio that the GDS gives (a standard-cell
+# gate at 199.8 by the router's measure read 200.3 on Metal4 in the grade's
+# GDS), and repair_antennas' ratio margin does not apply to the kit's
+# cumulative metal bound. Each gate within ANTENNA_MARGIN percent of its
+# bound by the router's measure therefore gets a diode beside its cell, and
+# its net is routed again.
+set ratio_report $build/${stage}_antenna_ratios.txt
+check_antennas -verbose -report_file $ratio_report
+set near_limit [antenna_near_limit $stage $ratio_report [expr {1.0 - $::env(ANTENNA_MARGIN) / 100.0}]]
+file delete $ratio_report
+set margin_diodes {}
+if {[llength $near_limit]} {
+    global_route -start_incremental
+    set margin_diodes [diodes_beside_terms $stage [lmap entry $near_limit {lindex $entry 0}]]
+    macro_diodes_legalise $margin_diodes
+    foreach diode $margin_diodes {
+        set net [[$diode findITerm A] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $reports/${stage}_drc.rpt {*}$route_options
+}
+set file [open $reports/${stage}_near_limit.txt w]
+puts $file [format "%-70s %-10s %10s %10s" pin layer ratio bound]
+foreach entry $near_limit {
+    lassign $entry term value bound layer
+    puts $file [format "%-70s %-10s %10.2f %10.2f" "[[$term getInst] getName]/[[$term getMTerm] getName]" \
+        $layer $value $bound]
+}
+close $file
+
 set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]
 if {$antenna_nets} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
@@ -175,6 +211,7 @@ puts $report [format "Changed cells %8d" $changed]
 puts $report [format "Rerouted nets %8d" [dict size $touched]]
 puts $report [format "Router DRC    %8d" $violations]
 puts $report [format "Antenna nets  %8d" $antenna_nets]
+puts $report [format "Margin diodes %8d (gates within %s %% of the antenna bound)" [llength $margin_diodes] $::env(ANTENNA_MARGIN)]
 puts $report [format "SRAM-edge gates %6d: %d with a diode of their own (%d new), %d with their driver beside them, farthest %.2f um" \
     $diode_gates $diode_count [llength $macro_diodes] $diode_drivers $diode_farthest]
 puts $report ""

@@ -53,3 +53,14 @@ command = "DATABASE=build/sifaka_rpe/final.odb make check-floorplan"
 says    = "FAIL    sram_HIST"
 needs   = ["build/sifaka_rpe/final.odb"]
 release = true
+
+# The strict antenna check on a layout whose inverter input carries a Metal2
+# plate that its diode joins only through Metal3, written as the block's top
+# cell over the final GDS
+[[fault]]
+name    = "gate_charged_before_its_diode"
+build   = "python3 tests/cases/checks/antenna_cases.py $FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds build/sifaka_rpe/antenna_fault sifaka_rpe && cp build/sifaka_rpe/antenna_fault/late_diode.gds build/sifaka_rpe/final.gds"
+command = "make check-antenna"
+says    = "FAIL Ant.b_Metal2"
+needs   = ["build/sifaka_rpe/final.gds"]
+release = true

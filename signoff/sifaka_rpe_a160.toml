@@ -100,3 +100,14 @@ command = "make REVISION=a160 check-targets"
 says    = "FAIL   scan_enable_bound"
 needs   = ["build/sifaka_rpe_a160/final.odb", "build/sifaka_rpe/floorplan.odb"]
 release = true
+
+# The strict antenna check on a layout whose inverter input carries a Metal2
+# plate that its diode joins only through Metal3, written as the block's top
+# cell over the final GDS
+[[fault]]
+name    = "gate_charged_before_its_diode"
+build   = "python3 tests/cases/checks/antenna_cases.py $FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds build/sifaka_rpe_a160/antenna_fault sifaka_rpe && cp build/sifaka_rpe_a160/antenna_fault/late_diode.gds build/sifaka_rpe_a160/final.gds"
+command = "make REVISION=a160 check-antenna"
+says    = "FAIL Ant.b_Metal2"
+needs   = ["build/sifaka_rpe_a160/final.gds"]
+release = true

@@ -79,3 +79,14 @@ figure = "synth_cells"
 
 [[goal]]
 figure = "utilisation_pct"
+
+# The strict antenna check on a layout whose inverter input carries a Metal2
+# plate that its diode joins only through Metal3, written as the block's top
+# cell over the final GDS
+[[fault]]
+name    = "gate_charged_before_its_diode"
+build   = "python3 tests/cases/checks/antenna_cases.py $FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds build/sifaka_rpe_b1/antenna_fault sifaka_rpe && cp build/sifaka_rpe_b1/antenna_fault/late_diode.gds build/sifaka_rpe_b1/final.gds"
+command = "make REVISION=b1 check-antenna"
+says    = "FAIL Ant.b_Metal2"
+needs   = ["build/sifaka_rpe_b1/final.gds"]
+release = true

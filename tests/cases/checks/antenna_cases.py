@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the three small layouts of the antenna check's own test.
 
-Usage: antenna_cases.py CELL_GDS OUT_DIR
+Usage: antenna_cases.py CELL_GDS OUT_DIR [TOP]
 
-Each layout has the top cell antenna_case and holds the kit's sg13g2_inv_1
+Each layout has the top cell TOP (antenna_case unless given) and holds the kit's sg13g2_inv_1
 at the origin, whose input A (Metal1, gate area 0.2418 um^2) is joined by a
 Via1 to a Metal2 plate of 20 x 20 um, a ratio of about 1,650 on Metal2:
 
@@ -40,10 +40,10 @@ def via(x, y):
     return box(x - VIA / 2, y - VIA / 2, x + VIA / 2, y + VIA / 2)
 
 
-def write(kit, out, name, diode):
+def write(kit, out, name, diode, top_name):
     layout = db.Layout()
     layout.dbu = kit.dbu
-    top = layout.create_cell('antenna_case')
+    top = layout.create_cell(top_name)
     shapes = {spec: top.shapes(layout.layer(*spec)) for spec in (METAL1, VIA1, METAL2, VIA2, METAL3)}
 
     for cell_name, x in (('sg13g2_inv_1', 0.0), ('sg13g2_antennanp', DIODE_X)):
@@ -81,14 +81,15 @@ def write(kit, out, name, diode):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit('usage: antenna_cases.py CELL_GDS OUT_DIR')
+    if len(sys.argv) not in (3, 4):
+        sys.exit('usage: antenna_cases.py CELL_GDS OUT_DIR [TOP]')
+    top_name = sys.argv[3] if len(sys.argv) == 4 else 'antenna_case'
     kit = db.Layout()
     kit.read(sys.argv[1])
     os.makedirs(sys.argv[2], exist_ok=True)
-    write(kit, sys.argv[2], 'plate.gds', None)
-    write(kit, sys.argv[2], 'late_diode.gds', 'metal3')
-    write(kit, sys.argv[2], 'diode.gds', 'metal2')
+    write(kit, sys.argv[2], 'plate.gds', None, top_name)
+    write(kit, sys.argv[2], 'late_diode.gds', 'metal3', top_name)
+    write(kit, sys.argv[2], 'diode.gds', 'metal2', top_name)
 
 
 if __name__ == '__main__':
