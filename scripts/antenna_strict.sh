@@ -46,6 +46,9 @@ command -v python3 > /dev/null || fail "python3 is not installed"
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "no deck $decks/antenna.drc"
 mkdir -p "$out" || fail "cannot make $out"
+# klayout takes a relative report path from the layout's folder
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/antenna.lyrdb" "$out/antenna.txt" "$out/klayout.log"
 
 # ----------------------------------------------------------------------------
