@@ -646,6 +646,24 @@ the release bars and the project's own scripts above on the four layouts from
 a clean checkout (release 1.3): each configuration got SIGNOFF PASS with the
 own scripts passing.
 
+The signoff command's antenna check reads the routed database, which sees
+of an SRAM only what its abstract states, and the kit's antenna deck takes a
+diode or driver anywhere on a net as protecting the whole net. Both passed
+layouts whose nets into SRAM address pins broke the antenna rule in the GDS,
+so from run R43 on every net across an SRAM's edge carries a diode or its
+driver beside each gate (specification, section 9), and the project's own
+check, ``make check-antenna``, judges each final GDS with the SRAMs' layouts
+and a driver or diode counted only from the metal that joins it. Run R43 gave
+no marker on any of the four layouts. In R43 the signoff command with the
+release bars passed revision A and the speed grade; revisions B and B1
+failed its electrical check on one SRAM input's slew (0.5955 ns against
+0.5952 ns at the tensor table's ``A_DIN[53]``), so their R43 layouts are not
+signed off. The block's abstract states no
+antenna values at its pins, so the chip's antenna check of the nets that it
+routes to them cannot count the block's own wire and gates behind each pin;
+the chip should protect those nets at the pins as this block protects its
+SRAMs' nets.
+
 Not run on any revision: the inside of the SRAMs, which the kit's DRC and LVS
 take as black boxes, the density rules, which no sign-off configuration of the
 project gives to the signoff command, the density deck's window rules

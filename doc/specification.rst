@@ -1045,9 +1045,12 @@ timing repair and before its last full routing pass, the routed repair adds
 those that its own changes need, and each stage fails if a gate is left
 without one. The reach is set by the first rows in front of the wider SRAMs,
 which hold their read flops, tie cells and hold cells, so that the legaliser
-finds a free site up to about 55 um away. The final GDS, macros included, is
-judged by ``make check-antenna``, which counts a driver or diode only from
-the metal that joins it.
+finds a free site up to about 55 um away. The router's own antenna measure
+can read a little under the ratio of the GDS (199.8 against 200.3 on one
+gate), so the routed repair also puts a diode beside each gate within 10 % of
+its antenna bound by that measure. The final GDS, macros included, is judged
+by ``make check-antenna``, which counts a driver or diode only from the metal
+that joins it.
 
 The core clock enters on the west edge and is distributed by a balanced tree
 along the long axis. The SRAM clock pins are on the register tree and balanced

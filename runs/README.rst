@@ -34,6 +34,7 @@ corner. A dash means the stage was not reached.
    R36  3f43542    GDS         31,805   +0.064       0.000      +0.053    0         0      637,792      r19_port_defects.rst
    R39  21aa0d0    GDS         31,840   +0.104       0.000      +0.044    0         0      639,990      r21_owed_flags.rst
    R40  39c06fa    GDS         31,545   +0.051       0.000      +0.054    0         0      636,590      r21_owed_flags.rst
+   R43  6512d29    GDS         31,545   +0.064       0.000      +0.056    0         0      639,536      r24_sram_antennas.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -57,6 +58,7 @@ corner. A dash means the stage was not reached.
    R33  198b2d2    GDS         32,762   +0.176       0.000      +0.054    0         0      644,315      r17_release_1_2_closure.rst
    R36  3f43542    GDS         33,052   +0.076       0.000      +0.051    0         0      646,318      r19_port_defects.rst
    R40  39c06fa    GDS         32,773   +0.067       0.000      +0.053    0         0      647,230      r21_owed_flags.rst
+   R43  6512d29    GDS         32,773   +0.137       0.000      +0.051    0         0      650,227      r24_sram_antennas.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -73,6 +75,7 @@ corner. A dash means the stage was not reached.
    R33  198b2d2    GDS         32,755   +0.170       0.000      +0.051    --        0      644,315      r17_release_1_2_closure.rst
    R36  3f43542    GDS         33,032   +0.078       0.000      +0.052    --        0      646,318      r19_port_defects.rst
    R40  39c06fa    GDS         32,767   +0.058       0.000      +0.053    --        0      647,230      r21_owed_flags.rst
+   R43  6512d29    GDS         32,767   +0.135       0.000      +0.051    --        0      650,227      r24_sram_antennas.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -102,6 +105,7 @@ corner. A dash means the stage was not reached.
    R40  39c06fa    GDS         31,545   -0.169       -0.446     +0.050    0         0      642,650      r21_owed_flags.rst
    R41  b5e2d38    GDS         31,918   +0.142       0.000      +0.053    0         0      646,661      r22_grade_sum.rst
    R42  22ca104    GDS         31,918   +0.190       0.000      +0.053    0         0      645,520      r23_grade_clock.rst
+   R43  6512d29    GDS         31,918   +0.112       0.000      +0.054    0         0      648,487      r24_sram_antennas.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 A commit followed by + means that the run was made on the working tree after
@@ -183,6 +187,15 @@ matched); its figures are the signoff command's, from the release run at commit
 764313b on a clean checkout (record *R42: the grade's clock tree balanced to its
 targets*). Revisions A, B and B1 have no R42 row, since their layouts are R40's.
 
+R43 laid out the four configurations from an empty build folder with antenna diodes
+at the SRAM edges and beside gates near the antenna bound, at five threads a layout,
+in the working checkout at commits 3ff4489 to ec0b7d3 (the first routing passes at
+3ff4489, the routed repair again at ec0b7d3); every stage key then matched in the
+release run on a clean checkout of commit 6512d29, so the row names that commit. Its
+figures are the signoff command's (record *R43: antenna diodes at the SRAM edges*).
+Revision A and the grade passed the release bars there; revisions B and B1 failed the
+electrical check on one SRAM pin's slew (0.5955 ns, limit 0.5952 ns).
+
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
 
@@ -191,5 +204,5 @@ with the seven SRAMs. Area is the synthesized area with the SRAMs (synthesis row
 the placed standard-cell area without them (placement rows).
 
 R15's and R16's figures are the flow's own, R16's at global route with the 300 um trunk
-spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32, R33, R36, R37, R39's revision A, R40, R41 and R42 is the signoff command's, on its own extraction. Their DRC
+spacing on R14's scan databases. The timing of R06 to R08, R13, R14, R17, R21, R27 to R29, R32, R33, R36, R37, R39's revision A, R40, R41, R42 and R43 is the signoff command's, on its own extraction. Their DRC
 count is the kit's deck on the GDS, and their cell count is the synthesized netlist's.
