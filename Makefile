@@ -104,7 +104,7 @@ export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN SRAM_GAP SRAM_HALO APB_ZONE_WIDTH
 export SOUTH_PIN_PITCH WEST_PIN_PITCH
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH M5_WIDTH M5_PITCH
 export PLACE_DENSITY PLACE_TIMING_DRIVEN ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN
-export CAP_MARGIN SLEW_MARGIN
+export CAP_MARGIN SLEW_MARGIN DIODE_NET_BUFFER
 export REPAIR_TNS_PERCENT
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS ROUTE_END_ITERATION RCX_RULES
@@ -230,10 +230,10 @@ $(BUILD)/cts.key: $(BUILD)/scan.odb FORCE
 	    CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT SRAM_HALO $(OWN_CTS_SETTINGS))
 
 $(BUILD)/grt.key: $(BUILD)/cts.odb FORCE
-	$(call key,$< flow/grt.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/grt.tcl flow/diodes.tcl flow/diode_nets.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC), \
 	    OPENROAD_VERSION DONT_USE_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN \
-	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN REPAIR_TNS_PERCENT SRAM_HALO)
+	    SETUP_MARGIN HOLD_MARGIN CAP_MARGIN SLEW_MARGIN DIODE_NET_BUFFER REPAIR_TNS_PERCENT SRAM_HALO)
 
 $(BUILD)/route.key: $(BUILD)/grt.odb FORCE
 	$(call key,$< flow/route.tcl flow/open.tcl $(SDC_FILES) \
@@ -255,10 +255,10 @@ $(BUILD)/grade_size.key: $(BUILD)/route_balanced.odb FORCE
 endif
 
 $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
-	$(call key,$< flow/finish.tcl flow/diodes.tcl flow/antenna_margin.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< flow/finish.tcl flow/diodes.tcl flow/antenna_margin.tcl flow/diode_nets.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO ANTENNA_MARGIN)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN DIODE_NET_BUFFER REPAIR_TNS_PERCENT SRAM_HALO ANTENNA_MARGIN)
 
 # Revisions A and B and the speed grade repair their routed database a second
 # time, on the first round's extraction, because the first round estimates
@@ -267,16 +267,16 @@ $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 # in revision A and in the speed grade)
 ifneq ($(filter a b a160,$(REVISION)),)
 $(BUILD)/eco.key: $(BUILD)/repair.odb FORCE
-	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/diodes.tcl flow/antenna_margin.tcl flow/open.tcl $(SDC_FILES) \
+	$(call key,$< $(BUILD)/repair.spef flow/finish.tcl flow/diodes.tcl flow/antenna_margin.tcl flow/diode_nets.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION FILL_CELLS ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
-	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN REPAIR_TNS_PERCENT SRAM_HALO ANTENNA_MARGIN)
+	    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN DIODE_NET_BUFFER REPAIR_TNS_PERCENT SRAM_HALO ANTENNA_MARGIN)
 endif
 
 ifeq ($(REVISION),b1)
 $(BUILD)/metal_eco.key: $(BUILD)/synth.v $(B_BUILD)/final.odb FORCE
 	$(call key,$(BUILD)/synth.v $(B_BUILD)/final.odb $(B_BUILD)/final_slow.spef $(B_BUILD)/final_fast.spef \
-	    flow/metal_eco.tcl flow/diodes.tcl flow/open.tcl $(SDC_FILES) \
+	    flow/metal_eco.tcl flow/diodes.tcl flow/diode_nets.tcl flow/open.tcl $(SDC_FILES) \
 	    $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(KIT_RC) $(RCX_RULES), \
 	    OPENROAD_VERSION ROUTE_LAYERS ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL SRAM_HALO)
 endif

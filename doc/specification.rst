@@ -1043,7 +1043,17 @@ cell input that an SRAM output drives (the read flops) has a diode of its own
 within 45 um of its cell. The global-route stage places the diodes after its
 timing repair and before its last full routing pass, the routed repair adds
 those that its own changes need, and each stage fails if a gate is left
-without one. The reach is set by the first rows in front of the wider SRAMs,
+without one. A diode adds its pin and a branch of wire to a net that the
+stage's electrical repair has already judged, so each stage that places
+diodes then holds every net that carries one to the slew, capacitance and
+fanout limits: a net that its diode takes over the fanout limit hands its
+SRAM pins and diodes (on a net without an SRAM pin, each diode and the gate
+beside it) to a new ``sg13g2_buf_2`` among them, and a driver whose net's
+slew or capacitance lies within 20 % of the limit is sized up within its
+cell family. The global-route stage judges on its routed estimate and the
+routed repair on the extraction, and both, and revision B1's metal-only
+change, fail on a diode net over a limit on their last estimate or
+extraction. The reach is set by the first rows in front of the wider SRAMs,
 which hold their read flops, tie cells and hold cells, so that the legaliser
 finds a free site up to about 55 um away. The router's own antenna measure
 can read a little under the ratio of the GDS (199.8 against 200.3 on one

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
 source [file join [file dirname [info script]] antenna_margin.tcl]
+source [file join [file dirname [info script]] diode_nets.tcl]
 
 # The stage repairs the routed database FINISH_FROM and writes FINISH_TO.
 # Revision B runs it a second time, as stage eco, on its own output.
@@ -55,6 +56,13 @@ global_route -start_incremental
 repair_design -match_cell_footprint -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# A net that its antenna diode takes over the fanout limit is split by a
+# buffer, and a net that carries a diode has its driver sized up to its own
+# family's stronger cell, which the footprint rule above does not allow, where
+# its slew or capacitance lies within the margins of the limit on the
+# extraction
+set split [diode_nets_split $stage [diode_nets]]
+set sized [diode_nets_size $stage [diode_nets] $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
 
 # A resized cell is freed, so that the legaliser can move it off its locked
 # neighbours
@@ -117,12 +125,24 @@ check_antennas -verbose -report_file $ratio_report
 set near_limit [antenna_near_limit $stage $ratio_report [expr {1.0 - $::env(ANTENNA_MARGIN) / 100.0}]]
 file delete $ratio_report
 set margin_diodes {}
+set margin_sized {}
 if {[llength $near_limit]} {
     global_route -start_incremental
     set margin_diodes [diodes_beside_terms $stage [lmap entry $near_limit {lindex $entry 0}]]
-    macro_diodes_legalise $margin_diodes
-    foreach diode $margin_diodes {
-        set net [[$diode findITerm A] getNet]
+    set margin_sized [diode_nets_split ${stage}_margin [diode_nets $margin_diodes]]
+    lappend margin_sized {*}[diode_nets_size ${stage}_margin [diode_nets $margin_diodes] \
+        $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
+    macro_diodes_legalise [concat $margin_diodes $margin_sized]
+    set margin_nets [diode_nets $margin_diodes]
+    foreach inst $margin_sized {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend margin_nets $net
+            }
+        }
+    }
+    foreach net [lsort -unique $margin_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -205,6 +225,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/$to.spef
 read_corner_parasitics $stage $build/$to.spef
 check_sram_outputs $stage
+lassign [diode_nets_check $stage] diode_nets diode_slew diode_capacitance
 
 set report [open $reports/$stage.txt w]
 puts $report [format "Changed cells %8d" $changed]
@@ -214,6 +235,9 @@ puts $report [format "Antenna nets  %8d" $antenna_nets]
 puts $report [format "Margin diodes %8d (gates within %s %% of the antenna bound)" [llength $margin_diodes] $::env(ANTENNA_MARGIN)]
 puts $report [format "SRAM-edge gates %6d: %d with a diode of their own (%d new), %d with their driver beside them, farthest %.2f um" \
     $diode_gates $diode_count [llength $macro_diodes] $diode_drivers $diode_farthest]
+puts $report [format "Diode nets    %8d: %d split at the fanout limit, %d drivers sized up, %d cells for margin diodes, worst slew %.1f %% and capacitance %.1f %% of the limit" \
+    $diode_nets [llength $split] [llength $sized] [llength $margin_sized] \
+    [expr {100 * $diode_slew}] [expr {100 * $diode_capacitance}]]
 puts $report ""
 puts $report "Before the routed repair"
 puts $report [join $before_eco "\n"]

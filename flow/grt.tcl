@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] diode_nets.tcl]
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -73,7 +74,6 @@ global_route -end_incremental -allow_congestion
 set macro_diodes [macro_diodes_add grt]
 macro_diodes_legalise $macro_diodes
 global_connect
-lassign [macro_diodes_check grt] diode_gates diode_count diode_drivers diode_farthest
 
 # A full pass gives the final congestion table
 set overflow [route_globally -congestion_report_file $reports/grt_congestion_repair.rpt -verbose]
@@ -99,6 +99,35 @@ foreach inst [$block getInsts] {
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
+# Drivers of the diode nets
+# ----------------------------------------------------------------------------
+
+# The diodes came after the repair. A net that its diode takes over the
+# fanout limit is split by a buffer, and then each net that carries a diode
+# has its driver sized up where its slew or capacitance lies within
+# SLEW_MARGIN or CAP_MARGIN percent of the limit on the routed estimate. New
+# and resized cells are legalised with every other cell held, and their nets
+# routed again before the next step reads the estimate.
+set sized {}
+foreach step {split size} {
+    global_route -start_incremental
+    if {$step eq "split"} {
+        set cells [diode_nets_split grt [diode_nets]]
+    } else {
+        set cells [diode_nets_size grt [diode_nets] $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
+    }
+    if {[llength $cells]} {
+        macro_diodes_legalise $cells
+    }
+    global_connect
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    dict set sized $step $cells
+}
+lassign [macro_diodes_check grt] diode_gates diode_count diode_drivers diode_farthest
+lassign [diode_nets_check grt] diode_nets diode_slew diode_capacitance
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -118,6 +147,9 @@ puts $report [format "Overflow    %10d" $overflow]
 puts $report [format "Diodes      %10d" $diodes]
 puts $report [format "SRAM-edge gates %6d: %d with a diode of their own (%d new), %d with their driver beside them, farthest %.2f um" \
     $diode_gates $diode_count [llength $macro_diodes] $diode_drivers $diode_farthest]
+puts $report [format "Diode nets  %10d: %d split at the fanout limit, %d drivers sized up, worst slew %.1f %% and capacitance %.1f %% of the limit" \
+    $diode_nets [llength [dict get $sized split]] [llength [dict get $sized size]] \
+    [expr {100 * $diode_slew}] [expr {100 * $diode_capacitance}]]
 puts $report ""
 puts $report "Before repair"
 puts $report [join $before_repair "\n"]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] diode_nets.tcl]
 
 set stage metal_eco
 set start $::env(START_DB)
@@ -492,6 +493,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_corner_parasitics $stage $build/final.spef
 check_sram_outputs $stage
+# No cell can be resized in a metal-only change, so a diode net over a limit
+# stops the stage
+lassign [diode_nets_check $stage] diode_nets diode_slew diode_capacitance
 
 set report [open $reports/$stage.txt w]
 puts $report [format "Spare cells used %6d" [llength $used]]
@@ -501,6 +505,8 @@ puts $report [format "Router DRC       %6d" $violations]
 puts $report [format "Antenna nets     %6d" $antenna_nets]
 puts $report [format "SRAM-edge gates  %6d: %d with a diode of their own, %d with their driver beside them, farthest %.2f um" \
     $diode_gates $diode_count $diode_drivers $diode_farthest]
+puts $report [format "Diode nets       %6d: worst slew %.1f %% and capacitance %.1f %% of the limit" \
+    $diode_nets [expr {100 * $diode_slew}] [expr {100 * $diode_capacitance}]]
 puts $report ""
 puts $report [format "%-28s %-36s %s" change net spares]
 foreach change $changes {

@@ -88,6 +88,10 @@ ECO_SETUP_MARGIN     := 0.05
 CAP_MARGIN           := 20
 SLEW_MARGIN          := 20
 
+# Drives the SRAM pins and diodes of a net that its diode takes over the
+# fanout limit (flow/diode_nets.tcl)
+DIODE_NET_BUFFER     := sg13g2_buf_2
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
