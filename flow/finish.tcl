@@ -37,6 +37,22 @@ set before_eco [timing_summary ${stage}_pre_eco]
 # Fill from an earlier round makes way for new and resized cells
 remove_fillers
 
+# The pins of each signal net, so that a net whose pins the repair swaps
+# without changing a cell is found and routed again
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set net_pins [$net getName] [net_pins $net]
+    }
+}
+
 set masters [dict create]
 set locked  {}
 foreach inst [$block getInsts] {
@@ -99,6 +115,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# So are the wires of every net whose pins changed with no cell changed (a
+# pin swap of the timing repair)
+set swapped 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] &&
+        (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [net_pins $net])} {
+        dict set touched [$net getName] $net
+        incr swapped
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -109,7 +135,7 @@ global_route -end_incremental
 
 set route_options [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 file delete $reports/${stage}_drc.rpt
-if {$changed} {
+if {$changed || $swapped} {
     detailed_route -output_drc $reports/${stage}_drc.rpt {*}$route_options
 }
 
@@ -181,6 +207,17 @@ if {[file exists $reports/${stage}_drc.rpt]} {
 if {$violations} {
     stage_fail $stage "$violations router violations after the routed repair"
 }
+# A signal net with two pins or more and no wires is open
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    stage_fail $stage "[llength $unrouted] signal nets without wires after the routed repair, first [lindex $unrouted 0]"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -229,7 +266,7 @@ lassign [diode_nets_check $stage] diode_nets diode_slew diode_capacitance
 
 set report [open $reports/$stage.txt w]
 puts $report [format "Changed cells %8d" $changed]
-puts $report [format "Rerouted nets %8d" [dict size $touched]]
+puts $report [format "Rerouted nets %8d (%d with pins swapped and no cell changed)" [dict size $touched] $swapped]
 puts $report [format "Router DRC    %8d" $violations]
 puts $report [format "Antenna nets  %8d" $antenna_nets]
 puts $report [format "Margin diodes %8d (gates within %s %% of the antenna bound)" [llength $margin_diodes] $::env(ANTENNA_MARGIN)]
