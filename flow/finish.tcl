@@ -70,7 +70,12 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # Electrical repair keeps each cell's footprint
 global_route -start_incremental
 repair_design -match_cell_footprint -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+# The second round (stage eco) swaps no pins: a swap reroutes two nets that
+# the repair judged on their old wires, and no later round mends what that
+# costs (revision A's second round in R44 swapped the inputs of one
+# sg13g2_nand3_1 back and took setup from +0.031 to -0.003 ns)
+set swap_option [expr {$stage eq "eco" ? "-skip_pin_swap" : ""}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) {*}$swap_option
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # A net that its antenna diode takes over the fanout limit is split by a
 # buffer, and a net that carries a diode has its driver sized up to its own
