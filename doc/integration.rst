@@ -644,7 +644,11 @@ checkout, and run R42 laid out the speed grade, with its RTL patch and its
 clock tree steps, from clean checkouts. Run R42 ran the signoff command with
 the release bars and the project's own scripts above on the four layouts from
 a clean checkout (release 1.3): each configuration got SIGNOFF PASS with the
-own scripts passing.
+own scripts passing. Run R44 laid out the four configurations again with the
+antenna diodes at the SRAM edges and their nets held to the electrical
+limits, and ran the signoff command with the release bars and the project's
+own scripts, the strict antenna check included, on a clean checkout (release
+1.4): each configuration got SIGNOFF PASS with the own scripts passing.
 
 The signoff command's antenna check reads the routed database, which sees
 of an SRAM only what its abstract states, and the kit's antenna deck takes a
@@ -653,12 +657,12 @@ layouts whose nets into SRAM address pins broke the antenna rule in the GDS,
 so from run R43 on every net across an SRAM's edge carries a diode or its
 driver beside each gate (specification, section 9), and the project's own
 check, ``make check-antenna``, judges each final GDS with the SRAMs' layouts
-and a driver or diode counted only from the metal that joins it. Run R43 gave
-no marker on any of the four layouts. In R43 the signoff command with the
-release bars passed revision A and the speed grade; revisions B and B1
-failed its electrical check on one SRAM input's slew (0.5955 ns against
-0.5952 ns at the tensor table's ``A_DIN[53]``), so their R43 layouts are not
-signed off. The block's abstract states no
+and a driver or diode counted only from the metal that joins it. Each stage
+that places diodes also holds every net that carries one to its slew,
+capacitance and fanout limits, splitting a net at the fanout limit and
+sizing its driver up (specification, section 9). Run R44 gave no marker on
+any of the four layouts, and the signoff command with the release bars
+passed all four. The block's abstract states no
 antenna values at its pins, so the chip's antenna check of the nets that it
 routes to them cannot count the block's own wire and gates behind each pin;
 the chip should protect those nets at the pins as this block protects its

@@ -1641,7 +1641,9 @@ Each round of the routed repair of step 10 estimates the nets of a cell
 that it adds or resizes without their wires, so it counts gains that the
 extraction does not give back and can leave a weak driver on a long net.
 Its second round reads the first round's extraction and repairs what the
-first left. Step 9 reads the extraction of every wire, since a cell of the
+first left, and swaps no gate inputs, since a swap reroutes two nets that
+the repair judged on their old wires and no later round would mend what that
+costs. A net whose pins a round swapped is routed again. Step 9 reads the extraction of every wire, since a cell of the
 next drive strength leaves the wires as they are; only the short nets of its
 new clock buffers are without wires until they are routed.
 

@@ -35,6 +35,7 @@ corner. A dash means the stage was not reached.
    R39  21aa0d0    GDS         31,840   +0.104       0.000      +0.044    0         0      639,990      r21_owed_flags.rst
    R40  39c06fa    GDS         31,545   +0.051       0.000      +0.054    0         0      636,590      r21_owed_flags.rst
    R43  6512d29    GDS         31,545   +0.064       0.000      +0.056    0         0      639,536      r24_sram_antennas.rst
+   R44  d069eaa    GDS         31,545   +0.054       0.000      +0.051    0         0      639,462      r25_diode_nets.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B
@@ -59,6 +60,7 @@ corner. A dash means the stage was not reached.
    R36  3f43542    GDS         33,052   +0.076       0.000      +0.051    0         0      646,318      r19_port_defects.rst
    R40  39c06fa    GDS         32,773   +0.067       0.000      +0.053    0         0      647,230      r21_owed_flags.rst
    R43  6512d29    GDS         32,773   +0.137       0.000      +0.051    0         0      650,227      r24_sram_antennas.rst
+   R44  d069eaa    GDS         32,773   +0.107       0.000      +0.044    0         0      650,256      r25_diode_nets.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of revision B1
@@ -76,6 +78,7 @@ corner. A dash means the stage was not reached.
    R36  3f43542    GDS         33,032   +0.078       0.000      +0.052    --        0      646,318      r19_port_defects.rst
    R40  39c06fa    GDS         32,767   +0.058       0.000      +0.053    --        0      647,230      r21_owed_flags.rst
    R43  6512d29    GDS         32,767   +0.135       0.000      +0.051    --        0      650,227      r24_sram_antennas.rst
+   R44  d069eaa    GDS         32,767   +0.107       0.000      +0.044    --        0      650,256      r25_diode_nets.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 .. table:: Runs of the speed grade A160
@@ -106,6 +109,7 @@ corner. A dash means the stage was not reached.
    R41  b5e2d38    GDS         31,918   +0.142       0.000      +0.053    0         0      646,661      r22_grade_sum.rst
    R42  22ca104    GDS         31,918   +0.190       0.000      +0.053    0         0      645,520      r23_grade_clock.rst
    R43  6512d29    GDS         31,918   +0.112       0.000      +0.054    0         0      648,487      r24_sram_antennas.rst
+   R44  d069eaa    GDS         31,918   +0.117       0.000      +0.053    0         0      648,987      r25_diode_nets.rst
    ===  =========  ==========  =======  ===========  =========  ========  ========  =====  ===========  ========================
 
 A commit followed by + means that the run was made on the working tree after
@@ -195,6 +199,13 @@ release run on a clean checkout of commit 6512d29, so the row names that commit.
 figures are the signoff command's (record *R43: antenna diodes at the SRAM edges*).
 Revision A and the grade passed the release bars there; revisions B and B1 failed the
 electrical check on one SRAM pin's slew (0.5955 ns, limit 0.5952 ns).
+
+R44 laid out the four configurations again from the global-route stage on, from R43's
+clock-tree databases, at five threads a layout in the working checkout: the global-route
+stage of commit 841d444 and the routed repair of commit be04a7e (revision B1's
+metal-only change then ran again on revision B's new final database). Its figures are
+the signoff command's with ``--record``, on those layouts (record *R44: diode nets held
+to their electrical limits*).
 
 R10's WNS is the tree stage's repair result, and the run stopped in global routing.
 R11's figures are the flow's own, and R12's the signoff command's on the R11 layout.
